@@ -1,0 +1,513 @@
+Essence-M13 slice specification
+===============================
+
+The slice takes one STS-3 from the drop side of the chip's telecom-bus spine and
+rebuilds its 84 VT1.5-mapped DS1s into three C-bit parity DS3s for the DS3
+mapper. It demaps every VT1.5, writes the DS1 bits into an elastic store, reads
+them out through a small bit buffer under the control of a desynchronizer, and
+multiplexes them through 21 M12s and three M23s. Four slices cover the chip's
+STS-12.
+
+The block is one flat level in IHP SG13G2 with seven SRAM macros and about
+30,000 cells. The core clock ``clk`` runs at 136.08 MHz, seven times the
+19.44 MHz SONET reference, and is closed at the slow corner (1.08 V, 125 C).
+Configuration, alarms and counters sit behind a 32-bit APB3 port on ``pclk``
+(50 MHz, asynchronous). Ports and registers are defined in the interface
+specification (doc/interface.rst).
+
+Standards cited as background:
+
+- Telcordia GR-253-CORE, *SONET Transport Systems: Common Generic Criteria*,
+  section 3 (frame, STS and VT pointers, VT1.5 asynchronous mapping).
+- ITU-T G.707, *Network node interface for the synchronous digital hierarchy*,
+  clause 8.2 (TU-1 pointer interpretation) and clause 10.1.4 (asynchronous
+  mapping of 1544 kbit/s into VC-11).
+- ANSI T1.107, *Digital Hierarchy - Formats Specifications*, sections on the
+  DS2 M-frame, the DS3 M-frame and the C-bit parity application.
+
+Rates and cycle budgets
+-----------------------
+
+Every figure below is in cycles of ``clk`` (7.348 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rate
+     - Cycles
+   * - Drop byte (STS-3, 19.44 MB/s), one slot
+     - one byte per slot
+     - 7
+   * - SONET frame (2,430 bytes, 125 us)
+     - 8 kHz
+     - 17,010
+   * - VT superframe (4 frames, 500 us)
+     - 2 kHz
+     - 68,040
+   * - Bytes of one VT1.5 in the drop stream
+     - 108 per superframe
+     - 630 on average, 87 slots (609 cycles) at the least
+   * - DS1 bit
+     - 1.544 Mb/s
+     - 88.13
+   * - DS2 bit in a C-bit parity DS3
+     - 6.306272 Mb/s
+     - 21.58
+   * - DS3 byte on one port
+     - 5.592 MB/s
+     - 24.33 on average
+   * - M12 frame (1,176 DS2 bits)
+     - 186.48 us
+     - 25,377
+   * - DS3 M-frame (4,760 bits)
+     - 106.40 us
+     - 14,480
+
+The DS2 rate follows from the C-bit parity format: every DS2 is stuffed in every
+DS3 M-frame, so it gets 671 of the 4,760 bits, and 44.736 Mb/s x 671 / 4,760 is
+6.306272 Mb/s. An M12 frame then lasts 1,176 / 6.306272 Mb/s = 186.48 us and
+carries 288 bits of each DS1, or 287 when that DS1 is stuffed. The DS2 can
+therefore carry a DS1 between 287 / 186.48 us = 1.539031 Mb/s and
+288 / 186.48 us = 1.544393 Mb/s. That is +254.5 ppm above the nominal
+1.544 Mb/s with a nominal DS3, and +234.6 ppm with the mapper's DS3 at -20 ppm.
+A nominal DS1 is stuffed in 288 - 287.927 = 7.3% of its M12 frames.
+
+A DS1 may be off by up to 130 ppm (GR-253-CORE, section on DS1 interfaces). At
++130 ppm on a DS3 at -20 ppm the stuffing headroom is
+1.544393 Mb/s x (1 - 20 ppm) - 1.544 Mb/s x (1 + 130 ppm) = 161 b/s.
+
+Drop receiver
+-------------
+
+The drop bus carries one byte of the byte-interleaved STS-3 in every slot:
+``drop_valid`` is high for exactly one cycle in seven. The receiver registers the
+bus at the pins, checks odd parity of ``drop_par`` over ``drop_data`` and counts
+a parity error when it fails (the byte is still used).
+
+Position tracking, for each STS-1 separately:
+
+- ``drop_c1j1v1`` with ``drop_spe`` low marks the first C1 byte of the frame,
+  which belongs to STS-1 number 1. From it the receiver numbers the STS-1s of
+  successive valid bytes 1, 2, 3, 1, 2, 3 and so on.
+- ``drop_spe`` is high on every SPE byte, so the STS pointer and its
+  justifications are already resolved upstream. The receiver counts SPE bytes of
+  each STS-1 in SPE columns 1 to 87 and rows 1 to 9.
+- ``drop_c1j1v1`` with ``drop_spe`` high in SPE column 1 marks J1: column and
+  row restart at 1.
+- ``drop_c1j1v1`` with ``drop_spe`` high in SPE column 2 of row 1 marks the V1
+  bytes: this frame is the first of the VT superframe. Without the marker, the
+  superframe phase advances by one at every J1.
+- A marker anywhere else is ignored.
+
+An STS-1 delivers VT bytes once both J1 and the V1 marker have been seen after
+reset. SPE column 1 carries the path overhead and columns 30 and 59 carry fixed
+stuff. The other 84 columns hold the 28 VT1.5s, three columns each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SPE column
+     - VT number ``vt`` (0 to 27)
+     - Block ``b``
+   * - 2 to 29
+     - column - 2
+     - 0
+   * - 31 to 58
+     - column - 31
+     - 1
+   * - 60 to 87
+     - column - 60
+     - 2
+
+The byte's position in the VT superframe is ``pos = 27 x frame + 3 x (row - 1) +
+b``, with ``frame`` 0 to 3 from the superframe phase. Position 0 is V1, 27 is V2,
+54 is V3 and 81 is V4. The tributary number is ``28 x sts + vt`` (0 to 83), with
+``sts`` 0 to 2 for STS-1s 1 to 3.
+
+VT demapper
+-----------
+
+The demapper handles one VT byte per slot and keeps about 40 bits of state for
+each of the 84 VTs in clock-gated flops. Two bytes of one VT are at least 87
+slots apart, so the read-modify-write of a VT's state never meets another for the
+same VT.
+
+Pointer interpretation
+~~~~~~~~~~~~~~~~~~~~~~
+
+V1 holds the new data flag (bits 7 to 4), the size bits (3 and 2, ``11`` for
+VT1.5) and pointer bits 9 and 8. V2 holds pointer bits 7 to 0. The I bits are
+pointer bits 9, 7, 5, 3 and 1, the D bits 8, 6, 4, 2 and 0. Each VT is in one of
+three states, NORM, LOP (loss of pointer, LOP-V) and AIS (AIS-V). Reset puts every
+VT in LOP. At V2 the received pair is classified:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received V1 and V2
+     - Outcome
+   * - Both bytes 0xFF
+     - AIS indication. Three in a row enter AIS from any state.
+   * - NDF enabled (at least three of the four bits match 1001), size 11,
+       pointer 0 to 103
+     - The pointer is accepted at once (an NDF event) and the state becomes NORM.
+   * - NDF normal (at least three bits match 0110), size 11, pointer equal to
+       the active one, in NORM
+     - No change.
+   * - NDF normal, size 11, in NORM, at least three I bits inverted against
+       the active pointer and at most two D bits
+     - Increment: the byte after V3 carries no data in this superframe and
+       the active pointer becomes one higher (103 wraps to 0).
+   * - NDF normal, size 11, in NORM, at least three D bits inverted and at most
+       two I bits
+     - Decrement: V3 carries data in this superframe and the active pointer
+       becomes one lower (0 wraps to 103).
+   * - NDF normal, size 11, pointer 0 to 103 and different from the active one
+     - A candidate. The same value three times in a row is accepted and the
+       state becomes NORM.
+   * - Anything else
+     - Invalid.
+
+Eight consecutive V2s that are neither the active pointer, a justification, an
+accepted NDF nor an AIS indication put the VT in LOP. Accepting a pointer clears
+the count. The spacing of justifications is not policed.
+
+A pointer accepted at V2 applies from the byte that follows V2. The 104 bytes
+from the byte after V2 onwards (V3 and V4 excluded, V1 and V2 of the next
+superframe excluded) are the VC-11 frame positions ``q`` = 0 to 103, and V5 sits
+at ``q`` equal to the pointer. In a superframe with a decrement, V3 is the byte
+that would otherwise have been ``q`` = 26 and the pointer drops by one from the
+byte after V3. In a superframe with an increment, the byte after V3 is skipped and
+the pointer rises by one from the byte after it. The byte's offset from V5 is
+``r = (q - pointer) mod 104``.
+
+A VT in LOP or AIS sends DS1 AIS and holds its elastic store empty.
+
+DS1 extraction
+~~~~~~~~~~~~~~
+
+The VC-11 frame carries the DS1 in the asynchronous mapping (G.707, clause
+10.1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset ``r``
+     - Content
+     - DS1 bits taken
+   * - 0
+     - V5
+     - none
+   * - 1
+     - fixed stuff
+     - none
+   * - 2 to 25, 28 to 51, 54 to 77, 80 to 103
+     - information bytes
+     - all 8
+   * - 26, 52, 78
+     - J2, N2 (Z6), K4 (Z7)
+     - none
+   * - 27 and 53
+     - C1 C2 O O O O I R
+     - the I bit
+   * - 79
+     - C1 C2 R R R I S1 S2
+     - I, then S1 if data, then S2 if data
+
+Bits are taken from the most significant end of each byte first. A VC-11 frame
+therefore carries 771 DS1 bits plus S1 and S2. S1 is data when at most one of the
+three C1 copies (bit 7 of offsets 27, 53 and 79) is set, and stuff otherwise. S2
+follows the three C2 copies (bit 6) alike. The overhead bytes V5, J2, N2 and K4
+and the O bits are not processed.
+
+Each VT byte gives up to 8 bits (1 to 3 at offset 79), which the demapper hands
+to the lane of that STS-1 together with the pointer events of the slot.
+
+Elastic store and bit buffers
+-----------------------------
+
+Each lane (one DS3, one STS-1) has its own two-port 256x32 bank with 8 words for
+each of its 28 DS1s. DS1 ``k`` owns words ``8k`` to ``8k + 7``, 256 bits, and
+bit ``p`` (0 to 255) of its store is bit ``31 - p mod 32`` of word
+``8k + p / 32``. Port A writes each chunk at a bit-granular write pointer using
+the bit mask, so a chunk that straddles two words takes two writes on successive
+cycles. Port B reads one byte-aligned byte at the read pointer. Port B never
+reads the word that port A writes in the same cycle: an address comparator holds
+the read for one cycle, because the macro has no collision handling.
+
+Each DS1 has an output bit buffer of ``BITBUF_DEPTH`` flops (16). It is refilled
+one byte at a time from port B whenever it has 8 free places and the store holds
+a byte, and a lane's refills are arbitrated round-robin, one read per cycle.
+
+The store of a DS1 is empty after reset, after a slip, and while its VT is in LOP
+or AIS or disabled. An empty DS1 sends all ones (DS1 AIS). Once the store holds
+``ES_CENTRE`` = 128 bits the reads start, and the DS1 carries data from the
+first refilled byte on. A chunk that would take the store above 256 bits, or a
+bit taken from an empty bit buffer of a running DS1, is a slip: the DS1 is
+emptied, a slip event is counted, and it restarts from the centre.
+
+The fill of a DS1 is the number of its bits in the store, in flight to the bit
+buffer and in the bit buffer.
+
+Desynchronizer
+--------------
+
+Each lane keeps, for each DS1, a leak accumulator ``L`` and a smoothed phase
+``S`` in one 64-bit word of its 64x64 macro. Both are fixed point with 16
+fraction bits.
+
+- An increment removes one byte from the VT, so the fill drops by 8 bits: ``L``
+  falls by 8. A decrement raises ``L`` by 8. ``L`` saturates at plus and minus
+  64 bits.
+- At every update ``L`` moves towards zero by the leak step of 7/65,536 bit.
+- The phase is ``fill - L``, and ``S`` follows it through a first-order low-pass
+  filter, ``S = S + (fill - L - S) / 1024``.
+- The stuff request flop of the DS1 is set when ``S`` is below 128 bits and
+  cleared otherwise.
+
+A lane starts one update per slot of seven cycles, round-robin over its 28 DS1s,
+so each DS1 is updated every 196 cycles (1.4403 us). The update reads the word at
+cycle 0, captures it from the macro at the end of cycle 1, computes in cycles 2
+and 3 and writes it back at cycle 4, inside the limit of five cycles. The next
+read of the macro is at cycle 7, so a write always lands before the next read.
+Pointer events of a DS1 wait in pending flags until its update. While a DS1 is
+empty its update writes ``L = 0`` and ``S = fill`` and clears the request. The
+macro is swept to zero after the core reset.
+
+The leak rate is set by the stuffing headroom. At the headroom corner above only
+161 b/s of stuffing is spare, so an 8-bit step must leak out in no less than
+8 / 161 = 50 ms or the fill is held away from the centre. With a step of
+7/65,536 bit every 1.4403 us an 8-bit step takes
+8 x 65,536 / 7 x 1.4403 us = 107.9 ms, twice that bound. The filter's time
+constant is 1,024 updates, 1.47 ms, which smooths the byte-wise arrival of the
+DS1 bits and the VT overhead gaps (about 16 bits peak to peak) while keeping the
+fill within about 10 bits of the centre.
+
+M12 multiplexer
+---------------
+
+Seven M12s per lane each multiplex four DS1s into a DS2. DS2 ``n`` (0 to 6) of a
+lane carries DS1s ``4n`` to ``4n + 3`` as its DS1 #1 to #4. The 1,176-bit
+M-frame has four subframes of six 49-bit blocks, and each block starts with an
+overhead bit followed by 48 information bits that take DS1 #1, #2, #3 and #4 in
+turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block of subframe ``i``
+     - Overhead bit
+   * - 1
+     - M bit: 0, 1, 1, 1 in subframes 1 to 4
+   * - 2
+     - C bit of DS1 #i
+   * - 3
+     - F0 = 0
+   * - 4
+     - C bit of DS1 #i
+   * - 5
+     - C bit of DS1 #i
+   * - 6
+     - F1 = 1
+
+The M12 samples the stuff request of DS1 #i once, at the M bit of subframe
+``i``, ahead of that DS1's first C bit. The one sample sets all three C bits
+(111 for stuff, 000 for none) and the use of the stuff slot, the first DS1 #i
+position after F1 in subframe ``i``. A stuffed slot carries 0 and takes no DS1
+bit. DS1 #2 and #4 are inverted. A DS1 thus gives 288 bits per M-frame, or 287
+when stuffed.
+
+Because the request flop can change every 196 cycles while C1 of a DS1 is sent
+about 4,300 cycles before its stuff slot, a request sampled later than the first
+C bit could disagree with C bits already sent. Sampling once prevents that.
+
+M23 multiplexer
+---------------
+
+One M23 per lane multiplexes its seven DS2s into a C-bit parity DS3. The
+4,760-bit M-frame has seven subframes of eight 85-bit blocks. Each block starts
+with an overhead bit followed by 84 information bits that take DS2 1 to 7 in
+turn. The overhead bits of subframe ``s`` in order are X, F1, C, F2, C, F3, C, F4
+for subframes 1 and 2, with P in place of X in subframes 3 and 4 and M in
+subframes 5 to 7. The values sent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Value
+   * - X1, X2
+     - the lane's X bit (1, or 0 to send RDI)
+   * - P1, P2
+     - parity of all 4,704 information bits of the previous M-frame, 1 when
+       odd; 0 in the first M-frame after reset
+   * - M1, M2, M3
+     - 0, 1, 0
+   * - F1, F2, F3, F4
+     - 1, 0, 0, 1
+   * - C bits of subframe 1
+     - AIC = 1, Na = 1, FEAC
+   * - C bits of subframe 2
+     - 1, 1, 1
+   * - C bits of subframe 3
+     - CP bits, equal to P
+   * - C bits of subframe 4
+     - FEBE: 1, 1, 1, or 0, 0, 0 while the lane's FEBE force bit is set
+   * - C bits of subframes 5 to 7
+     - 1, 1, 1 (the data link is idle)
+
+C-bit parity stuffs at every opportunity: the first DS2 ``j`` position after F4
+in subframe ``j`` carries 0 and takes no DS2 bit in every M-frame, so each DS2
+gives 671 bits per M-frame.
+
+FEAC: with the lane's FEAC enable bit clear, the FEAC bit is 1. With it set,
+successive M-frames send the 16-bit pattern 1, 1, 1, 1, 1, 1, 1, 1, 0, c0, c1,
+c2, c3, c4, c5, 0 over and over, where c5 to c0 is the lane's FEAC code. The
+pattern position is a count of M-frames from the core reset, so the first
+pattern bit goes out in M-frames whose number is a multiple of 16.
+
+The M23 builds its DS3 one bit per cycle into a queue of two bytes and answers
+each request with the byte at the head of the queue. Bit 7 of each byte is sent
+first, and the first byte after reset starts the first M-frame with X1.
+
+Register file and crossings
+---------------------------
+
+The register file on ``pclk`` holds the per-VT configuration, alarms and
+counters in one 256x64 macro (word map in the interface specification).
+
+- Events: the core keeps a pending flag of each kind (increment, decrement, NDF,
+  slip, alarm change) for every VT and a drop parity flag. A scanner takes the
+  pending flags of one VT at a time into an event word with the VT's present
+  alarm state, and writes it to a 16-entry asynchronous FIFO with Gray-coded
+  pointers. The register file pops one word at a time and applies it to the VT's
+  status word as one uninterrupted read-modify-write.
+- Configuration: a config word reaches the core through a request and
+  acknowledge handshake into shadow flops. Each transfer carries the word's
+  address, 9 data bits and a flag for the last word of a full replay.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Each is asserted
+asynchronously and released by a reset synchronizer of its own domain. Each
+crossing (the event FIFO and the configuration handshake) is reset as a unit:
+either reset, synchronized into each side, holds both sides, and the crossing's
+data registers have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What happens
+   * - Core reset alone
+     - The drop bus is ignored and the DS3 ports give no strobe. Every VT starts
+       in LOP, every store is empty and every shadow word is unloaded, so every
+       DS1 sends AIS. The core's shadow-unloaded level is set. The APB side keeps
+       running, sees the level rise and replays every configuration word. The
+       last word of the replay clears the level. After the crossing leaves reset
+       the core reports the alarm state of every VT.
+   * - APB reset alone
+     - No APB transfer is accepted. The core keeps running on its shadow values
+       and discards its pending events. When the reset ends, the register file
+       sweeps its macro to the reset values with ``pready`` low, replays every
+       configuration word, and the core reports the alarm state of every VT, so
+       the alarm bits read back true. Counters restart from zero.
+   * - Core reset during a replay
+     - Words already sent are lost with the shadow. The level rises again and
+       the replay starts again from the first word.
+   * - APB write during a replay
+     - The write marks its word for sending. The sender reads the macro when it
+       sends, so a newer value is never overtaken by an older one.
+
+After the crossing leaves reset its APB side waits four cycles before the first
+transfer, so the register file always sees the level rise before a replay's last
+word can clear it.
+
+Modes, clocks and scan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``, ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0, 0
+     - ``clk`` 7.348 ns, ``pclk`` 20 ns, asynchronous
+   * - ``shift``
+     - 1, 1
+     - both 40 ns from the tester, in phase
+
+- ``clk`` has one tree from its pin. Clock gates (``sg13g2_slgcp_1`` behind
+  ``clock_gate``) sit ahead of the bit buffers, the VT state entries and the
+  shadow configuration. ``scan_en`` drives their test enable.
+- The macro clock pins run about 0.8 ns ahead of the registers that drive and
+  capture them at the slow corner. The macros sample their inputs about 1 ns
+  after the clock pin (input hold 1.0 ns at the slow corner, 0.38 ns at the
+  fast), so an early macro clock meets input hold without delay-cell pads, which
+  the kit update withdraws. The read path pays the same 0.8 ns: data leaves the
+  macro 5.15 to 5.4 ns after its clock and goes straight to a capture flop, which
+  leaves about 1 ns after uncertainty and derates.
+- Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with
+  ``set_false_path -hold`` in ``func`` only. In ``shift`` the two clocks are
+  timed as related, with hold on every chain link.
+- Full scan in eight chains balanced to within one flop, stitched by placement.
+  Every change of clock along a chain gets a lockup latch, and no chain ends on a
+  synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1 with its long edge north. The drop bus
+and the three DS3 byte ports sit on the north edge in the spine's order, and the
+APB, scan, clock and reset pins on the west edge. The macros block Metal1 to
+Metal4 and have their pins on the long south edge, so they are placed R0 (pins
+south) or MX (pins north), facing the logic they serve, in two columns with a
+central channel. The north band stays free of macros for the drop receiver, the
+demapper and the three M23s under their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows from the south
+     - West column
+     - East column
+   * - south edge
+     - register file, MX
+     - lane 3 store, MX
+   * - pin channel
+     - APB and crossings
+     - lane 3 store and accumulator control
+   * -
+     -
+     - lane 3 accumulators, R0
+   * -
+     - lane 1 store, MX
+     - lane 2 store, MX
+   * - pin channel
+     - lane 1 store and accumulator control
+     - lane 2 store and accumulator control
+   * -
+     - lane 1 accumulators, R0
+     - lane 2 accumulators, R0
+   * - north band
+     - drop receiver and demapper across the band
+     - M23 1 to 3 under their pins
+
+A pin channel holds only the logic on the macro pins. The bit buffers and M12s
+stand in the central channel and the wider west channels. The core is sized from
+the synthesized cell area and the macro area at 54% starting utilization.
+
+Power
+-----
+
+Supplies are ``VDD`` and ``VSS``: Metal1 rails, TopMetal1 straps over the whole
+core carrying the block pins, and Metal5 straps over the macros crossing their
+Metal4 supply pins. ``VDD!`` and ``VDDARRAY!`` of each macro join ``VDD`` and
+``VSS!`` joins ``VSS``. The ``VDDARRAY!`` band of the 64x64 macro is only 19 um
+tall, so a Metal5 ``VDD`` strap crosses it in either orientation. TopMetal2 is
+left to the chip. The static IR limit of 2.5% per rail is 30 mV at the typical
+corner (1.20 V).
