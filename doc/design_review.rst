@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, for normal operation,
+limits, errors and mode changes, and against its own budgets. Each finding below
+has its failing case, the fix now in the specification, and the bench run
+(``+test=NAME`` of the top-level testbench) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The stuff request changes every 196 cycles while C1 of a DS1 goes out
+       4,316 cycles before its stuff slot, so C bits 0,0,1 can be sent and the
+       slot then stuffed. The far end votes "no stuff", takes the stuff bit as
+       data and the DS1 slips.
+     - serious
+     - The M12 samples the request once per M-frame, at the M bit ahead of the
+       DS1's first C bit, and uses it for all three C bits and the slot.
+     - Every run: the bench's M12 deframer checks that the three C bits agree
+       and that the slot is used exactly when they say stuff, and the DS1
+       checkers see any slip (``workload``, ``overhead``).
+   * - 2
+     - Stuff headroom and leak rate were misstated. At +130 ppm on a DS3 at
+       -20 ppm only about 160 b/s of headroom is left, so a leak faster than
+       about 50 ms per 8-bit step holds the fill high.
+     - minor
+     - Figures recomputed in the specification (161 b/s). The leak takes
+       107.9 ms per step.
+     - ``headroom``: a DS1 at +130 ppm on a port at -20 ppm with a pointer
+       decrement, carried with no slip.
+   * - 3
+     - A 16-entry FIFO with both pointers at 13: ``presetn`` pulses, the read
+       pointer jumps to 0 and the core side can see the FIFO full. The config
+       handshake can load a half-cleared word.
+     - serious
+     - Each crossing is reset as a unit by either reset, its data registers
+       have no reset, and the core ignores config transfers while the APB side
+       is in reset.
+     - ``reset_core`` and ``reset_apb``: each reset alone in mid-traffic with
+       the FIFO part-full.
+   * - 4
+     - VT 40 in LOP-V: an APB reset clears its alarm word and no event follows,
+       so software sees no alarm on a VT that sends AIS. Config words read zero
+       while the core runs old values.
+     - serious
+     - Configuration belongs to the APB side and is replayed after the sweep.
+       After the crossing leaves reset the core reports the alarm state of every
+       VT.
+     - ``reset_apb``: APB reset during LOP-V, the alarm bit read back set.
+   * - 5
+     - ``rst_n`` released while ``presetn`` is low misses a replay started on
+       the core reset. A core reset mid-replay loses words already sent, and an
+       APB write can be overtaken by an older copy from the replay.
+     - serious
+     - A core "shadow unloaded" level, synchronized to ``pclk``, restarts the
+       replay; writes share the replay's queue, which reads the macro when it
+       sends. The APB side of the crossing waits four cycles after reset so it
+       sees the level before any last word can clear it.
+     - ``reset_core``: a core reset during the replay; ``apb``: an APB write
+       to a VT during a replay.
+   * - 6
+     - In shift both clocks come in phase, but the deeper ``clk`` tree makes a
+       ``pclk``-to-``clk`` link race (about -0.16 to -0.31 ns hold at the fast
+       corner). Crossing exceptions kept in shift remove that check.
+     - serious
+     - A lockup latch at every clock change in both directions; crossing
+       exceptions in ``func`` only; shift timed with related clocks.
+     - Shift-mode hold in the whole sign-off run, and the scan shift
+       simulation through every chain (first full pass, not run yet).
+   * - 7
+     - An event reads VT 12's counter (41), software clears it in the next
+       cycle, and the write-back restores 42.
+     - serious
+     - An event update is one uninterrupted read-modify-write and an APB access
+       to that word waits with ``pready`` low. The interface specification
+       gives the outcome.
+     - ``apb``: an APB clear and an event on one VT in adjacent cycles.
+   * - 8
+     - The east column's pin channels are about 215 um. A lane's logic (about
+       4,400 cells) would fill a 160 um channel to 83 to 91% at synthesis.
+     - serious
+     - Pin channels hold only the logic on the macro pins. Bit buffers and M12s
+       go to the central channel and the wider west channels, and the demapper
+       spreads over the north band.
+     - Region density report at the first global placement and the central
+       channel's demand at the first global route (run records).
+   * - 9
+     - DIN hold is 1.0 ns at the slow corner and 0.38 ns at the fast against
+       about 0.3 ns of clock-to-output, so 550 to 800 macro inputs need delay
+       cells, which the kit update withdraws.
+     - serious
+     - The macro clock pins run about 0.8 ns ahead of their registers at the
+       slow corner. Remaining pads are counted and their room kept along the pin
+       edges.
+     - Macro-pin setup and hold at the first clock-tree run, and the hold
+       buffer area script (first full pass, not run yet).
+   * - 10
+     - Setting the bit-buffer depth to 24 only to reach 30,000 cells adds flops
+       for size.
+     - minor
+     - None needed: the depth is chosen within 8 to 24 from the first synthesis
+       and reported with the measured count.
+     - First synthesis (run record).
+   * - 11
+     - Each macro has ``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4, and the
+       64x64 macro's ``VDDARRAY!`` band is only 19 um tall, so coarse Metal5
+       straps can miss it.
+     - minor
+     - ``VDD!`` and ``VDDARRAY!`` join ``VDD``, ``VSS!`` joins ``VSS``, and a
+       Metal5 ``VDD`` strap crosses each band in either orientation.
+     - The flow's supply-connection check at the floorplan, and sign-off's grid
+       and macro checks (first full pass).
