@@ -1,0 +1,64 @@
+set tools [file dirname [file normalize [info script]]]
+foreach name {EQ_NETLIST EQ_REF EQ_HINTS EQ_DIR EQ_TOP EQ_LIBS EQ_REMOVED_PORTS EQ_CONSTANTS EQ_CLOCKS EQ_IGNORED EQ_BUDGET_S EQ_THREADS EQCHECK} {
+    set [string tolower $name] $env($name)
+}
+
+# FOLDERS
+# eqcheck refuses paths through links and inputs in its working folder, so the job runs in the real
+# folder and reads copies one level below it.
+file delete -force $eq_dir
+file mkdir $eq_dir/in
+set work [file normalize $eq_dir]
+set work [exec realpath $work]
+
+file copy $eq_ref $work/in/ref.v
+file copy $eq_ref.boxes $work/in/ref.v.boxes
+exec [info nameofexecutable] $tools/remove_ports.tcl $eq_netlist $work/in/netlist.v {*}$eq_removed_ports
+if {[file isdirectory $eq_hints]} {
+    file copy $eq_hints $work/in/hints
+}
+
+# JOB
+proc yaml_list {items} {
+    return "\[[join [lmap item $items { string cat ' $item ' }] {, }]\]"
+}
+
+set constants [lmap pair $eq_constants { string map {: ": "} $pair }]
+set job [list \
+    "input_paths:" \
+    {  - ['in/ref.v', 'in/ref.v.boxes']} \
+    {  - ['in/netlist.v', 'in/ref.v.boxes']} \
+    "verilog_design1_top: '$eq_top'" \
+    "verilog_design2_top: '$eq_top'" \
+    "liberty_files: [yaml_list $eq_libs]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: [yaml_list $eq_clocks]" \
+    "control_rule: off" \
+    "constants: {[join $constants {, }]}" \
+    "budget_wall_s: $eq_budget_s" \
+    "threads: $eq_threads" \
+    "report_json: report.json" \
+    "log_file: eqcheck.log"]
+if {[file isdirectory $work/in/hints]} {
+    lappend job {hints: ['in/hints']}
+}
+if {[llength $eq_ignored]} {
+    lappend job "ignored_cells: [yaml_list $eq_ignored]"
+}
+
+set channel [open $work/job.yaml w]
+puts $channel [join $job \n]
+close $channel
+
+# RUN
+# Only exit 0 is a pass: 1 is a difference, 2 no answer within the budget, 3 to 5 a refused input.
+cd $work
+set status [catch {exec $eqcheck --config job.yaml >@ stdout 2>@ stderr} result options]
+if {$status} {
+    set code [lindex [dict get $options -errorcode] end]
+    puts stderr "equivalence of $eq_netlist: not proved (exit $code), see $work/eqcheck.log"
+    exit 1
+}
+puts "equivalence of $eq_netlist: proved"
