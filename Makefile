@@ -1,0 +1,56 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+DESIGN_TOP := m13_slice
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(RTL_FILES),)
+RTL_FILES := rtl/m13_pkg.sv $(filter-out rtl/m13_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+SDC_FILES := constraints/$(DESIGN_TOP).sdc
+CONFIG := signoff/$(DESIGN_TOP).toml
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+EQ_DIR := build/eqcheck
+FLOW_DIR := build/flow
+
+# CONTENT STAMPS
+# A stamp file is rewritten only when the hash of its files and settings changes, so a stage
+# reruns when the content of its inputs changes, not their dates.
+define content_stamp
+mkdir -p $(@D); \
+{ sha256sum $(1) && echo '$(strip $(2))'; } | sha256sum > $@.new || { rm -f $@.new; exit 1; }; \
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Stages that the layout flow adds, and the netlists it hands to the equivalence check.
+FLOW_TARGETS ?=
+FLOW_NETLISTS ?=
+
+# TARGETS
+synth: $(SYNTH_NETLIST)
+
+eqcheck: $(EQ_DIR)/synth/pass $(foreach stage,$(FLOW_NETLISTS),$(EQ_DIR)/$(stage)/pass)
+
+eqcheck-%: $(EQ_DIR)/%/pass
+	@true
+
+# The early sign-off check of the constraints, on the last placed layout or else on the netlist.
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+early: $(EARLY_INPUT)
+	signoff run $(CONFIG) --early $(EARLY_INPUT)
+
+all: synth eqcheck $(FLOW_TARGETS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQ_DIR)
+
+.PHONY: all synth eqcheck early clean
