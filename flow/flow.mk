@@ -1,0 +1,80 @@
+include tools/flow_tools.mk
+
+OPENROAD ?= openroad
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/flow_tools.mk
+FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(firstword $(SDC_FILES)) \
+           FLOW_THREADS=$(TOOL_THREADS)
+
+# Each stage reads the database of the one before and writes its own, with a
+# DEF, a log and its run time.
+define flow_stage
+@mkdir -p $(FLOW_DIR)
+@start=$$(date +%s); \
+$(FLOW_ENV) $(call layout_run,flow/$(1).tcl,$(FLOW_DIR)/$(1).log); \
+echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
+endef
+
+# STAGES
+$(FLOW_DIR)/1_floorplan.db: $(SYNTH_NETLIST) $(SDC_FILES) flow/floorplan.tcl $(FLOW_COMMON)
+	$(call flow_stage,floorplan)
+
+$(FLOW_DIR)/2_scan.db: $(FLOW_DIR)/1_floorplan.db flow/scan_replace.tcl $(FLOW_COMMON)
+	$(call flow_stage,scan_replace)
+
+$(FLOW_DIR)/3_pdn.db: $(FLOW_DIR)/2_scan.db flow/pdn.tcl $(FLOW_COMMON)
+	$(call flow_stage,pdn)
+
+$(FLOW_DIR)/4_place.db: $(FLOW_DIR)/3_pdn.db flow/place.tcl $(FLOW_COMMON)
+	$(call flow_stage,place)
+
+$(FLOW_DIR)/5_stitch.db: $(FLOW_DIR)/4_place.db flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call flow_stage,scan_stitch)
+
+$(FLOW_DIR)/6_resize.db $(FLOW_DIR)/6_resize.v &: $(FLOW_DIR)/5_stitch.db flow/resize.tcl $(FLOW_COMMON)
+	$(call flow_stage,resize)
+
+# CHECKS
+# The floorplan is held to the targets before placement, and the repaired
+# placement again with its scan chains.
+$(FLOW_DIR)/check.pass: $(FLOW_DIR)/6_resize.db scripts/check_floorplan.tcl flow/settings.tcl
+	rm -f $@
+	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/1_floorplan.def \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/6_resize.def \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_placed.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/check_placed.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/check_floorplan.log $(FLOW_DIR)/check_placed.log
+	touch $@
+
+# A floorplan with a turned macro, a cell in a halo, misplaced pins, wrong
+# settings and no chains must fail the check.
+check-floorplan-fault:
+	if CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_faults.def \
+	   CHECK_SETTINGS=tests/cases/floorplan_faults_settings.tcl \
+	   $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_fault.log 2>&1; then \
+	  cat $(FLOW_DIR)/check_fault.log; echo "the faulty floorplan passed"; exit 1; fi
+	@grep '^FAIL' $(FLOW_DIR)/check_fault.log
+	@echo "the faulty floorplan failed, as it must"
+
+# PICTURE
+$(FLOW_DIR)/6_resize.png: $(FLOW_DIR)/6_resize.db flow/image.tcl
+	FLOW_BUILD=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
+
+# TARGETS
+floorplan: $(FLOW_DIR)/3_pdn.db
+place: $(FLOW_DIR)/5_stitch.db
+resize: $(FLOW_DIR)/6_resize.db
+flow-check: $(FLOW_DIR)/check.pass
+flow-image: $(FLOW_DIR)/6_resize.png
+flow: resize flow-check flow-image
+	@cat $(FLOW_DIR)/*.time
+
+FLOW_TARGETS := flow
+FLOW_NETLISTS := 6_resize
+EARLY_INPUT := $(FLOW_DIR)/6_resize.def
+
+.PHONY: floorplan place resize flow-check flow-image flow check-floorplan-fault

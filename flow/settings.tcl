@@ -1,0 +1,110 @@
+# KIT
+set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_dir $pdk_dir/libs.ref/sg13g2_stdcell
+set sram_dir $pdk_dir/libs.ref/sg13g2_sram
+
+set tech_lef $cell_dir/lef/sg13g2_tech.lef
+set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
+set macro_cells {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set slow_libs [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach cell $macro_cells {
+  lappend slow_libs $sram_dir/lib/${cell}_slow_1p08V_125C.lib
+}
+set layer_rc_script $platform_dir/setRC.tcl
+set site CoreSite
+
+# DESIGN
+set top m13_slice
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/$top.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/$top.sdc"}]
+
+# Delay cells stay out of repair because the kit update withdraws them. Clock
+# gates and the lockup latch come only from the RTL and the scan stitch.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllrq_1 sg13g2_dlygate4sd*}
+
+# FLOORPLAN
+set core_utilization 0.54
+set core_aspect 1.6                     ;# width over height, long edge north
+set core_margin 10.0                    ;# die edge to core, room for pin escapes
+set north_band 320.0                    ;# macro-free band under the north pins
+set outer_margin 40.0                   ;# core edge to the macro columns
+set halo_pinless 20.0
+set halo_pin 5.0                        ;# keeps the first row clear of the SRAM pin shapes
+set macro_orients {R0 MX}
+
+# Macro, column and orientation, south to north in each column. Names are
+# those of the flat netlist, whose hierarchy separator is a dot.
+set macro_west {
+  {u_regs.u_rf.u_macro   MX}
+  {u_lane1.u_es.u_macro  MX}
+  {u_lane1.u_acc.u_macro R0}
+}
+set macro_east {
+  {u_lane3.u_es.u_macro  MX}
+  {u_lane3.u_acc.u_macro R0}
+  {u_lane2.u_es.u_macro  MX}
+  {u_lane2.u_acc.u_macro R0}
+}
+
+# PINS
+set pin_layer_north Metal2
+set pin_layer_west Metal3
+set pin_pitch_max 10.0
+set north_groups {
+  {drop_data[7] drop_data[6] drop_data[5] drop_data[4] drop_data[3] drop_data[2] drop_data[1] drop_data[0]
+   drop_par drop_spe drop_c1j1v1 drop_valid}
+  {ds3_1_req ds3_1_strobe ds3_1_data[7] ds3_1_data[6] ds3_1_data[5] ds3_1_data[4] ds3_1_data[3] ds3_1_data[2] ds3_1_data[1] ds3_1_data[0]}
+  {ds3_2_req ds3_2_strobe ds3_2_data[7] ds3_2_data[6] ds3_2_data[5] ds3_2_data[4] ds3_2_data[3] ds3_2_data[2] ds3_2_data[1] ds3_2_data[0]}
+  {ds3_3_req ds3_3_strobe ds3_3_data[7] ds3_3_data[6] ds3_3_data[5] ds3_3_data[4] ds3_3_data[3] ds3_3_data[2] ds3_3_data[1] ds3_3_data[0]}
+}
+set west_test_pins {scan_mode scan_en scan_in[*] scan_out[*] clk rst_n}
+set west_apb_pins {pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr irq}
+
+# POWER GRID
+set supply_pins {
+  {VDD {^VDD$ ^VDD!$ ^VDDARRAY!$}}
+  {VSS {^VSS$ ^VSS!$}}
+}
+set rail_width 0.44
+set core_strap_layer TopMetal1
+set core_strap_width 4.0
+set core_strap_pitch 60.0
+set core_strap_offset 20.0
+# The 64x64 macro's VDDARRAY! band is 18.9 um tall, so pitch plus width
+# stays under that and a VDD strap crosses the band in either orientation.
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 14.0
+
+# PLACEMENT
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+set place_density 0.62
+set place_seed 1
+set region_density_limit 0.60
+
+# SCAN
+set scan_chains 8
+set scan_map {
+  {sg13g2_dfrbp_1  sg13g2_sdfrbp_1}
+  {sg13g2_dfrbp_2  sg13g2_sdfrbp_2}
+  {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
+  {sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+}
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_tie_cell {sg13g2_tiehi L_HI}
+set scan_buffer_cell sg13g2_buf_1
+set scan_strip_height 60.0              ;# serpentine strip for ordering by location
+set scan_main_clock clk                  ;# the clock of the scan ports
+set scan_sync_first {stage1}            ;# first flop of sync_2ff and reset_sync
+
+# REPAIR
+set setup_margin 0.0
+set max_utilization 80
