@@ -1,5 +1,7 @@
 // Drop-bus receiver: pin registers, parity check and frame position of each STS-1.
-module drop_rx (
+module drop_rx
+  import m13_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
   input  logic [7:0] drop_data,
@@ -15,11 +17,255 @@ module drop_rx (
   output logic [6:0] rx_pos,
   output logic       rx_par_err
 );
-  assign rx_valid = 1'b0;
-  assign rx_data = '0;
-  assign rx_sts = '0;
-  assign rx_vt_byte = 1'b0;
-  assign rx_vt = '0;
-  assign rx_pos = '0;
-  assign rx_par_err = 1'b0;
+
+  localparam logic [6:0] LAST_COLUMN = 7'd87;
+  localparam logic [3:0] LAST_ROW    = 4'd9;
+
+  // PIN REGISTERS
+  logic       pin_valid;
+  logic [7:0] pin_data;
+  logic       pin_par;
+  logic       pin_spe;
+  logic       pin_marker;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= drop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_data   <= drop_data;
+    pin_par    <= drop_par;
+    pin_spe    <= drop_spe;
+    pin_marker <= drop_c1j1v1;
+  end
+
+  // STS-1 NUMBERING
+  logic       c1_seen;
+  logic       c1_marker;
+  logic [1:0] sts_last;
+  logic [1:0] sts;
+
+  assign c1_marker = pin_marker & ~pin_spe;
+  assign sts = (c1_marker || sts_last == 2'd2) ? 2'd0 : sts_last + 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c1_seen  <= 1'b0;
+      sts_last <= 2'd0;
+    end else if (pin_valid) begin
+      sts_last <= sts;
+      if (c1_marker) begin
+        c1_seen <= 1'b1;
+      end
+    end
+  end
+
+  // POSITION STATE OF EACH STS-1
+  logic [6:0]           column [STS_COUNT];     // SPE column of the last SPE byte, 1 to 87
+  logic [3:0]           row [STS_COUNT];        // 1 to 9
+  logic [1:0]           frame [STS_COUNT];      // frame of the VT superframe
+  logic [STS_COUNT-1:0] j1_seen;
+  logic [STS_COUNT-1:0] v1_seen;
+  logic [STS_COUNT-1:0] last_unmarked;          // last SPE byte was seen and carried no marker
+
+  logic [6:0] current_column;
+  logic [3:0] current_row;
+  logic [1:0] current_frame;
+  logic       current_j1_seen;
+  logic       current_v1_seen;
+  logic       current_last_unmarked;
+
+  always_comb begin
+    case (sts)
+      2'd1: begin
+        current_column        = column[1];
+        current_row           = row[1];
+        current_frame         = frame[1];
+        current_j1_seen       = j1_seen[1];
+        current_v1_seen       = v1_seen[1];
+        current_last_unmarked = last_unmarked[1];
+      end
+      2'd2: begin
+        current_column        = column[2];
+        current_row           = row[2];
+        current_frame         = frame[2];
+        current_j1_seen       = j1_seen[2];
+        current_v1_seen       = v1_seen[2];
+        current_last_unmarked = last_unmarked[2];
+      end
+      default: begin
+        current_column        = column[0];
+        current_row           = row[0];
+        current_frame         = frame[0];
+        current_j1_seen       = j1_seen[0];
+        current_v1_seen       = v1_seen[0];
+        current_last_unmarked = last_unmarked[0];
+      end
+    endcase
+  end
+
+  // NEXT SPE POSITION
+  logic [6:0] step_column;
+  logic [3:0] step_row;
+  logic       is_j1;
+  logic       is_v1;
+  logic [6:0] new_column;
+  logic [3:0] new_row;
+  logic [1:0] new_frame;
+  logic       new_j1_seen;
+  logic       new_v1_seen;
+  logic       spe_byte;
+
+  always_comb begin
+    if (current_column == LAST_COLUMN) begin
+      step_column = 7'd1;
+      step_row    = (current_row == LAST_ROW) ? 4'd1 : current_row + 4'd1;
+    end else begin
+      step_column = current_column + 7'd1;
+      step_row    = current_row;
+    end
+  end
+
+  // Until J1 is found the column count means nothing, so the first marker that follows an
+  // unmarked SPE byte is taken as J1. That marker can't be V1, which always follows J1.
+  assign is_j1 = pin_marker & (current_j1_seen ? step_column == 7'd1 : current_last_unmarked);
+  assign is_v1 = pin_marker & current_j1_seen & step_column == 7'd2 & step_row == 4'd1;
+
+  always_comb begin
+    new_column = is_j1 ? 7'd1 : step_column;
+    new_row    = is_j1 ? 4'd1 : step_row;
+    if (is_v1) begin
+      new_frame = 2'd0;
+    end else if (new_column == 7'd1 && new_row == 4'd1) begin
+      new_frame = current_frame + 2'd1;
+    end else begin
+      new_frame = current_frame;
+    end
+  end
+
+  assign new_j1_seen = current_j1_seen | is_j1;
+  assign new_v1_seen = current_v1_seen | is_v1;
+  assign spe_byte = pin_valid & pin_spe & c1_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STS_COUNT; s++) begin
+        column[s] <= 7'd1;
+        row[s]    <= 4'd1;
+        frame[s]  <= 2'd0;
+      end
+      j1_seen       <= '0;
+      v1_seen       <= '0;
+      last_unmarked <= '0;
+    end else if (spe_byte) begin
+      column[sts]        <= new_column;
+      row[sts]           <= new_row;
+      frame[sts]         <= new_frame;
+      j1_seen[sts]       <= new_j1_seen;
+      v1_seen[sts]       <= new_v1_seen;
+      last_unmarked[sts] <= ~pin_marker;
+    end
+  end
+
+  // BYTE REGISTERS
+  logic       byte_valid;
+  logic [7:0] byte_data;
+  logic       byte_par_err;
+  logic [1:0] byte_sts;
+  logic       byte_live;
+  logic [6:0] byte_column;
+  logic [3:0] byte_row;
+  logic [1:0] byte_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_valid <= 1'b0;
+    end else begin
+      byte_valid <= pin_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    byte_data    <= pin_data;
+    byte_par_err <= ~^{pin_data, pin_par};
+    byte_sts     <= sts;
+    byte_live    <= spe_byte & new_j1_seen & new_v1_seen;
+    byte_column  <= new_column;
+    byte_row     <= new_row;
+    byte_frame   <= new_frame;
+  end
+
+  // VT NUMBER AND SUPERFRAME POSITION
+  logic       vt_column;
+  logic [4:0] vt;
+  logic [1:0] block;
+  logic [6:0] frame_base;
+  logic [6:0] row_base;
+  logic [6:0] position;
+
+  always_comb begin
+    vt_column = 1'b1;
+    vt        = 5'd0;
+    block     = 2'd0;
+    if (byte_column >= 7'd2 && byte_column <= 7'd29) begin
+      vt = 5'(byte_column - 7'd2);
+    end else if (byte_column >= 7'd31 && byte_column <= 7'd58) begin
+      vt    = 5'(byte_column - 7'd31);
+      block = 2'd1;
+    end else if (byte_column >= 7'd60 && byte_column <= LAST_COLUMN) begin
+      vt    = 5'(byte_column - 7'd60);
+      block = 2'd2;
+    end else begin
+      vt_column = 1'b0;
+    end
+  end
+
+  always_comb begin
+    case (byte_frame)
+      2'd1:    frame_base = 7'd27;
+      2'd2:    frame_base = 7'd54;
+      2'd3:    frame_base = 7'd81;
+      default: frame_base = 7'd0;
+    endcase
+    case (byte_row)
+      4'd2:    row_base = 7'd3;
+      4'd3:    row_base = 7'd6;
+      4'd4:    row_base = 7'd9;
+      4'd5:    row_base = 7'd12;
+      4'd6:    row_base = 7'd15;
+      4'd7:    row_base = 7'd18;
+      4'd8:    row_base = 7'd21;
+      4'd9:    row_base = 7'd24;
+      default: row_base = 7'd0;
+    endcase
+  end
+
+  assign position = frame_base + row_base + {5'd0, block};
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_valid   <= 1'b0;
+      rx_par_err <= 1'b0;
+    end else begin
+      rx_valid   <= byte_valid;
+      rx_par_err <= byte_valid & byte_par_err;
+    end
+  end
+
+  // Held between bytes so that the demapper pipeline only toggles once a slot.
+  always_ff @(posedge clk) begin
+    if (byte_valid) begin
+      rx_data    <= byte_data;
+      rx_sts     <= byte_sts;
+      rx_vt_byte <= byte_live & vt_column;
+      rx_vt      <= vt;
+      rx_pos     <= position;
+    end
+  end
+
 endmodule
