@@ -44,6 +44,7 @@ module vt_demap
     logic [1:0] v1_pointer;         // pointer bits 9 and 8 from V1
     logic       inc_pending;
     logic       dec_pending;
+    logic       copies_seen;        // a C copy was taken since the pointer was accepted
     logic [1:0] c1_copies;          // C1 of offsets 27 and 53
     logic [1:0] c2_copies;
   } vt_state_t;
@@ -60,6 +61,7 @@ module vt_demap
     v1_pointer:      2'd0,
     inc_pending:     1'b0,
     dec_pending:     1'b0,
+    copies_seen:     1'b0,
     c1_copies:       2'd0,
     c2_copies:       2'd0
   };
@@ -314,7 +316,8 @@ module vt_demap
   assign third_candidate = s3_state.candidate_count == 2'd2 && s3_same_candidate;
 
   // Outside NORM a valid pointer equal to the stale active one is still a candidate, so a
-  // VT can leave LOP or AIS on the pointer it had before.
+  // VT can leave LOP or AIS on the pointer it had before. The C copies are dropped when a
+  // pointer is accepted on a new frame alignment, since they belong to another frame.
   always_comb begin
     pointer_next = s3_state;
     pointer_next.inc_pending = 1'b0;
@@ -334,6 +337,11 @@ module vt_demap
       pointer_next.pointer = s3_data[6:0];
       pointer_next.lop = 1'b0;
       pointer_next.ais = 1'b0;
+      if (!(in_norm && s3_same)) begin
+        pointer_next.copies_seen = 1'b0;
+        pointer_next.c1_copies = 2'd0;
+        pointer_next.c2_copies = 2'd0;
+      end
       ndf_event = 1'b1;
     end else if (s3_normal && in_norm && s3_same) begin
       pointer_next.invalid_count = 3'd0;
@@ -345,6 +353,9 @@ module vt_demap
       pointer_next.pointer = s3_state.candidate;
       pointer_next.lop = 1'b0;
       pointer_next.ais = 1'b0;
+      pointer_next.copies_seen = 1'b0;
+      pointer_next.c1_copies = 2'd0;
+      pointer_next.c2_copies = 2'd0;
     end else begin
       if (s3_normal && s3_in_range) begin
         pointer_next.candidate = s3_data[6:0];
@@ -371,13 +382,14 @@ module vt_demap
   assign skip_after_v3 = s3_after_v3 & s3_state.inc_pending;
   assign carries_data = ~s3_v1 & ~s3_v2 & ~s3_v4 & (~s3_v3 | s3_state.dec_pending) & ~skip_after_v3;
 
-  // S1 and S2 are data unless at least two of their three C copies are set.
+  // S1 and S2 are data unless at least two of their three C copies are set. A copy missed after
+  // a new pointer counts as clear, and with both missed the copy beside the S bits decides alone.
   function automatic logic majority(input logic [2:0] votes);
     majority = (votes[0] & votes[1]) | (votes[0] & votes[2]) | (votes[1] & votes[2]);
   endfunction
 
-  assign s1_is_data = ~majority({s3_state.c1_copies, s3_data[7]});
-  assign s2_is_data = ~majority({s3_state.c2_copies, s3_data[6]});
+  assign s1_is_data = s3_state.copies_seen ? ~majority({s3_state.c1_copies, s3_data[7]}) : ~s3_data[7];
+  assign s2_is_data = s3_state.copies_seen ? ~majority({s3_state.c2_copies, s3_data[6]}) : ~s3_data[6];
 
   always_comb begin
     data_next = s3_state;
@@ -390,7 +402,8 @@ module vt_demap
       7'd27: begin
         extract_bits = {s3_data[1], 7'd0};
         extract_count = 4'd1;
-        if (carries_data) begin
+        if (carries_data && in_norm) begin
+          data_next.copies_seen = 1'b1;
           data_next.c1_copies[1] = s3_data[7];
           data_next.c2_copies[1] = s3_data[6];
         end
@@ -398,7 +411,8 @@ module vt_demap
       7'd53: begin
         extract_bits = {s3_data[1], 7'd0};
         extract_count = 4'd1;
-        if (carries_data) begin
+        if (carries_data && in_norm) begin
+          data_next.copies_seen = 1'b1;
           data_next.c1_copies[0] = s3_data[7];
           data_next.c2_copies[0] = s3_data[6];
         end
