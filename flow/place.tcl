@@ -114,4 +114,10 @@ puts $report [format "limit %.0f%%, worst region %.1f%%" [expr {100 * $region_de
 close $report
 puts [read [open $build_dir/region_density.rpt]]
 
+# LEGALIZATION
+# Cells are legalized before stitching, so that an illegal macro or an
+# overfull region stops the flow here.
+detailed_placement
+check_placement -verbose
+
 save_stage 4_place

@@ -4,8 +4,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_dir $pdk_dir/libs.ref/sg13g2_stdcell
 set sram_dir $pdk_dir/libs.ref/sg13g2_sram
 
-set tech_lef $cell_dir/lef/sg13g2_tech.lef
-set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
+# Sign-off reads the platform's technology and cell LEFs, whose via rules
+# differ from the kit's, so the layout is made with the same files.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set macro_cells {
   RM_IHPSG13_2P_256x32_c2_bm_bist
   RM_IHPSG13_1P_64x64_c2_bm_bist
