@@ -44,6 +44,7 @@ module m23_mux (
   logic frame_end;
   logic overhead_value;
   logic line_bit;
+  logic ds2_selected;
   logic push;
   logic [3:0] next_index;
   logic feac_pattern;
@@ -87,20 +88,26 @@ module m23_mux (
     endcase
   end
 
+  // DS2 SELECT AND TAKES
+  always_comb begin
+    ds2_selected = 1'b0;
+    ds2_take = '0;
+    for (int m = 0; m < 7; m++) begin
+      if (tributary == 3'(m)) begin
+        ds2_selected = ds2_bit[m];
+        ds2_take[m] = step && !overhead && !stuff_slot;
+      end
+    end
+  end
+
   always_comb begin
     if (overhead) begin
       line_bit = overhead_value;
     end else if (stuff_slot) begin
       line_bit = 1'b0;
     end else begin
-      line_bit = ds2_bit[tributary];
+      line_bit = ds2_selected;
     end
-  end
-
-  // DS2 TAKES
-  always_comb begin
-    ds2_take = '0;
-    ds2_take[tributary] = step && !overhead && !stuff_slot;
   end
 
   // POSITION COUNTERS
