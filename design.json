@@ -10,6 +10,8 @@
     "rtl/sram_1p_256x64.sv",
     "rtl/drop_rx.sv",
     "rtl/vt_demap.sv",
+    "rtl/bitbuf.sv",
+    "rtl/desync.sv",
     "rtl/es_lane.sv",
     "rtl/m12_mux.sv",
     "rtl/m23_mux.sv",

@@ -22,31 +22,466 @@ module es_lane
   output logic                  slip_valid,
   output logic [4:0]            slip_ds1
 );
+
+  localparam int COUNT_BITS = $clog2(BITBUF_DEPTH + 1);
+
+  // PER-DS1 STATE
+  // The pointers carry one wrap bit, so a full store (256 bits) differs from an empty one.
+  logic [VT_PER_STS-1:0][8:0]            write_ptr;   // bit position
+  logic [VT_PER_STS-1:0][5:0]            read_ptr;    // byte position
+  logic [VT_PER_STS-1:0]                 reading;     // centre reached, refills allowed
+  logic [VT_PER_STS-1:0]                 in_flight;   // refill granted, byte not yet loaded
+  logic [VT_PER_STS-1:0][COUNT_BITS-1:0] bitbuf_count;
+  logic [VT_PER_STS-1:0]                 underflow;
+  logic [VT_PER_STS-1:0]                 empty;
+  logic [VT_PER_STS-1:0]                 grant;
+  logic [VT_PER_STS-1:0]                 load;
+
+  logic       commit_valid;
+  logic       overflow_valid;
+  logic [4:0] result_ds1;   // DS1 of the commit or overflow
+  logic [8:0] commit_ptr;
+
+  always_comb begin
+    for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+      empty[ds1] = ds1_ais[ds1]
+                 | underflow[ds1]
+                 | (overflow_valid && result_ds1 == 5'(ds1));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      reading   <= '0;
+      in_flight <= '0;
+    end else begin
+      for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+        if (empty[ds1]) begin
+          write_ptr[ds1] <= '0;
+          read_ptr[ds1]  <= '0;
+          reading[ds1]   <= 1'b0;
+          in_flight[ds1] <= 1'b0;
+        end else begin
+          if (commit_valid && result_ds1 == 5'(ds1)) begin
+            write_ptr[ds1] <= commit_ptr;
+          end
+          if (grant[ds1]) begin
+            read_ptr[ds1]  <= read_ptr[ds1] + 1'b1;
+            in_flight[ds1] <= 1'b1;
+          end
+          if (load[ds1]) begin
+            in_flight[ds1] <= 1'b0;
+          end
+          // Reads start at ES_CENTRE bits, with the read pointer still at zero.
+          if (write_ptr[ds1] >= 9'(ES_CENTRE)) begin
+            reading[ds1] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // CHUNK INPUT
+  logic       chunk_valid;
+  logic [4:0] chunk_ds1;
+  logic [7:0] chunk_bits;
+  logic [3:0] chunk_count;
+  logic       chunk_inc;
+  logic       chunk_dec;
+  logic       chunk_here;
+
+  assign chunk_here = dm_valid && (dm_lane == 2'(LANE));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_valid <= 1'b0;
+    end else begin
+      chunk_valid <= chunk_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chunk_here) begin
+      chunk_ds1   <= dm_ds1;
+      chunk_bits  <= dm_bits;
+      chunk_count <= dm_count;
+      chunk_inc   <= dm_inc;
+      chunk_dec   <= dm_dec;
+    end
+  end
+
+  // WRITE LOOKUP
+  // A DS1 emptied while its chunk is in the pipeline drops the chunk, since its pointers were read
+  // before the flush.
+  logic       lookup_valid;
+  logic [4:0] lookup_ds1;
+  logic [7:0] lookup_bits;
+  logic [3:0] lookup_count;
+  logic [8:0] lookup_ptr;
+  logic [8:0] lookup_fill;
+  logic [8:0] chunk_ptr;
+  logic [5:0] chunk_read_ptr;
+  logic [5:0] chunk_bytes;
+
+  assign chunk_ptr = write_ptr[chunk_ds1];
+  assign chunk_read_ptr = read_ptr[chunk_ds1];
+  assign chunk_bytes = chunk_ptr[8:3] - chunk_read_ptr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= chunk_valid && (chunk_count != '0) && !empty[chunk_ds1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chunk_valid) begin
+      lookup_ds1   <= chunk_ds1;
+      lookup_bits  <= chunk_bits;
+      lookup_count <= chunk_count;
+      lookup_ptr   <= chunk_ptr;
+      lookup_fill  <= {chunk_bytes, chunk_ptr[2:0]};
+    end
+  end
+
+  // WRITE ALIGN
+  // Bit p of a store is bit 31 - p mod 32 of its word, so the chunk is shifted right from the top
+  // of a 40-bit field. The low byte of the field spills into the next word.
+  logic [7:0]  chunk_mask;
+  logic [39:0] placed_data;
+  logic [39:0] placed_mask;
+  logic        overflow;
+  logic        write_go;
+  logic        spill;
+
+  assign chunk_mask = ~(8'hFF >> lookup_count);
+  assign placed_data = {lookup_bits, 32'h0} >> lookup_ptr[4:0];
+  assign placed_mask = {chunk_mask, 32'h0} >> lookup_ptr[4:0];
+  assign overflow = (lookup_fill > 9'(ES_BITS) - 9'(lookup_count));
+  assign write_go = lookup_valid && !empty[lookup_ds1] && !overflow;
+  assign spill = (placed_mask[7:0] != '0);
+
+  // PORT A
+  logic        es_write_en;
+  logic [7:0]  es_write_addr;
+  logic [31:0] es_write_data;
+  logic [31:0] es_write_mask;
+  logic        spill_pending;
+  logic [7:0]  spill_data;
+  logic [7:0]  spill_mask;
+  logic [7:0]  spill_addr;
+
+  assign spill_addr = {es_write_addr[7:3], es_write_addr[2:0] + 1'b1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      es_write_en    <= 1'b0;
+      spill_pending  <= 1'b0;
+      commit_valid   <= 1'b0;
+      overflow_valid <= 1'b0;
+    end else begin
+      es_write_en    <= write_go | spill_pending;
+      spill_pending  <= write_go & spill;
+      commit_valid   <= write_go;
+      overflow_valid <= lookup_valid && !empty[lookup_ds1] && overflow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_go) begin
+      es_write_addr <= {lookup_ds1, lookup_ptr[7:5]};
+      es_write_data <= placed_data[39:8];
+      es_write_mask <= placed_mask[39:8];
+    end else if (spill_pending) begin
+      es_write_addr <= spill_addr;
+      es_write_data <= {spill_data, 24'h0};
+      es_write_mask <= {spill_mask, 24'h0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      spill_data   <= placed_data[7:0];
+      spill_mask   <= placed_mask[7:0];
+      result_ds1   <= lookup_ds1;
+      commit_ptr   <= lookup_ptr + 9'(lookup_count);
+    end
+  end
+
+  // The write pointer moves on with the first word's write. The spilled bits land one cycle later,
+  // and a read of the byte they complete reaches port B three cycles later at the earliest.
+
+  // REFILL REQUESTS
+  logic [VT_PER_STS-1:0] request;
+  logic [VT_PER_STS-1:0] request_q;
+
+  always_comb begin
+    for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+      request[ds1] = reading[ds1]
+                   && !in_flight[ds1]
+                   && (write_ptr[ds1][8:3] != read_ptr[ds1])
+                   && (32'(bitbuf_count[ds1]) <= BITBUF_DEPTH - 8);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_q <= '0;
+    end else begin
+      request_q <= request;
+    end
+  end
+
+  // ROUND-ROBIN ARBITER
+  // The registered request of the DS1 granted in the last cycle is stale, so it is masked.
+  logic [VT_PER_STS-1:0] last_grant;   // one-hot, held between grants
+  logic                  fetch_valid;
+  logic                  fetch_hold;
+  logic [VT_PER_STS-1:0] eligible;
+  logic [VT_PER_STS-1:0] after_last;
+  logic [VT_PER_STS-1:0] candidates;
+
+  assign eligible = request_q & reading & ~(last_grant & {VT_PER_STS{fetch_valid}});
+
+  always_comb begin
+    logic passed;
+    passed = 1'b0;
+    for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+      after_last[ds1] = passed;
+      passed = passed | last_grant[ds1];
+    end
+  end
+
+  assign candidates = ((eligible & after_last) != '0) ? (eligible & after_last) : eligible;
+
+  always_comb begin
+    logic lower;
+    lower = fetch_hold;
+    for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+      grant[ds1] = candidates[ds1] & !lower;
+      lower = lower | candidates[ds1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_grant  <= '0;
+      fetch_valid <= 1'b0;
+    end else begin
+      if (grant != '0) begin
+        last_grant <= grant;
+      end
+      fetch_valid <= (grant != '0) | fetch_hold;
+    end
+  end
+
+  // PORT B FETCH
+  // The granted read pointer has already moved on, so the byte to read is one behind it. A read
+  // of the word that port A writes next is held for a cycle, since the macro has no collision
+  // handling.
+  logic [4:0] fetch_ds1;
+  logic [4:0] fetch_next;
+  logic [4:0] fetch_byte;
+  logic [7:0] fetch_addr;
+  logic       port_a_next;
+  logic [7:0] port_a_next_addr;
+  logic       collision;
+
+  always_comb begin
+    fetch_ds1 = '0;
+    fetch_next = '0;
+    for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+      fetch_ds1 = fetch_ds1 | ({5{last_grant[ds1]}} & 5'(ds1));
+      fetch_next = fetch_next | ({5{last_grant[ds1]}} & read_ptr[ds1][4:0]);
+    end
+  end
+
+  assign fetch_byte = fetch_next - 1'b1;
+  assign fetch_addr = {fetch_ds1, fetch_byte[4:2]};
+
+  assign port_a_next = lookup_valid | spill_pending;
+  assign port_a_next_addr = spill_pending ? spill_addr : {lookup_ds1, lookup_ptr[7:5]};
+  assign collision = port_a_next && (port_a_next_addr == fetch_addr);
+  assign fetch_hold = fetch_valid & collision;
+
+  logic       es_read_en;
+  logic [7:0] es_read_addr;
+  logic [1:0] read_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      es_read_en <= 1'b0;
+    end else begin
+      es_read_en <= fetch_valid & ~collision;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      es_read_addr <= fetch_addr;
+      read_lane    <= fetch_byte[1:0];
+    end
+  end
+
+  // ELASTIC STORE
   logic [31:0] es_read_data;
-  logic [63:0] acc_read_data;
 
   sram_2p_256x32 u_es (
     .clk        (clk),
-    .write_en   (1'b0),
-    .write_addr (8'h00),
-    .write_data (32'h0),
-    .write_mask (32'h0),
-    .read_en    (1'b0),
-    .read_addr  (8'h00),
+    .write_en   (es_write_en),
+    .write_addr (es_write_addr),
+    .write_data (es_write_data),
+    .write_mask (es_write_mask),
+    .read_en    (es_read_en),
+    .read_addr  (es_read_addr),
     .read_data  (es_read_data)
+  );
+
+  // READ RETURN
+  logic [1:0] return_valid;
+  logic [4:0] return_ds1 [2];
+  logic [1:0] return_lane [2];
+  logic       refill_valid;
+  logic [4:0] refill_ds1;
+  logic [7:0] refill_byte;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+      refill_valid <= 1'b0;
+    end else begin
+      return_valid <= {return_valid[0], es_read_en};
+      refill_valid <= return_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_ds1[0]  <= es_read_addr[7:3];
+    return_lane[0] <= read_lane;
+    return_ds1[1]  <= return_ds1[0];
+    return_lane[1] <= return_lane[0];
+    refill_ds1     <= return_ds1[1];
+    refill_byte    <= es_read_data[31 - 8*return_lane[1] -: 8];
+  end
+
+  // A refill of a DS1 flushed since its grant is dropped.
+  always_comb begin
+    for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+      load[ds1] = refill_valid && (refill_ds1 == 5'(ds1)) && in_flight[ds1];
+    end
+  end
+
+  // BIT BUFFERS
+  for (genvar ds1 = 0; ds1 < VT_PER_STS; ds1++) begin : g_ds1
+    bitbuf #(
+      .BITBUF_DEPTH (BITBUF_DEPTH)
+    ) u_bitbuf (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .flush     (empty[ds1]),
+      .load      (load[ds1]),
+      .load_byte (refill_byte),
+      .take      (ds1_take[ds1]),
+      .head_bit  (ds1_bit[ds1]),
+      .count     (bitbuf_count[ds1]),
+      .underflow (underflow[ds1])
+    );
+  end
+
+  // SLIP EVENTS
+  // Slips of several DS1s in one cycle wait in their flags and leave one per cycle.
+  logic [VT_PER_STS-1:0] slip_pending;
+  logic [VT_PER_STS-1:0] slip_first;
+  logic [4:0]            slip_first_ds1;
+
+  always_comb begin
+    logic lower;
+    lower = 1'b0;
+    slip_first_ds1 = '0;
+    for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+      slip_first[ds1] = slip_pending[ds1] & !lower;
+      lower = lower | slip_pending[ds1];
+      slip_first_ds1 = slip_first_ds1 | ({5{slip_first[ds1]}} & 5'(ds1));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slip_pending <= '0;
+      slip_valid   <= 1'b0;
+      slip_ds1     <= '0;
+    end else begin
+      for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+        slip_pending[ds1] <= (slip_pending[ds1] & ~slip_first[ds1])
+                           | underflow[ds1]
+                           | (overflow_valid && result_ds1 == 5'(ds1));
+      end
+      slip_valid <= (slip_pending != '0);
+      slip_ds1   <= slip_first_ds1;
+    end
+  end
+
+  // DESYNCHRONIZER
+  // The fill of the DS1 under update is sampled in slot cycle 0 and summed in cycle 1.
+  logic [4:0]            update_ds1;
+  logic [8:0]            sample_ptr;
+  logic [5:0]            sample_read_ptr;
+  logic                  sample_in_flight;
+  logic [COUNT_BITS-1:0] sample_count;
+  logic                  sample_reading;
+  logic [5:0]            sample_bytes;
+  logic [8:0]            update_fill;
+
+  always_ff @(posedge clk) begin
+    sample_ptr       <= write_ptr[update_ds1];
+    sample_read_ptr  <= read_ptr[update_ds1];
+    sample_in_flight <= in_flight[update_ds1];
+    sample_count     <= bitbuf_count[update_ds1];
+    sample_reading   <= reading[update_ds1];
+  end
+
+  assign sample_bytes = sample_ptr[8:3] - sample_read_ptr;
+  assign update_fill = {sample_bytes, sample_ptr[2:0]} + {5'b0, sample_in_flight, 3'b0} + 9'(sample_count);
+
+  logic        acc_enable;
+  logic        acc_write;
+  logic [5:0]  acc_addr;
+  logic [63:0] acc_write_data;
+  logic [63:0] acc_read_data;
+
+  desync u_desync (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .event_valid    (chunk_valid),
+    .event_ds1      (chunk_ds1),
+    .event_inc      (chunk_inc),
+    .event_dec      (chunk_dec),
+    .update_ds1     (update_ds1),
+    .fill           (update_fill),
+    .running        (sample_reading),
+    .acc_enable     (acc_enable),
+    .acc_write      (acc_write),
+    .acc_addr       (acc_addr),
+    .acc_write_data (acc_write_data),
+    .acc_read_data  (acc_read_data),
+    .stuff_req      (stuff_req)
   );
 
   sram_1p_64x64 u_acc (
     .clk        (clk),
-    .enable     (1'b0),
-    .write      (1'b0),
-    .addr       (6'h00),
-    .write_data (64'h0),
+    .enable     (acc_enable),
+    .write      (acc_write),
+    .addr       (acc_addr),
+    .write_data (acc_write_data),
     .read_data  (acc_read_data)
   );
 
-  assign ds1_bit = '1;
-  assign stuff_req = '0;
-  assign slip_valid = 1'b0;
-  assign slip_ds1 = '0;
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(es_write_en && es_read_en && es_write_addr == es_read_addr));
+
 endmodule

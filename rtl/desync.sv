@@ -1,0 +1,231 @@
+// Desynchronizer of one lane: leak and smoothed-phase update of each DS1 in turn.
+module desync
+  import m13_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  event_valid,
+  input  logic [4:0]            event_ds1,
+  input  logic                  event_inc,
+  input  logic                  event_dec,
+  output logic [4:0]            update_ds1,
+  input  logic [8:0]            fill,          // of update_ds1, sampled in slot cycle 1
+  input  logic                  running,       // of update_ds1, sampled in slot cycle 1
+  output logic                  acc_enable,
+  output logic                  acc_write,
+  output logic [5:0]            acc_addr,
+  output logic [63:0]           acc_write_data,
+  input  logic [63:0]           acc_read_data,
+  output logic [VT_PER_STS-1:0] stuff_req
+);
+
+  // FIXED POINT, 16 FRACTION BITS
+  localparam int LEAK_BITS   = 24;   // L within +-128 bits
+  localparam int SMOOTH_BITS = 26;   // S within +-512 bits
+  localparam int FILTER_SHIFT = 10;
+
+  localparam logic signed [LEAK_BITS-1:0]   EVENT_STEP = 24'sd8 <<< 16;
+  localparam logic signed [LEAK_BITS-1:0]   LEAK_LIMIT = 24'sd64 <<< 16;
+  localparam logic signed [LEAK_BITS-1:0]   LEAK_STEP  = 24'sd7;
+  localparam logic signed [SMOOTH_BITS-1:0] CENTRE     = SMOOTH_BITS'(ES_CENTRE) <<< 16;
+
+  // SLOT SCHEDULE
+  logic [2:0] slot_cycle;
+  logic       sweeping;     // first pass after reset writes zeros and reads nothing
+  logic       last_ds1;
+
+  assign last_ds1 = (update_ds1 == 5'(VT_PER_STS - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_cycle <= '0;
+      update_ds1 <= '0;
+      sweeping   <= 1'b1;
+    end else if (slot_cycle == 3'(SLOT_CYCLES - 1)) begin
+      slot_cycle <= '0;
+      update_ds1 <= last_ds1 ? '0 : update_ds1 + 1'b1;
+      if (last_ds1) begin
+        sweeping <= 1'b0;
+      end
+    end else begin
+      slot_cycle <= slot_cycle + 1'b1;
+    end
+  end
+
+  // MACRO PORT
+  // Read in cycle 0, write back in cycle 4 of the slot.
+  logic                          sweep_next;
+  logic signed [LEAK_BITS-1:0]   write_leak;
+  logic signed [SMOOTH_BITS-1:0] write_smooth;
+
+  assign sweep_next = sweeping & ~last_ds1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_enable <= 1'b0;
+      acc_write  <= 1'b0;
+    end else begin
+      acc_enable <= 1'b0;
+      acc_write  <= 1'b0;
+      if (slot_cycle == 3'(SLOT_CYCLES - 1)) begin
+        acc_enable <= ~sweep_next;
+      end
+      if (slot_cycle == 3'd3) begin
+        acc_enable <= 1'b1;
+        acc_write  <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 3'(SLOT_CYCLES - 1)) begin
+      acc_addr <= {1'b0, last_ds1 ? 5'd0 : update_ds1 + 1'b1};
+    end
+  end
+
+  assign acc_write_data = {6'b0, write_smooth, 8'b0, write_leak};
+
+  // PENDING POINTER EVENTS
+  // An event that arrives in the capture cycle of its own DS1 stays pending for the next update.
+  logic [VT_PER_STS-1:0] inc_pending;
+  logic [VT_PER_STS-1:0] dec_pending;
+  logic                  capture;
+  logic                  take_inc;
+  logic                  take_dec;
+
+  assign capture = (slot_cycle == 3'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inc_pending <= '0;
+      dec_pending <= '0;
+    end else begin
+      for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+        if (capture && update_ds1 == 5'(ds1)) begin
+          inc_pending[ds1] <= 1'b0;
+          dec_pending[ds1] <= 1'b0;
+        end
+        if (event_valid && event_ds1 == 5'(ds1)) begin
+          if (event_inc) begin
+            inc_pending[ds1] <= 1'b1;
+          end
+          if (event_dec) begin
+            dec_pending[ds1] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // FILL SAMPLE
+  logic [8:0] fill_q;
+  logic       running_q;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      take_inc  <= inc_pending[update_ds1];
+      take_dec  <= dec_pending[update_ds1];
+      fill_q    <= fill;
+      running_q <= running;
+    end
+  end
+
+  // LEAK ACCUMULATOR, CYCLE 2
+  logic signed [LEAK_BITS-1:0]   read_leak;
+  logic signed [SMOOTH_BITS-1:0] read_smooth;
+  logic signed [LEAK_BITS-1:0]   event_sum;
+  logic signed [LEAK_BITS-1:0]   leak_saturated;
+  logic signed [LEAK_BITS-1:0]   leak_next;
+  logic signed [SMOOTH_BITS-1:0] fill_fixed;
+  logic signed [LEAK_BITS-1:0]   new_leak;
+  logic signed [SMOOTH_BITS-1:0] old_smooth;
+  logic signed [SMOOTH_BITS-1:0] fill_error;
+
+  assign read_leak   = acc_read_data[LEAK_BITS-1:0];
+  assign read_smooth = acc_read_data[32 +: SMOOTH_BITS];
+
+  always_comb begin
+    event_sum = read_leak;
+    if (take_dec && !take_inc) begin
+      event_sum = read_leak + EVENT_STEP;
+    end else if (take_inc && !take_dec) begin
+      event_sum = read_leak - EVENT_STEP;
+    end
+
+    leak_saturated = event_sum;
+    if (event_sum > LEAK_LIMIT) begin
+      leak_saturated = LEAK_LIMIT;
+    end else if (event_sum < -LEAK_LIMIT) begin
+      leak_saturated = -LEAK_LIMIT;
+    end
+
+    // A remainder smaller than the step is cleared, so L settles at zero.
+    if (leak_saturated > LEAK_STEP) begin
+      leak_next = leak_saturated - LEAK_STEP;
+    end else if (leak_saturated < -LEAK_STEP) begin
+      leak_next = leak_saturated + LEAK_STEP;
+    end else begin
+      leak_next = '0;
+    end
+  end
+
+  assign fill_fixed = {1'b0, fill_q, 16'b0};
+
+  // fill - S is formed here, so the last cycle has one subtraction and one addition left.
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 3'd2) begin
+      new_leak   <= leak_next;
+      old_smooth <= read_smooth;
+      fill_error <= fill_fixed - read_smooth;
+    end
+  end
+
+  // SMOOTHED PHASE, CYCLE 3
+  logic signed [SMOOTH_BITS-1:0] phase_error;
+  logic signed [SMOOTH_BITS-1:0] smooth_next;
+
+  assign phase_error = fill_error - SMOOTH_BITS'(new_leak);
+  assign smooth_next = old_smooth + (phase_error >>> FILTER_SHIFT);
+
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 3'd3) begin
+      if (sweeping) begin
+        write_leak   <= '0;
+        write_smooth <= '0;
+      end else if (!running_q) begin
+        write_leak   <= '0;
+        write_smooth <= fill_fixed;
+      end else begin
+        write_leak   <= new_leak;
+        write_smooth <= smooth_next;
+      end
+    end
+  end
+
+  // STUFF REQUESTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stuff_req <= '0;
+    end else if (slot_cycle == 3'd4) begin
+      stuff_req[update_ds1] <= running_q & ~sweeping & (write_smooth < CENTRE);
+    end
+  end
+
+  // CHECKS
+  logic       write_pending;
+  logic [5:0] pending_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      pending_addr  <= '0;
+    end else if (acc_enable) begin
+      write_pending <= ~acc_write;
+      pending_addr  <= acc_addr;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (acc_enable && !acc_write) |-> !(write_pending && pending_addr == acc_addr));
+
+endmodule
