@@ -14,8 +14,8 @@ if {$mode ni {func shift}} {
 }
 
 # Synthesis keeps the units as modules and joins their inner names with '/'; the flat netlist uses '.'.
-if {[info exists ::hierarchy_separator]} {
-    set sep $::hierarchy_separator
+if {[info exists ::unit_separator]} {
+    set sep $::unit_separator
 } else {
     set sep .
 }
@@ -79,11 +79,18 @@ set_output_delay {*}$apb -max 9.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # SCAN PORTS
-# The tester's budget is a fifth of the shift period each way. In func the chains only reach scan_out,
-# which keeps the same budget against clk.
-set_input_delay {*}$core -max 8.0 [get_ports {scan_in[*]}]
+# In shift the tester's budget is a fifth of the period each way. In func the chains only reach
+# scan_out, which then takes the budget of the other core outputs.
+if {$mode eq "shift"} {
+    set scan_in_budget 8.0
+    set scan_out_budget 8.0
+} else {
+    set scan_in_budget 3.0
+    set scan_out_budget 3.3
+}
+set_input_delay {*}$core -max $scan_in_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 8.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS
@@ -101,4 +108,36 @@ if {$mode eq "func"} {
     set_input_delay {*}$core -min 0.0 [get_ports rst_n]
     set_input_delay {*}$apb -max 8.0 [get_ports presetn]
     set_input_delay {*}$apb -min 0.0 [get_ports presetn]
+}
+
+# CROSSINGS
+# In shift the two clocks are related and every crossing path is timed as an ordinary one.
+if {$mode eq "func"} {
+    set into_core [get_cells [list \
+        u_config${sep}u_req_sync${sep}stage1* \
+        u_event_fifo${sep}u_rd_gray_sync${sep}stage1*]]
+    set into_apb [get_cells [list \
+        u_config${sep}u_ack_sync${sep}stage1* \
+        u_config${sep}u_unloaded_sync${sep}stage1* \
+        u_event_fifo${sep}u_wr_gray_sync${sep}stage1*]]
+
+    # A synchronizer's first stage samples a level, a toggle or a Gray pointer of the other clock. The
+    # path is bounded well inside the faster period, so a Gray pointer changes one bit per capture, and
+    # hold has no meaning between unrelated clocks.
+    set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk] -to $into_core
+    set_false_path -hold -from [get_clocks pclk] -to $into_core
+    set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk] -to $into_apb
+    set_false_path -hold -from [get_clocks clk] -to $into_apb
+
+    # An event FIFO word is read on pclk only after the write pointer that covers it has passed its
+    # synchronizer, two pclk cycles after the write, so the bound leaves ample margin.
+    set fifo_words [get_cells u_event_fifo${sep}mem*]
+    set_max_delay 5.0 -ignore_clock_latency -from $fifo_words -to [get_clocks pclk]
+    set_false_path -hold -from $fifo_words -to [get_clocks pclk]
+
+    # The configuration address, data and last flag are held on pclk from the request toggle until the
+    # acknowledge returns, and the core reads them only after the request has passed its synchronizer.
+    set config_words [get_cells [list u_config${sep}hold_addr* u_config${sep}hold_data* u_config${sep}hold_last*]]
+    set_max_delay 5.0 -ignore_clock_latency -from $config_words -to [get_clocks clk]
+    set_false_path -hold -from $config_words -to [get_clocks clk]
 }

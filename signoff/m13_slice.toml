@@ -18,10 +18,48 @@ name = "shift"
 sdc = ["constraints/m13_slice.sdc"]
 
 # PORTS
+# In shift the functional ports keep their func budgets against the 40 ns clocks. The scan ports get a
+# fifth of the shift period, and in func the budgets of the other core ports.
 
 [[timing.port]]
-name = ["clk", "pclk"]
+name = ["clk", "pclk", "rst_n", "presetn"]
 driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 3.3]
+load_ff = 20
+
+[[timing.port]]
+name = ["drop_data", "drop_par", "drop_spe", "drop_c1j1v1", "drop_valid", "ds3_*_req"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["ds3_*_data", "ds3_*_strobe"]
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+load_ff = 20
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr", "pwdata"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["prdata", "pready", "pslverr", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 9.0]
+load_ff = 20
 
 [[timing.port]]
 name = ["scan_in", "rst_n", "presetn"]
@@ -67,27 +105,22 @@ modes = ["shift"]
 from = ["rst_n", "presetn"]
 reason = "scan_mode bypasses the reset synchronizers and the tester holds both resets high while it shifts"
 
-# Draft until the crossing units are written: the names below follow sync_2ff (first stage stage1)
-# and the planned event FIFO and configuration handshake, and are checked against the RTL once it lands.
-# [[crossing]]
-# scheme = "synchroniser"
-# from = ["u_event_fifo.wr_gray*", "u_event_fifo.rd_gray*"]
-# reason = "Gray-coded FIFO pointers, one bit changes per write or read"
-#
-# [[crossing]]
-# scheme = "qualified"
-# from = ["u_event_fifo.mem*"]
-# reason = "FIFO words are read only once the synchronized write pointer shows them written"
-#
-# [[crossing]]
-# scheme = "synchroniser"
-# from = ["u_config.req*", "u_config.ack*", "u_config.unloaded*"]
-# reason = "request and acknowledge toggles and the shadow-unloaded level"
-#
-# [[crossing]]
-# scheme = "qualified"
-# from = ["u_config.hold_*"]
-# reason = "address, data and last flag are held from the request until the acknowledge returns"
+# Draft until the crossings check has run on a placed layout: names as the synthesized netlist gives
+# them, where a register instance ends in '$' and its cell kind.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.req$*", "u_config.ack$*", "u_config.unloaded$*", "u_event_fifo.wr_gray[*", "u_event_fifo.rd_gray[*"]
+reason = "request and acknowledge toggles, the shadow-unloaded level and the Gray-coded FIFO pointers, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_fifo.mem*"]
+reason = "a FIFO word is read on pclk only once the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.hold_addr*", "u_config.hold_data*", "u_config.hold_last*"]
+reason = "held on pclk from the request toggle until the acknowledge returns; the core loads them when the synchronized request changes"
 
 # Draft until the chains are stitched: the scan outputs are tied low in the RTL.
 [[allow]]
