@@ -17,8 +17,137 @@ module cdc_config
   output logic [VT_COUNT-1:0]      cfg_vt_enable,
   output logic [CFG_DATA_BITS-1:0] cfg_lane [STS_COUNT]
 );
-  assign send_ready = 1'b0;
-  assign shadow_unloaded_sync = 1'b1;
-  assign cfg_vt_enable = '0;
-  assign cfg_lane = '{default: '0};
+
+  localparam int HOLDOFF_CYCLES = 4;
+
+  logic [2:0]               holdoff_count;
+  logic                     req;            // toggles once per transfer
+  logic                     ack;            // follows req on the core side
+  logic                     req_sync;
+  logic                     ack_sync;
+  logic                     send_take;
+  logic [6:0]               hold_addr;
+  logic [CFG_DATA_BITS-1:0] hold_data;
+  logic                     hold_last;
+  logic                     load;
+  logic                     unloaded;
+
+  // APB SIDE
+  // After the crossing leaves reset the first transfer waits four cycles, so the register file sees
+  // the shadow-unloaded level rise before a replay's last word could clear it in the core.
+  always_ff @(posedge pclk or negedge rst_cross_apb_n) begin
+    if (!rst_cross_apb_n) begin
+      holdoff_count <= '0;
+    end else if (holdoff_count != 3'(HOLDOFF_CYCLES)) begin
+      holdoff_count <= holdoff_count + 1'b1;
+    end
+  end
+
+  assign send_ready = (holdoff_count == 3'(HOLDOFF_CYCLES)) & (ack_sync == req);
+  assign send_take = send_valid & send_ready;
+
+  always_ff @(posedge pclk or negedge rst_cross_apb_n) begin
+    if (!rst_cross_apb_n) begin
+      req <= 1'b0;
+    end else if (send_take) begin
+      req <= ~req;
+    end
+  end
+
+  // Held from the request toggle until the acknowledge returns, so they need no reset.
+  always_ff @(posedge pclk) begin
+    if (send_take) begin
+      hold_addr <= send_addr;
+      hold_data <= send_data;
+      hold_last <= send_last;
+    end
+  end
+
+  sync_2ff u_ack_sync (
+    .clk   (pclk),
+    .rst_n (rst_cross_apb_n),
+    .d     (ack),
+    .q     (ack_sync)
+  );
+
+  sync_2ff u_unloaded_sync (
+    .clk   (pclk),
+    .rst_n (rst_cross_apb_n),
+    .d     (unloaded),
+    .q     (shadow_unloaded_sync)
+  );
+
+  // CORE SIDE
+  sync_2ff u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_cross_core_n),
+    .d     (req),
+    .q     (req_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_cross_core_n) begin
+    if (!rst_cross_core_n) begin
+      ack <= 1'b0;
+    end else begin
+      ack <= req_sync;
+    end
+  end
+
+  assign load = req_sync ^ ack;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      unloaded <= 1'b1;
+    end else if (load & hold_last) begin
+      unloaded <= 1'b0;
+    end
+  end
+
+  // SHADOW REGISTERS
+  logic vt_clk;
+  logic vt_load;
+
+  assign vt_load = load & (hold_addr < 7'(CFG_LANE_BASE));
+
+  clock_gate u_vt_gate (
+    .clk     (clk),
+    .enable  (vt_load),
+    .scan_en (scan_en),
+    .gclk    (vt_clk)
+  );
+
+  always_ff @(posedge vt_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cfg_vt_enable <= '0;
+    end else begin
+      for (int t = 0; t < VT_COUNT; t++) begin
+        if (hold_addr == 7'(t)) begin
+          cfg_vt_enable[t] <= hold_data[0];
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < STS_COUNT; l++) begin : g_lane
+    logic                     lane_clk;
+    logic [CFG_DATA_BITS-1:0] lane_shadow;
+
+    clock_gate u_lane_gate (
+      .clk     (clk),
+      .enable  (load & (hold_addr == 7'(CFG_LANE_BASE + l))),
+      .scan_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        lane_shadow <= CFG_LANE_RESET;
+      end else begin
+        lane_shadow <= hold_data;
+      end
+    end
+
+    assign cfg_lane[l] = lane_shadow;
+  end
+
 endmodule

@@ -13,7 +13,90 @@ module cdc_event_fifo
   output event_t rd_word,
   input  logic   rd_pop
 );
-  assign wr_ready = 1'b0;
-  assign rd_valid = 1'b0;
-  assign rd_word = '0;
+
+  localparam int DEPTH = 16;
+  localparam int PTR_BITS = $clog2(DEPTH) + 1;   // one wrap bit above the entry index
+
+  function automatic logic [PTR_BITS-1:0] to_gray(logic [PTR_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  event_t              mem [DEPTH];
+  logic [PTR_BITS-1:0] wr_bin;
+  logic [PTR_BITS-1:0] wr_bin_next;
+  logic [PTR_BITS-1:0] wr_gray;
+  logic [PTR_BITS-1:0] rd_gray_sync;
+  logic                wr_push;
+  logic [PTR_BITS-1:0] rd_bin;
+  logic [PTR_BITS-1:0] rd_bin_next;
+  logic [PTR_BITS-1:0] rd_gray;
+  logic [PTR_BITS-1:0] wr_gray_sync;
+  logic                rd_fetch;
+
+  // WRITE SIDE
+
+  sync_2ff #(
+    .WIDTH (PTR_BITS)
+  ) u_rd_gray_sync (
+    .clk   (clk),
+    .rst_n (rst_cross_core_n),
+    .d     (rd_gray),
+    .q     (rd_gray_sync)
+  );
+
+  // Full when the write pointer is one lap ahead of the read pointer.
+  assign wr_ready = wr_gray != {~rd_gray_sync[PTR_BITS-1 -: 2], rd_gray_sync[PTR_BITS-3:0]};
+  assign wr_push = wr_valid & wr_ready;
+  assign wr_bin_next = wr_bin + 1'b1;
+
+  always_ff @(posedge clk or negedge rst_cross_core_n) begin
+    if (!rst_cross_core_n) begin
+      wr_bin <= '0;
+      wr_gray <= '0;
+    end else if (wr_push) begin
+      wr_bin <= wr_bin_next;
+      wr_gray <= to_gray(wr_bin_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_push) begin
+      mem[wr_bin[PTR_BITS-2:0]] <= wr_word;
+    end
+  end
+
+  // READ SIDE
+  sync_2ff #(
+    .WIDTH (PTR_BITS)
+  ) u_wr_gray_sync (
+    .clk   (pclk),
+    .rst_n (rst_cross_apb_n),
+    .d     (wr_gray),
+    .q     (wr_gray_sync)
+  );
+
+  // The head word moves into the output register as soon as the synchronized write pointer shows it.
+  assign rd_fetch = (rd_gray != wr_gray_sync) & (~rd_valid | rd_pop);
+  assign rd_bin_next = rd_bin + 1'b1;
+
+  always_ff @(posedge pclk or negedge rst_cross_apb_n) begin
+    if (!rst_cross_apb_n) begin
+      rd_bin <= '0;
+      rd_gray <= '0;
+      rd_valid <= 1'b0;
+    end else if (rd_fetch) begin
+      rd_bin <= rd_bin_next;
+      rd_gray <= to_gray(rd_bin_next);
+      rd_valid <= 1'b1;
+    end else if (rd_pop) begin
+      rd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (rd_fetch) begin
+      rd_word <= mem[rd_bin[PTR_BITS-2:0]];
+    end
+  end
+
 endmodule

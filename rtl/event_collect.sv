@@ -21,6 +21,174 @@ module event_collect
   output event_t               wr_word,
   input  logic                 wr_ready
 );
-  assign wr_valid = 1'b0;
-  assign wr_word = '0;
+
+  // Kinds of pending event, in the order of the event word.
+  localparam int KIND_INC   = 4;
+  localparam int KIND_DEC   = 3;
+  localparam int KIND_NDF   = 2;
+  localparam int KIND_SLIP  = 1;
+  localparam int KIND_ALARM = 0;
+  localparam int KINDS      = 5;
+
+  localparam int PARITY_SLOT = VT_COUNT;   // the scanner's last slot carries the parity count
+  localparam int COUNT_BITS  = 7;
+
+  // INPUT REGISTERS
+  logic                 dm_event;
+  logic [1:0]           dm_lane_q;
+  logic [4:0]           dm_ds1_q;
+  logic [KINDS-1:0]     dm_kinds;
+  logic [STS_COUNT-1:0] slip_valid_q;
+  logic [4:0]           slip_ds1_q [STS_COUNT];
+  logic                 par_err_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dm_event <= 1'b0;
+      dm_kinds <= '0;
+      slip_valid_q <= '0;
+      par_err_q <= 1'b0;
+    end else begin
+      dm_event <= dm_valid;
+      dm_kinds <= dm_valid ? {dm_inc, dm_dec, dm_ndf, 1'b0, dm_alarm} : '0;
+      slip_valid_q <= slip_valid;
+      par_err_q <= par_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dm_lane_q <= dm_lane;
+    dm_ds1_q <= dm_ds1;
+    slip_ds1_q <= slip_ds1;
+  end
+
+  // NEW EVENTS PER VT
+  logic [KINDS-1:0] set_kinds [VT_COUNT];
+
+  always_comb begin
+    for (int t = 0; t < VT_COUNT; t++) begin
+      set_kinds[t] = '0;
+      if (dm_event && dm_lane_q == 2'(t / VT_PER_STS) && dm_ds1_q == 5'(t % VT_PER_STS)) begin
+        set_kinds[t] = dm_kinds;
+      end
+      if (slip_valid_q[t / VT_PER_STS] && slip_ds1_q[t / VT_PER_STS] == 5'(t % VT_PER_STS)) begin
+        set_kinds[t][KIND_SLIP] = 1'b1;
+      end
+    end
+  end
+
+  // SCANNER
+  logic [6:0]            scan_slot;
+  logic                  capture;
+  logic                  cap_valid;
+  logic [6:0]            cap_vt;
+  logic [KINDS-1:0]      cap_kinds;
+  logic [COUNT_BITS-1:0] cap_count;
+  logic                  sent;
+  logic [KINDS-1:0]      pending [VT_COUNT];
+  logic [COUNT_BITS-1:0] parity_pending;
+  logic [KINDS-1:0]      slot_kinds;
+
+  assign capture = ~cap_valid | wr_ready;
+  assign sent = cap_valid & wr_ready;
+
+  always_ff @(posedge clk or negedge rst_cross_core_n) begin
+    if (!rst_cross_core_n) begin
+      scan_slot <= '0;
+    end else if (capture) begin
+      scan_slot <= (scan_slot == 7'(PARITY_SLOT)) ? '0 : scan_slot + 1'b1;
+    end
+  end
+
+  always_comb begin
+    slot_kinds = '0;
+    for (int t = 0; t < VT_COUNT; t++) begin
+      if (scan_slot == 7'(t)) begin
+        slot_kinds = pending[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_cross_core_n) begin
+    if (!rst_cross_core_n) begin
+      cap_valid <= 1'b0;
+    end else if (capture) begin
+      cap_valid <= (scan_slot == 7'(PARITY_SLOT)) ? (parity_pending != '0) : (slot_kinds != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      cap_vt <= (scan_slot == 7'(PARITY_SLOT)) ? EVENT_VT_GLOBAL : scan_slot;
+      cap_kinds <= slot_kinds;
+      cap_count <= parity_pending;
+    end
+  end
+
+  // PENDING FLAGS
+  // A set in the cycle of the send wins over the clear, so that event is reported again.
+  // The alarm flags come out of reset set, so the register file learns every VT's alarm state.
+  for (genvar t = 0; t < VT_COUNT; t++) begin : g_pending
+    logic [KINDS-1:0] clear_kinds;
+
+    assign clear_kinds = (sent && cap_vt == 7'(t)) ? cap_kinds : '0;
+
+    always_ff @(posedge clk or negedge rst_cross_core_n) begin
+      if (!rst_cross_core_n) begin
+        pending[t] <= KINDS'(1 << KIND_ALARM);
+      end else begin
+        pending[t] <= (pending[t] & ~clear_kinds) | set_kinds[t];
+      end
+    end
+  end
+
+  // PARITY COUNT
+  logic [COUNT_BITS-1:0] parity_sent;
+  logic [COUNT_BITS:0]   parity_sum;
+
+  assign parity_sent = (sent && cap_vt == EVENT_VT_GLOBAL) ? cap_count : '0;
+  assign parity_sum = {1'b0, parity_pending - parity_sent} + par_err_q;
+
+  always_ff @(posedge clk or negedge rst_cross_core_n) begin
+    if (!rst_cross_core_n) begin
+      parity_pending <= '0;
+    end else begin
+      parity_pending <= parity_sum[COUNT_BITS] ? '1 : parity_sum[COUNT_BITS-1:0];
+    end
+  end
+
+  // EVENT WORD
+  // The alarm state is taken as the word leaves, so it is never older than the alarm flag it clears.
+  logic alarm_lop;
+  logic alarm_ais;
+
+  always_comb begin
+    alarm_lop = 1'b0;
+    alarm_ais = 1'b0;
+    for (int t = 0; t < VT_COUNT; t++) begin
+      if (cap_vt == 7'(t)) begin
+        alarm_lop = vt_lop[t];
+        alarm_ais = vt_ais[t];
+      end
+    end
+  end
+
+  assign wr_valid = cap_valid;
+
+  always_comb begin
+    wr_word.vt = cap_vt;
+    if (cap_vt == EVENT_VT_GLOBAL) begin
+      {wr_word.ptr_inc, wr_word.ptr_dec, wr_word.ndf, wr_word.slip,
+       wr_word.alarm_report, wr_word.lop, wr_word.ais} = cap_count;
+    end else begin
+      wr_word.ptr_inc = cap_kinds[KIND_INC];
+      wr_word.ptr_dec = cap_kinds[KIND_DEC];
+      wr_word.ndf = cap_kinds[KIND_NDF];
+      wr_word.slip = cap_kinds[KIND_SLIP];
+      wr_word.alarm_report = cap_kinds[KIND_ALARM];
+      wr_word.lop = alarm_lop;
+      wr_word.ais = alarm_ais;
+    end
+  end
+
 endmodule
