@@ -45,7 +45,7 @@ $(FLOW_DIR)/check.pass: $(FLOW_DIR)/6_resize.db scripts/check_floorplan.tcl flow
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/6_resize.def \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_placed.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/check_placed.log; exit 1; }
-	@tail -1 $(FLOW_DIR)/check_floorplan.log $(FLOW_DIR)/check_placed.log
+	@tail -q -n 1 $(FLOW_DIR)/check_floorplan.log $(FLOW_DIR)/check_placed.log
 	touch $@
 
 # A floorplan with a turned macro, a cell in a halo, misplaced pins, wrong

@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 global_placement -timing_driven -density $place_density -random_seed $place_seed \
   -keep_resize_below_overflow 0
 estimate_parasitics -placement
-timing_summary "global placement"
+timing_summary "global placement, before repair"
 
 # REGION DENSITY
 # Regions follow the macro columns: the pin channels between macros, the
@@ -74,17 +74,32 @@ foreach blockage [$block getBlockages] {
   lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# A scan flop counts at the area of the flop it replaced, so that the limit
+# applies to the density at synthesis.
+set db [ord::get_db]
+set synthesis_area {}
+foreach pair $scan_map {
+  lassign $pair plain scan
+  set master [$db findMaster $plain]
+  dict set synthesis_area $scan [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set synthesis $area
+  if {[dict exists $synthesis_area [$master getName]]} {
+    set synthesis [dict get $synthesis_area [$master getName]]
+  }
   lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-    [expr {double([$master getWidth]) * [$master getHeight]}]]
+    $area $synthesis]
 }
 
 set report [open $build_dir/region_density.rpt w]
-puts $report [format "%-34s %10s %10s %8s" region "cells um2" "rows um2" density]
+puts $report [format "%-34s %10s %10s %10s %10s" region "rows um2" "cells um2" synthesis "with scan"]
 set worst 0.0
 foreach {name box} $regions {
   lassign $box x0 y0 x1 y1
@@ -98,19 +113,22 @@ foreach {name box} $regions {
     }
   }
   set used 0.0
+  set synthesis 0.0
   foreach cell $cells {
-    lassign $cell x y area
+    lassign $cell x y area synthesis_cell
     if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
       set used [expr {$used + $area}]
+      set synthesis [expr {$synthesis + $synthesis_cell}]
     }
   }
-  set density [expr {$free > 0 ? $used / $free : 0.0}]
+  set density [expr {$free > 0 ? $synthesis / $free : 0.0}]
+  set scan_density [expr {$free > 0 ? $used / $free : 0.0}]
   set worst [expr {max($worst, $density)}]
   set flag [expr {$density > $region_density_limit ? "over" : ""}]
-  puts $report [format "%-34s %10.0f %10.0f %7.1f%% %s" $name \
-    [expr {$used / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] [expr {100 * $density}] $flag]
+  puts $report [format "%-34s %10.0f %10.0f %9.1f%% %9.1f%% %s" $name [expr {$free / $dbu / $dbu}] \
+    [expr {$used / $dbu / $dbu}] [expr {100 * $density}] [expr {100 * $scan_density}] $flag]
 }
-puts $report [format "limit %.0f%%, worst region %.1f%%" [expr {100 * $region_density_limit}] [expr {100 * $worst}]]
+puts $report [format "limit %.0f%% at synthesis, worst region %.1f%%" [expr {100 * $region_density_limit}] [expr {100 * $worst}]]
 close $report
 puts [read [open $build_dir/region_density.rpt]]
 

@@ -88,7 +88,7 @@ set macro_strap_pitch 14.0
 # PLACEMENT
 set signal_layers Metal1-Metal5
 set clock_layers Metal2-Metal5
-set place_density 0.62
+set place_density 0.58
 set place_seed 1
 set region_density_limit 0.60
 
@@ -110,3 +110,4 @@ set scan_sync_first {stage1}            ;# first flop of sync_2ff and reset_sync
 # REPAIR
 set setup_margin 0.0
 set max_utilization 80
+set report_slack 1.5                    ;# endpoints under this slack go into the unit report
