@@ -23,9 +23,6 @@ module m23_mux (
   logic       parity_run;    // information bits of this M-frame so far
   logic       parity_bit;    // P and CP of this M-frame
   logic [3:0] frame_index;   // M-frames since reset, modulo 16
-  logic       x_bit;
-  logic       feac_bit;
-  logic       febe_bit;
 
   // BYTE QUEUE
   logic [7:0] queue_entry [2];
@@ -46,8 +43,8 @@ module m23_mux (
   logic line_bit;
   logic ds2_selected;
   logic push;
-  logic [3:0] next_index;
   logic feac_pattern;
+  logic feac_bit;
 
   // ENGINE CONTROL
   // The engine only stops when both entries hold complete bytes, because the worst case of
@@ -65,11 +62,13 @@ module m23_mux (
                     && (block_bit <= 7'd7)
                     && (tributary == subframe);
 
+  // The lane settings are read as each bit is built, so a change reaches the line within the two
+  // queued bytes, and the bits of one M-frame can straddle it.
   always_comb begin
     case (block)
       3'd0: begin
         case (subframe)
-          3'd0, 3'd1: overhead_value = x_bit;
+          3'd0, 3'd1: overhead_value = cfg_x;
           3'd2, 3'd3: overhead_value = parity_bit;
           3'd5:       overhead_value = 1'b1;
           default:    overhead_value = 1'b0;
@@ -81,7 +80,7 @@ module m23_mux (
         case (subframe)
           3'd0:    overhead_value = (block != 3'd6) || feac_bit;
           3'd2:    overhead_value = parity_bit;
-          3'd3:    overhead_value = febe_bit;
+          3'd3:    overhead_value = !cfg_febe_force;
           default: overhead_value = 1'b1;
         endcase
       end
@@ -144,10 +143,8 @@ module m23_mux (
   end
 
   // FEAC PATTERN
-  assign next_index = frame_index + 4'd1;
-
   always_comb begin
-    case (next_index)
+    case (frame_index)
       4'd8, 4'd15: feac_pattern = 1'b0;
       4'd9:        feac_pattern = cfg_feac_code[0];
       4'd10:       feac_pattern = cfg_feac_code[1];
@@ -159,25 +156,19 @@ module m23_mux (
     endcase
   end
 
-  // PARITY AND FRAME SETTINGS
-  // The lane settings are sampled once per M-frame, with its last bit, so that X1 and X2 and the
-  // three FEBE bits always agree. The reset values equal the unloaded shadow.
+  assign feac_bit = !cfg_feac_en || feac_pattern;
+
+  // PARITY AND FRAME COUNT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_run  <= 1'b0;
       parity_bit  <= 1'b0;
       frame_index <= '0;
-      x_bit       <= 1'b1;
-      feac_bit    <= 1'b1;
-      febe_bit    <= 1'b1;
     end else if (step) begin
       if (frame_end) begin
         parity_run  <= 1'b0;
         parity_bit  <= parity_run ^ line_bit;
-        frame_index <= next_index;
-        x_bit       <= cfg_x;
-        feac_bit    <= !cfg_feac_en || feac_pattern;
-        febe_bit    <= !cfg_febe_force;
+        frame_index <= frame_index + 4'd1;
       end else if (!overhead) begin
         parity_run <= parity_run ^ line_bit;
       end
