@@ -72,38 +72,61 @@ module drop_rx
   logic [STS_COUNT-1:0] v1_seen;
   logic [STS_COUNT-1:0] last_unmarked;          // last SPE byte was seen and carried no marker
 
-  logic [6:0] current_column;
-  logic [3:0] current_row;
-  logic [1:0] current_frame;
-  logic       current_j1_seen;
-  logic       current_v1_seen;
-  logic       current_last_unmarked;
+  // STATE SELECT
+  // The state of the byte's STS-1 is registered before it is updated, to keep the select mux out of
+  // the update path. Valid bytes are seven cycles apart, so the write-back lands before the next read.
+  logic       select_valid;
+  logic       select_spe;
+  logic [1:0] select_sts;
+  logic       select_marker;
+  logic [7:0] select_data;
+  logic       select_par_err;
+  logic [6:0] select_column;
+  logic [3:0] select_row;
+  logic [1:0] select_frame;
+  logic       select_j1_seen;
+  logic       select_v1_seen;
+  logic       select_last_unmarked;
 
-  always_comb begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_spe   <= 1'b0;
+    end else begin
+      select_valid <= pin_valid;
+      select_spe   <= pin_valid & pin_spe & c1_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_sts     <= sts;
+    select_marker  <= pin_marker;
+    select_data    <= pin_data;
+    select_par_err <= ~^{pin_data, pin_par};
     case (sts)
       2'd1: begin
-        current_column        = column[1];
-        current_row           = row[1];
-        current_frame         = frame[1];
-        current_j1_seen       = j1_seen[1];
-        current_v1_seen       = v1_seen[1];
-        current_last_unmarked = last_unmarked[1];
+        select_column        <= column[1];
+        select_row           <= row[1];
+        select_frame         <= frame[1];
+        select_j1_seen       <= j1_seen[1];
+        select_v1_seen       <= v1_seen[1];
+        select_last_unmarked <= last_unmarked[1];
       end
       2'd2: begin
-        current_column        = column[2];
-        current_row           = row[2];
-        current_frame         = frame[2];
-        current_j1_seen       = j1_seen[2];
-        current_v1_seen       = v1_seen[2];
-        current_last_unmarked = last_unmarked[2];
+        select_column        <= column[2];
+        select_row           <= row[2];
+        select_frame         <= frame[2];
+        select_j1_seen       <= j1_seen[2];
+        select_v1_seen       <= v1_seen[2];
+        select_last_unmarked <= last_unmarked[2];
       end
       default: begin
-        current_column        = column[0];
-        current_row           = row[0];
-        current_frame         = frame[0];
-        current_j1_seen       = j1_seen[0];
-        current_v1_seen       = v1_seen[0];
-        current_last_unmarked = last_unmarked[0];
+        select_column        <= column[0];
+        select_row           <= row[0];
+        select_frame         <= frame[0];
+        select_j1_seen       <= j1_seen[0];
+        select_v1_seen       <= v1_seen[0];
+        select_last_unmarked <= last_unmarked[0];
       end
     endcase
   end
@@ -118,22 +141,21 @@ module drop_rx
   logic [1:0] new_frame;
   logic       new_j1_seen;
   logic       new_v1_seen;
-  logic       spe_byte;
 
   always_comb begin
-    if (current_column == LAST_COLUMN) begin
+    if (select_column == LAST_COLUMN) begin
       step_column = 7'd1;
-      step_row    = (current_row == LAST_ROW) ? 4'd1 : current_row + 4'd1;
+      step_row    = (select_row == LAST_ROW) ? 4'd1 : select_row + 4'd1;
     end else begin
-      step_column = current_column + 7'd1;
-      step_row    = current_row;
+      step_column = select_column + 7'd1;
+      step_row    = select_row;
     end
   end
 
   // Until J1 is found the column count means nothing, so the first marker that follows an
   // unmarked SPE byte is taken as J1. That marker can't be V1, which always follows J1.
-  assign is_j1 = pin_marker & (current_j1_seen ? step_column == 7'd1 : current_last_unmarked);
-  assign is_v1 = pin_marker & current_j1_seen & step_column == 7'd2 & step_row == 4'd1;
+  assign is_j1 = select_marker & (select_j1_seen ? step_column == 7'd1 : select_last_unmarked);
+  assign is_v1 = select_marker & select_j1_seen & step_column == 7'd2 & step_row == 4'd1;
 
   always_comb begin
     new_column = is_j1 ? 7'd1 : step_column;
@@ -141,15 +163,14 @@ module drop_rx
     if (is_v1) begin
       new_frame = 2'd0;
     end else if (new_column == 7'd1 && new_row == 4'd1) begin
-      new_frame = current_frame + 2'd1;
+      new_frame = select_frame + 2'd1;
     end else begin
-      new_frame = current_frame;
+      new_frame = select_frame;
     end
   end
 
-  assign new_j1_seen = current_j1_seen | is_j1;
-  assign new_v1_seen = current_v1_seen | is_v1;
-  assign spe_byte = pin_valid & pin_spe & c1_seen;
+  assign new_j1_seen = select_j1_seen | is_j1;
+  assign new_v1_seen = select_v1_seen | is_v1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,13 +182,13 @@ module drop_rx
       j1_seen       <= '0;
       v1_seen       <= '0;
       last_unmarked <= '0;
-    end else if (spe_byte) begin
-      column[sts]        <= new_column;
-      row[sts]           <= new_row;
-      frame[sts]         <= new_frame;
-      j1_seen[sts]       <= new_j1_seen;
-      v1_seen[sts]       <= new_v1_seen;
-      last_unmarked[sts] <= ~pin_marker;
+    end else if (select_spe) begin
+      column[select_sts]        <= new_column;
+      row[select_sts]           <= new_row;
+      frame[select_sts]         <= new_frame;
+      j1_seen[select_sts]       <= new_j1_seen;
+      v1_seen[select_sts]       <= new_v1_seen;
+      last_unmarked[select_sts] <= ~select_marker;
     end
   end
 
@@ -185,15 +206,15 @@ module drop_rx
     if (!rst_n) begin
       byte_valid <= 1'b0;
     end else begin
-      byte_valid <= pin_valid;
+      byte_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    byte_data    <= pin_data;
-    byte_par_err <= ~^{pin_data, pin_par};
-    byte_sts     <= sts;
-    byte_live    <= spe_byte & new_j1_seen & new_v1_seen;
+    byte_data    <= select_data;
+    byte_par_err <= select_par_err;
+    byte_sts     <= select_sts;
+    byte_live    <= select_spe & new_j1_seen & new_v1_seen;
     byte_column  <= new_column;
     byte_row     <= new_row;
     byte_frame   <= new_frame;

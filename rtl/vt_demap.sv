@@ -66,9 +66,34 @@ module vt_demap
     c2_copies:       2'd0
   };
 
-  // STAGE 1: TRIBUTARY AND VC-11 POSITION
+  // STAGE 0: INPUT REGISTERS AND READ SELECT
+  logic                s0_valid;
+  logic [1:0]          s0_lane;
+  logic [4:0]          s0_ds1;
+  logic [7:0]          s0_data;
+  logic [6:0]          s0_pos;
+  logic [VT_COUNT-1:0] s0_select;     // one-hot entry to read
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= rx_valid & rx_vt_byte;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_lane <= rx_sts;
+    s0_ds1  <= rx_vt;
+    s0_data <= rx_data;
+    s0_pos  <= rx_pos;
+    for (int t = 0; t < VT_COUNT; t++) begin
+      s0_select[t] <= rx_sts == 2'(t / VT_PER_STS) && rx_vt == 5'(t % VT_PER_STS);
+    end
+  end
+
+  // STAGE 1: VC-11 POSITION
   logic       s1_valid;
-  logic [6:0] s1_index;
   logic [1:0] s1_lane;
   logic [4:0] s1_ds1;
   logic [7:0] s1_data;
@@ -80,27 +105,18 @@ module vt_demap
   logic       s1_after_v3;
   logic       s1_v4;
 
-  logic [6:0] lane_base;
   logic [6:0] q;
-
-  always_comb begin
-    case (rx_sts)
-      2'd1:    lane_base = 7'd28;
-      2'd2:    lane_base = 7'd56;
-      default: lane_base = 7'd0;
-    endcase
-  end
 
   // V3 takes the place of q = 26 in a decrement superframe, so it shares the offset of the bytes before it.
   always_comb begin
-    if (rx_pos < 7'd27) begin
-      q = rx_pos + 7'd77;
-    end else if (rx_pos < 7'd55) begin
-      q = rx_pos - 7'd28;
-    end else if (rx_pos < 7'd81) begin
-      q = rx_pos - 7'd29;
+    if (s0_pos < 7'd27) begin
+      q = s0_pos + 7'd77;
+    end else if (s0_pos < 7'd55) begin
+      q = s0_pos - 7'd28;
+    end else if (s0_pos < 7'd81) begin
+      q = s0_pos - 7'd29;
     end else begin
-      q = rx_pos - 7'd30;
+      q = s0_pos - 7'd30;
     end
   end
 
@@ -108,22 +124,21 @@ module vt_demap
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= rx_valid & rx_vt_byte;
+      s1_valid <= s0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_index    <= lane_base + {2'd0, rx_vt};
-    s1_lane     <= rx_sts;
-    s1_ds1      <= rx_vt;
-    s1_data     <= rx_data;
+    s1_lane     <= s0_lane;
+    s1_ds1      <= s0_ds1;
+    s1_data     <= s0_data;
     s1_q        <= q;
     s1_q_wrap   <= q + 7'd104;
-    s1_v1       <= rx_pos == 7'd0;
-    s1_v2       <= rx_pos == 7'd27;
-    s1_v3       <= rx_pos == 7'd54;
-    s1_after_v3 <= rx_pos == 7'd55;
-    s1_v4       <= rx_pos == 7'd81;
+    s1_v1       <= s0_pos == 7'd0;
+    s1_v2       <= s0_pos == 7'd27;
+    s1_v3       <= s0_pos == 7'd54;
+    s1_after_v3 <= s0_pos == 7'd55;
+    s1_v4       <= s0_pos == 7'd81;
   end
 
   // VT STATE ENTRIES
@@ -155,19 +170,28 @@ module vt_demap
     assign vt_ais[t] = state.ais;
   end
 
-  // STAGE 2: STATE READ
-  vt_state_t read_state;
+  // STATE READ
+  // The 84:1 read is split over two stages, a 28:1 AND-OR in each lane from registered one-hot selects
+  // and then an OR of the lanes, because the entries are spread along the drop receiver's band.
+  vt_state_t lane_read [STS_COUNT];
+  vt_state_t s1_lane_state [STS_COUNT];
 
   always_comb begin
-    read_state = '0;
-    for (int t = 0; t < VT_COUNT; t++) begin
-      read_state = read_state | (entry[t] & {$bits(vt_state_t){s1_index == 7'(t)}});
+    for (int l = 0; l < STS_COUNT; l++) begin
+      lane_read[l] = '0;
+      for (int v = 0; v < VT_PER_STS; v++) begin
+        lane_read[l] = lane_read[l] | (entry[VT_PER_STS * l + v] & {$bits(vt_state_t){s0_select[VT_PER_STS * l + v]}});
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    s1_lane_state <= lane_read;
+  end
+
+  // STAGE 2
   logic       s2_valid;
   vt_state_t  s2_state;
-  logic [6:0] s2_index;
   logic [1:0] s2_lane;
   logic [4:0] s2_ds1;
   logic [7:0] s2_data;
@@ -188,8 +212,7 @@ module vt_demap
   end
 
   always_ff @(posedge clk) begin
-    s2_state    <= read_state;
-    s2_index    <= s1_index;
+    s2_state    <= s1_lane_state[0] | s1_lane_state[1] | s1_lane_state[2];
     s2_lane     <= s1_lane;
     s2_ds1      <= s1_ds1;
     s2_data     <= s1_data;
@@ -255,7 +278,6 @@ module vt_demap
   // STAGE 3
   logic       s3_valid;
   vt_state_t  s3_state;
-  logic [6:0] s3_index;
   logic [1:0] s3_lane;
   logic [4:0] s3_ds1;
   logic [7:0] s3_data;
@@ -285,7 +307,6 @@ module vt_demap
 
   always_ff @(posedge clk) begin
     s3_state          <= s2_state;
-    s3_index          <= s2_index;
     s3_lane           <= s2_lane;
     s3_ds1            <= s2_ds1;
     s3_data           <= s2_data;
@@ -453,7 +474,6 @@ module vt_demap
 
   // STAGE 4: WRITE-BACK AND OUTPUTS
   vt_state_t next_state;
-  logic [6:0] s4_index;
   logic       s4_valid;
 
   always_comb begin
@@ -486,7 +506,6 @@ module vt_demap
 
   always_ff @(posedge clk) begin
     s4_state <= next_state;
-    s4_index <= s3_index;
     dm_lane  <= s3_lane;
     dm_ds1   <= s3_ds1;
     dm_bits  <= (carries_data && in_norm) ? extract_bits : 8'd0;
@@ -496,7 +515,7 @@ module vt_demap
   assign dm_valid = s4_valid;
 
   for (genvar t = 0; t < VT_COUNT; t++) begin : g_write
-    assign entry_write[t] = s4_valid && s4_index == 7'(t);
+    assign entry_write[t] = s4_valid && dm_lane == 2'(t / VT_PER_STS) && dm_ds1 == 5'(t % VT_PER_STS);
   end
 
 endmodule
