@@ -1,5 +1,5 @@
 set tools [file dirname [file normalize [info script]]]
-foreach name {EQ_NETLIST EQ_REF EQ_HINTS EQ_DIR EQ_TOP EQ_LIBS EQ_REMOVED_PORTS EQ_CONSTANTS EQ_CLOCKS EQ_IGNORED EQ_BUDGET_S EQ_THREADS EQCHECK} {
+foreach name {EQ_NETLIST EQ_REF EQ_HINTS EQ_DIR EQ_TOP EQ_LIBS EQ_REMOVED_PORTS EQ_CONSTANTS EQ_CLOCKS EQ_IGNORED EQ_BUDGET_S EQ_THREADS EQ_GOLDEN_X EQ_FINDINGS EQCHECK} {
     set [string tolower $name] $env($name)
 }
 
@@ -18,6 +18,22 @@ if {[file isdirectory $eq_hints]} {
     file copy $eq_hints $work/in/hints
 }
 
+# UNDEFINED VALUES
+# As 'gatesyn help ref' asks, an x, undriven net or full or parallel case of the RTL lets the netlist
+# take any value there. Each such finding is listed, so that it can be cured in the RTL.
+if {$eq_golden_x eq "auto"} {
+    set channel [open $eq_findings]
+    set findings [read $channel]
+    close $channel
+    set undefined [regexp -all -inline -line {^(?:x|undriven|full_case|parallel_case) .*$} $findings]
+    set reads [regexp -all -inline -line {^warning .*can pass the end.*$} $findings]
+    foreach line [concat $undefined $reads] {
+        puts "reference finding: $line"
+    }
+    set eq_golden_x [expr {[llength $undefined] ? "dont_care" : "free"}]
+    puts "golden_x: $eq_golden_x"
+}
+
 # JOB
 proc yaml_list {items} {
     return "\[[join [lmap item $items { string cat ' $item ' }] {, }]\]"
@@ -32,7 +48,7 @@ set job [list \
     "verilog_design2_top: '$eq_top'" \
     "liberty_files: [yaml_list $eq_libs]" \
     "mode: replace" \
-    "golden_x: free" \
+    "golden_x: $eq_golden_x" \
     "coarse_cells: true" \
     "clock: [yaml_list $eq_clocks]" \
     "control_rule: off" \
@@ -55,10 +71,11 @@ close $channel
 # RUN
 # Only exit 0 is a pass: 1 is a difference, 2 no answer within the budget, 3 to 5 a refused input.
 cd $work
+set start [clock seconds]
 set status [catch {exec $eqcheck --config job.yaml >@ stdout 2>@ stderr} result options]
 if {$status} {
     set code [lindex [dict get $options -errorcode] end]
     puts stderr "equivalence of $eq_netlist: not proved (exit $code), see $work/eqcheck.log"
     exit 1
 }
-puts "equivalence of $eq_netlist: proved"
+puts "equivalence of $eq_netlist: proved in [expr {[clock seconds] - $start}] s"

@@ -27,7 +27,7 @@ set_keep_hierarchy -all -across
 # DESIGN
 read_rtl -top $top {*}$env(SYNTH_FILES)
 # The constraints name inner registers by this separator while the units are modules.
-set hierarchy_separator /
+set unit_separator /
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # The clock gates are instantiated through their wrapper; an always-enabled one would be removed otherwise.

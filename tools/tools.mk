@@ -54,8 +54,11 @@ EQ_CONSTANTS := scan_en:0
 EQ_CLOCKS := clk pclk
 EQ_PHYSICAL_CELLS := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
 EQ_BUDGET_S ?= 1800
+# auto takes dont_care where the reference's findings name an x of the RTL (a read past the end of a
+# vector, say), which may then be any value in the netlist, as sign-off also takes it; else free.
+EQ_GOLDEN_X ?= auto
 EQ_SCRIPTS := tools/tools.mk tools/eqcheck.tcl tools/remove_ports.tcl
-EQ_SETTINGS = $(EQ_REMOVED_PORTS) $(EQ_CONSTANTS) $(EQ_CLOCKS) $(EQ_PHYSICAL_CELLS) $(EQ_BUDGET_S) \
+EQ_SETTINGS = $(EQ_REMOVED_PORTS) $(EQ_CONSTANTS) $(EQ_CLOCKS) $(EQ_PHYSICAL_CELLS) $(EQ_BUDGET_S) $(EQ_GOLDEN_X) \
               $(shell $(GATESYN) --version) $(shell $(EQCHECK) --version)
 
 $(EQ_DIR)/ref/inputs.sha256: FORCE
@@ -74,7 +77,7 @@ eq_netlist = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(1).v)
 .SECONDEXPANSION:
 .PRECIOUS: $(EQ_DIR)/%/inputs.sha256 $(EQ_DIR)/%/pass
 $(EQ_DIR)/%/inputs.sha256: $$(call eq_netlist,$$*) $(EQ_DIR)/ref/ref.v FORCE
-	@$(call content_stamp,$(call eq_netlist,$*) $(EQ_DIR)/ref/ref.v $(EQ_DIR)/ref/inputs.sha256,$*)
+	@$(call content_stamp,$(call eq_netlist,$*) $(EQ_DIR)/ref/ref.v $(EQ_DIR)/ref/inputs.sha256,$* $(EQ_GOLDEN_X))
 
 $(EQ_DIR)/%/pass: $(EQ_DIR)/%/inputs.sha256
 	rm -f $@
@@ -83,7 +86,7 @@ $(EQ_DIR)/%/pass: $(EQ_DIR)/%/inputs.sha256
 	EQ_REMOVED_PORTS='$(EQ_REMOVED_PORTS)' EQ_CONSTANTS='$(EQ_CONSTANTS)' EQ_CLOCKS='$(EQ_CLOCKS)' \
 	EQ_IGNORED='$(if $(filter synth,$*),,$(EQ_PHYSICAL_CELLS))' EQ_BUDGET_S='$(EQ_BUDGET_S)' \
 	EQ_THREADS='$(TOOL_THREADS)' EQCHECK='$(EQCHECK)' \
-	$(TCLSH) tools/eqcheck.tcl
+	EQ_GOLDEN_X='$(EQ_GOLDEN_X)' EQ_FINDINGS='$(EQ_DIR)/ref/findings.txt' $(TCLSH) tools/eqcheck.tcl
 	touch $@
 
 # A netlist with one inverted output must fail the check.
@@ -97,7 +100,7 @@ eqcheck-fault: $(SYNTH_NETLIST) $(EQ_DIR)/ref/ref.v
 	   EQ_DIR='$(EQ_DIR)/fault/job' EQ_TOP='$(DESIGN_TOP)' EQ_LIBS='$(CELL_LIB) $(MACRO_LIBS)' \
 	   EQ_REMOVED_PORTS='$(EQ_REMOVED_PORTS)' EQ_CONSTANTS='$(EQ_CONSTANTS)' EQ_CLOCKS='$(EQ_CLOCKS)' \
 	   EQ_IGNORED='' EQ_BUDGET_S='$(EQ_BUDGET_S)' EQ_THREADS='$(TOOL_THREADS)' EQCHECK='$(EQCHECK)' \
-	   $(TCLSH) tools/eqcheck.tcl; then echo "the faulty netlist passed"; exit 1; fi
+	   EQ_GOLDEN_X='$(EQ_GOLDEN_X)' EQ_FINDINGS='$(EQ_DIR)/ref/findings.txt' $(TCLSH) tools/eqcheck.tcl; then echo "the faulty netlist passed"; exit 1; fi
 	@echo "the faulty netlist failed, as it must"
 
 .PHONY: eqcheck-fault
