@@ -99,14 +99,7 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "asynchronous reset pins, released into each domain through reset_sync; the crossing synchronizers take both through an AND"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "presetn"]
-reason = "scan_mode bypasses the reset synchronizers and the tester holds both resets high while it shifts"
-
-# Draft until the crossings check has run on a placed layout: names as the synthesized netlist gives
-# them, where a register instance ends in '$' and its cell kind.
+# Names as the netlist gives them, where a register instance ends in '$' and its cell kind.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.req$*", "u_config.ack$*", "u_config.unloaded$*", "u_event_fifo.wr_gray[*", "u_event_fifo.rd_gray[*"]
@@ -122,8 +115,19 @@ scheme = "qualified"
 from = ["u_config.hold_addr*", "u_config.hold_data*", "u_config.hold_last*"]
 reason = "held on pclk from the request toggle until the acknowledge returns; the core loads them when the synchronized request changes"
 
-# Draft until the chains are stitched: the scan outputs are tied low in the RTL.
+# STRUCTURE
+
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the scan chains drive scan_out only after stitching in the layout flow"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that scan stitching puts where a chain passes between clk and pclk registers"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB registers are 32-bit words, so the byte address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register of the map has a writable bit above bit 8"
