@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# A fault case overrides some settings, and the flow must then stop.
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+  source $::env(FLOW_OVERRIDES)
+}
+
 proc read_kit {} {
   global tech_lef cell_lef sram_dir macro_cells slow_libs threads
   set_thread_count $threads

@@ -11,7 +11,8 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(first
 define flow_stage
 @mkdir -p $(FLOW_DIR)
 @start=$$(date +%s); \
-$(FLOW_ENV) $(call layout_run,flow/$(1).tcl,$(FLOW_DIR)/$(1).log); \
+$(FLOW_ENV) $(call layout_run,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) \
+  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }; \
 echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
 endef
 
@@ -51,12 +52,30 @@ $(FLOW_DIR)/check.pass: $(FLOW_DIR)/6_resize.db scripts/check_floorplan.tcl flow
 # A floorplan with a turned macro, a cell in a halo, misplaced pins, wrong
 # settings and no chains must fail the check.
 check-floorplan-fault:
+	@mkdir -p $(FLOW_DIR)
 	if CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_faults.def \
 	   CHECK_SETTINGS=tests/cases/floorplan_faults_settings.tcl \
 	   $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_fault.log 2>&1; then \
 	  cat $(FLOW_DIR)/check_fault.log; echo "the faulty floorplan passed"; exit 1; fi
 	@grep '^FAIL' $(FLOW_DIR)/check_fault.log
 	@echo "the faulty floorplan failed, as it must"
+
+# A constraint that matches nothing must stop the floorplan, and a macro
+# supply pin left off its net must stop the power grid.
+flow-faults: check-floorplan-fault $(SYNTH_NETLIST)
+	rm -rf $(FLOW_DIR)/fault_sdc $(FLOW_DIR)/fault_supply
+	mkdir -p $(FLOW_DIR)/fault_sdc $(FLOW_DIR)/fault_supply
+	if $(FLOW_ENV) FLOW_BUILD=$(FLOW_DIR)/fault_sdc FLOW_SDC=tests/cases/unmatched_constraint.sdc \
+	   $(call layout_run,flow/floorplan.tcl,$(FLOW_DIR)/fault_sdc/floorplan.log); then \
+	  echo "an unmatched constraint passed"; exit 1; fi
+	grep 'match nothing' $(FLOW_DIR)/fault_sdc/floorplan.log
+	if $(FLOW_ENV) FLOW_BUILD=$(FLOW_DIR)/fault_supply FLOW_OVERRIDES=tests/cases/supply_open_settings.tcl \
+	   sh -c '$(call layout_run,flow/floorplan.tcl,$(FLOW_DIR)/fault_supply/floorplan.log) && \
+	          $(call layout_run,flow/scan_replace.tcl,$(FLOW_DIR)/fault_supply/scan_replace.log) && \
+	          $(call layout_run,flow/pdn.tcl,$(FLOW_DIR)/fault_supply/pdn.log)'; then \
+	  echo "an open supply pin passed"; exit 1; fi
+	grep 'not on their supply net' $(FLOW_DIR)/fault_supply/pdn.log
+	@echo "both faulty runs stopped, as they must"
 
 # PICTURE
 $(FLOW_DIR)/6_resize.png: $(FLOW_DIR)/6_resize.db flow/image.tcl
@@ -77,4 +96,4 @@ FLOW_TARGETS := flow
 FLOW_NETLISTS := 6_resize
 EARLY_INPUT := $(FLOW_DIR)/6_resize.def
 
-.PHONY: floorplan place resize flow-check flow-image flow check-floorplan-fault
+.PHONY: floorplan place resize flow-check flow-image flow check-floorplan-fault flow-faults

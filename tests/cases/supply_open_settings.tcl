@@ -1,0 +1,4 @@
+set supply_pins {
+  {VDD {^VDD$ ^VDD!$}}
+  {VSS {^VSS$ ^VSS!$}}
+}
