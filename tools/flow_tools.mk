@@ -1,3 +1,3 @@
 # LAYOUT
 # Command line of one stage script of the layout flow: $(1) is the script, $(2) its log.
-layout_run = $(LAYPNR) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+layout_run = $(LAYPNR) -exit $(1) > $(2) 2>&1
