@@ -8,9 +8,10 @@ module desync
   input  logic [4:0]            event_ds1,
   input  logic                  event_inc,
   input  logic                  event_dec,
-  output logic [4:0]            update_ds1,
-  input  logic [8:0]            fill,          // of update_ds1, sampled in slot cycle 1
-  input  logic                  running,       // of update_ds1, sampled in slot cycle 1
+  output logic [4:0]            fill_ds1,      // DS1 of the next update
+  output logic                  fill_sample,   // slot cycles in which its fill may be sampled
+  input  logic [8:0]            fill,          // of the DS1 under update, sampled before its slot
+  input  logic                  running,       // of the DS1 under update, sampled before its slot
   output logic                  acc_enable,
   output logic                  acc_write,
   output logic [5:0]            acc_addr,
@@ -30,11 +31,14 @@ module desync
   localparam logic signed [SMOOTH_BITS-1:0] CENTRE     = SMOOTH_BITS'(ES_CENTRE) <<< 16;
 
   // SLOT SCHEDULE
+  logic [4:0] update_ds1;
   logic [2:0] slot_cycle;
   logic       sweeping;     // first pass after reset writes zeros and reads nothing
   logic       last_ds1;
 
   assign last_ds1 = (update_ds1 == 5'(VT_PER_STS - 1));
+  assign fill_ds1 = last_ds1 ? '0 : update_ds1 + 1'b1;
+  assign fill_sample = (slot_cycle >= 3'(SLOT_CYCLES - 2));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,7 +47,7 @@ module desync
       sweeping   <= 1'b1;
     end else if (slot_cycle == 3'(SLOT_CYCLES - 1)) begin
       slot_cycle <= '0;
-      update_ds1 <= last_ds1 ? '0 : update_ds1 + 1'b1;
+      update_ds1 <= fill_ds1;
       if (last_ds1) begin
         sweeping <= 1'b0;
       end
@@ -79,7 +83,7 @@ module desync
 
   always_ff @(posedge clk) begin
     if (slot_cycle == 3'(SLOT_CYCLES - 1)) begin
-      acc_addr <= {1'b0, last_ds1 ? 5'd0 : update_ds1 + 1'b1};
+      acc_addr <= {1'b0, fill_ds1};
     end
   end
 
@@ -137,9 +141,6 @@ module desync
   logic signed [LEAK_BITS-1:0]   leak_saturated;
   logic signed [LEAK_BITS-1:0]   leak_next;
   logic signed [SMOOTH_BITS-1:0] fill_fixed;
-  logic signed [LEAK_BITS-1:0]   new_leak;
-  logic signed [SMOOTH_BITS-1:0] old_smooth;
-  logic signed [SMOOTH_BITS-1:0] fill_error;
 
   assign read_leak   = acc_read_data[LEAK_BITS-1:0];
   assign read_smooth = acc_read_data[32 +: SMOOTH_BITS];
@@ -171,10 +172,14 @@ module desync
 
   assign fill_fixed = {1'b0, fill_q, 16'b0};
 
-  // fill - S is formed here, so the last cycle has one subtraction and one addition left.
+  // The new L goes straight into its write-back register, and fill - S is formed here, so the last
+  // cycle has one subtraction and one addition left.
+  logic signed [SMOOTH_BITS-1:0] old_smooth;
+  logic signed [SMOOTH_BITS-1:0] fill_error;
+
   always_ff @(posedge clk) begin
     if (slot_cycle == 3'd2) begin
-      new_leak   <= leak_next;
+      write_leak <= (sweeping || !running_q) ? '0 : leak_next;
       old_smooth <= read_smooth;
       fill_error <= fill_fixed - read_smooth;
     end
@@ -184,19 +189,16 @@ module desync
   logic signed [SMOOTH_BITS-1:0] phase_error;
   logic signed [SMOOTH_BITS-1:0] smooth_next;
 
-  assign phase_error = fill_error - SMOOTH_BITS'(new_leak);
+  assign phase_error = fill_error - SMOOTH_BITS'(write_leak);
   assign smooth_next = old_smooth + (phase_error >>> FILTER_SHIFT);
 
   always_ff @(posedge clk) begin
     if (slot_cycle == 3'd3) begin
       if (sweeping) begin
-        write_leak   <= '0;
         write_smooth <= '0;
       end else if (!running_q) begin
-        write_leak   <= '0;
         write_smooth <= fill_fixed;
       end else begin
-        write_leak   <= new_leak;
         write_smooth <= smooth_next;
       end
     end

@@ -23,30 +23,39 @@ module es_lane
   output logic [4:0]            slip_ds1
 );
 
-  localparam int COUNT_BITS = $clog2(BITBUF_DEPTH + 1);
+  localparam int HELD_BITS = $clog2(BITBUF_DEPTH / 8 + 1);
 
   // PER-DS1 STATE
-  // The pointers carry one wrap bit, so a full store (256 bits) differs from an empty one.
-  logic [VT_PER_STS-1:0][8:0]            write_ptr;   // bit position
-  logic [VT_PER_STS-1:0][5:0]            read_ptr;    // byte position
-  logic [VT_PER_STS-1:0]                 reading;     // centre reached, refills allowed
-  logic [VT_PER_STS-1:0]                 in_flight;   // refill granted, byte not yet loaded
-  logic [VT_PER_STS-1:0][COUNT_BITS-1:0] bitbuf_count;
-  logic [VT_PER_STS-1:0]                 underflow;
-  logic [VT_PER_STS-1:0]                 empty;
-  logic [VT_PER_STS-1:0]                 grant;
-  logic [VT_PER_STS-1:0]                 load;
+  // The pointers carry one wrap bit, so a full store (256 bits) differs from an empty one. A flush
+  // leaves them in place and marks the DS1 for restart, and its next chunk is written from the
+  // read pointer on.
+  logic [VT_PER_STS-1:0][8:0]       write_ptr;   // bit position
+  logic [VT_PER_STS-1:0][5:0]       read_ptr;    // byte position
+  logic [VT_PER_STS-1:0]            restart;     // write pointer stale since a flush
+  logic [VT_PER_STS-1:0]            reading;     // centre reached, refills allowed
+  logic [VT_PER_STS-1:0]            in_flight;   // refill read, byte not yet loaded
+  logic [VT_PER_STS-1:0]            slot_free;
+  logic [VT_PER_STS-1:0][HELD_BITS-1:0] bytes_held;
+  logic [VT_PER_STS-1:0][2:0]       bit_offset;
+  logic [VT_PER_STS-1:0]            underflow;
+  logic [VT_PER_STS-1:0]            empty;
+  logic [VT_PER_STS-1:0]            commit;
+  logic [VT_PER_STS-1:0]            fetch;
+  logic [VT_PER_STS-1:0]            load;
 
   logic       commit_valid;
+  logic       commit_start;
   logic       overflow_valid;
   logic [4:0] result_ds1;   // DS1 of the commit or overflow
   logic [8:0] commit_ptr;
+  logic [5:0] fetch_next;
 
   always_comb begin
     for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
       empty[ds1] = ds1_ais[ds1]
                  | underflow[ds1]
                  | (overflow_valid && result_ds1 == 5'(ds1));
+      commit[ds1] = commit_valid && result_ds1 == 5'(ds1);
     end
   end
 
@@ -54,29 +63,34 @@ module es_lane
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr  <= '0;
+      restart   <= '0;
       reading   <= '0;
       in_flight <= '0;
     end else begin
       for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+        if (commit[ds1]) begin
+          write_ptr[ds1] <= commit_ptr;
+        end
+        if (fetch[ds1]) begin
+          read_ptr[ds1] <= fetch_next;
+        end
+
         if (empty[ds1]) begin
-          write_ptr[ds1] <= '0;
-          read_ptr[ds1]  <= '0;
+          restart[ds1]   <= 1'b1;
           reading[ds1]   <= 1'b0;
           in_flight[ds1] <= 1'b0;
         end else begin
-          if (commit_valid && result_ds1 == 5'(ds1)) begin
-            write_ptr[ds1] <= commit_ptr;
+          if (commit[ds1]) begin
+            restart[ds1] <= 1'b0;
           end
-          if (grant[ds1]) begin
-            read_ptr[ds1]  <= read_ptr[ds1] + 1'b1;
+          if (commit[ds1] && commit_start) begin
+            reading[ds1] <= 1'b1;
+          end
+          if (fetch[ds1]) begin
             in_flight[ds1] <= 1'b1;
           end
           if (load[ds1]) begin
             in_flight[ds1] <= 1'b0;
-          end
-          // Reads start at ES_CENTRE bits, with the read pointer still at zero.
-          if (write_ptr[ds1] >= 9'(ES_CENTRE)) begin
-            reading[ds1] <= 1'b1;
           end
         end
       end
@@ -112,8 +126,36 @@ module es_lane
     end
   end
 
+  // STATE LOOKUP
+  // One multiplexer reads the state of a DS1 for the chunk lookup, the fill sample and the fetch,
+  // in that order of priority. Chunks are at least seven cycles apart, so one of the two sample
+  // cycles of every slot is free, and a fetch waits for a free cycle.
+  logic [4:0]       fill_ds1;
+  logic             fill_sample;
+  logic             sample_now;
+  logic [4:0]       fetch_ds1;
+  logic [4:0]       select_ds1;
+  logic [8:0]       pick_write_ptr;
+  logic [5:0]       pick_read_ptr;
+  logic             pick_restart;
+  logic             pick_in_flight;
+  logic [HELD_BITS-1:0] pick_held;
+  logic [2:0]       pick_offset;
+  logic             pick_reading;
+
+  assign sample_now = fill_sample & ~chunk_valid;
+  assign select_ds1 = chunk_valid ? chunk_ds1 : (fill_sample ? fill_ds1 : fetch_ds1);
+
+  assign pick_write_ptr = write_ptr[select_ds1];
+  assign pick_read_ptr  = read_ptr[select_ds1];
+  assign pick_restart   = restart[select_ds1];
+  assign pick_in_flight = in_flight[select_ds1];
+  assign pick_held      = bytes_held[select_ds1];
+  assign pick_offset    = bit_offset[select_ds1];
+  assign pick_reading   = reading[select_ds1];
+
   // WRITE LOOKUP
-  // A DS1 emptied while its chunk is in the pipeline drops the chunk, since its pointers were read
+  // A DS1 flushed while its chunk is in the pipeline drops the chunk, since its pointers were read
   // before the flush.
   logic       lookup_valid;
   logic [4:0] lookup_ds1;
@@ -122,12 +164,10 @@ module es_lane
   logic [8:0] lookup_ptr;
   logic [8:0] lookup_fill;
   logic [8:0] chunk_ptr;
-  logic [5:0] chunk_read_ptr;
   logic [5:0] chunk_bytes;
 
-  assign chunk_ptr = write_ptr[chunk_ds1];
-  assign chunk_read_ptr = read_ptr[chunk_ds1];
-  assign chunk_bytes = chunk_ptr[8:3] - chunk_read_ptr;
+  assign chunk_ptr = pick_restart ? {pick_read_ptr, 3'b0} : pick_write_ptr;
+  assign chunk_bytes = chunk_ptr[8:3] - pick_read_ptr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,30 +188,33 @@ module es_lane
   end
 
   // WRITE ALIGN
-  // Bit p of a store is bit 31 - p mod 32 of its word, so the chunk is shifted right from the top
-  // of a 40-bit field. The low byte of the field spills into the next word.
-  logic [7:0]  chunk_mask;
-  logic [39:0] placed_data;
-  logic [39:0] placed_mask;
-  logic        overflow;
-  logic        write_go;
-  logic        spill;
+  // Bit p of a store is bit 31 - p mod 32 of its word. The chunk rotated by p mod 8 and repeated
+  // four times lines up with the mask in both words, so only the mask depends on the word.
+  logic [2:0] offset;
+  logic [4:0] start;
+  logic [5:0] stop;
+  logic [9:0] new_fill;
+  logic [7:0] rotated;
+  logic       overflow;
+  logic       write_go;
+  logic       spill;
 
-  assign chunk_mask = ~(8'hFF >> lookup_count);
-  assign placed_data = {lookup_bits, 32'h0} >> lookup_ptr[4:0];
-  assign placed_mask = {chunk_mask, 32'h0} >> lookup_ptr[4:0];
-  assign overflow = (lookup_fill > 9'(ES_BITS) - 9'(lookup_count));
+  assign offset = lookup_ptr[2:0];
+  assign start = lookup_ptr[4:0];
+  assign stop = 6'(start) + 6'(lookup_count);
+  assign new_fill = 10'(lookup_fill) + 10'(lookup_count);
+  assign rotated = 8'({lookup_bits, lookup_bits} >> offset);
+  assign overflow = (new_fill > 10'(ES_BITS));
   assign write_go = lookup_valid && !empty[lookup_ds1] && !overflow;
-  assign spill = (placed_mask[7:0] != '0);
+  assign spill = (stop > 6'd32);
 
   // PORT A
   logic        es_write_en;
   logic [7:0]  es_write_addr;
-  logic [31:0] es_write_data;
+  logic [7:0]  es_write_byte;
   logic [31:0] es_write_mask;
   logic        spill_pending;
-  logic [7:0]  spill_data;
-  logic [7:0]  spill_mask;
+  logic [2:0]  spill_stop;
   logic [7:0]  spill_addr;
 
   assign spill_addr = {es_write_addr[7:3], es_write_addr[2:0] + 1'b1};
@@ -193,58 +236,48 @@ module es_lane
   always_ff @(posedge clk) begin
     if (write_go) begin
       es_write_addr <= {lookup_ds1, lookup_ptr[7:5]};
-      es_write_data <= placed_data[39:8];
-      es_write_mask <= placed_mask[39:8];
+      es_write_byte <= rotated;
+      es_write_mask <= (32'hFFFF_FFFF >> start) & ~(32'hFFFF_FFFF >> stop);
     end else if (spill_pending) begin
       es_write_addr <= spill_addr;
-      es_write_data <= {spill_data, 24'h0};
-      es_write_mask <= {spill_mask, 24'h0};
+      es_write_mask <= {~(8'hFF >> spill_stop), 24'h0};
     end
   end
 
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
-      spill_data   <= placed_data[7:0];
-      spill_mask   <= placed_mask[7:0];
+      spill_stop   <= stop[2:0];
       result_ds1   <= lookup_ds1;
       commit_ptr   <= lookup_ptr + 9'(lookup_count);
+      commit_start <= (new_fill >= 10'(ES_CENTRE));
     end
   end
 
   // The write pointer moves on with the first word's write. The spilled bits land one cycle later,
   // and a read of the byte they complete reaches port B three cycles later at the earliest.
 
-  // REFILL REQUESTS
+  // ROUND-ROBIN ARBITER
+  // The DS1 granted in the last cycle still requests until its fetch goes, so it is masked.
   logic [VT_PER_STS-1:0] request;
-  logic [VT_PER_STS-1:0] request_q;
+  logic [VT_PER_STS-1:0] last_grant;   // one-hot, held between grants
+  logic [VT_PER_STS-1:0] eligible;
+  logic [VT_PER_STS-1:0] after_last;
+  logic [VT_PER_STS-1:0] candidates;
+  logic [VT_PER_STS-1:0] grant;
+  logic [4:0]            grant_ds1;
+  logic                  fetch_valid;
+  logic                  fetch_hold;
 
   always_comb begin
     for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
       request[ds1] = reading[ds1]
                    && !in_flight[ds1]
-                   && (write_ptr[ds1][8:3] != read_ptr[ds1])
-                   && (32'(bitbuf_count[ds1]) <= BITBUF_DEPTH - 8);
+                   && slot_free[ds1]
+                   && (write_ptr[ds1][8:3] != read_ptr[ds1]);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_q <= '0;
-    end else begin
-      request_q <= request;
-    end
-  end
-
-  // ROUND-ROBIN ARBITER
-  // The registered request of the DS1 granted in the last cycle is stale, so it is masked.
-  logic [VT_PER_STS-1:0] last_grant;   // one-hot, held between grants
-  logic                  fetch_valid;
-  logic                  fetch_hold;
-  logic [VT_PER_STS-1:0] eligible;
-  logic [VT_PER_STS-1:0] after_last;
-  logic [VT_PER_STS-1:0] candidates;
-
-  assign eligible = request_q & reading & ~(last_grant & {VT_PER_STS{fetch_valid}});
+  assign eligible = request & ~(last_grant & {VT_PER_STS{fetch_valid}});
 
   always_comb begin
     logic passed;
@@ -260,9 +293,11 @@ module es_lane
   always_comb begin
     logic lower;
     lower = fetch_hold;
+    grant_ds1 = '0;
     for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
       grant[ds1] = candidates[ds1] & !lower;
       lower = lower | candidates[ds1];
+      grant_ds1 = grant_ds1 | ({5{grant[ds1]}} & 5'(ds1));
     end
   end
 
@@ -270,42 +305,34 @@ module es_lane
     if (!rst_n) begin
       last_grant  <= '0;
       fetch_valid <= 1'b0;
+      fetch_ds1   <= '0;
     end else begin
       if (grant != '0) begin
         last_grant <= grant;
+        fetch_ds1  <= grant_ds1;
       end
       fetch_valid <= (grant != '0) | fetch_hold;
     end
   end
 
   // PORT B FETCH
-  // The granted read pointer has already moved on, so the byte to read is one behind it. A read
-  // of the word that port A writes next is held for a cycle, since the macro has no collision
-  // handling.
-  logic [4:0] fetch_ds1;
-  logic [4:0] fetch_next;
-  logic [4:0] fetch_byte;
+  // A read of the word that port A writes next is held for a cycle, since the macro has no
+  // collision handling.
   logic [7:0] fetch_addr;
   logic       port_a_next;
   logic [7:0] port_a_next_addr;
   logic       collision;
+  logic       fetch_go;
 
-  always_comb begin
-    fetch_ds1 = '0;
-    fetch_next = '0;
-    for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
-      fetch_ds1 = fetch_ds1 | ({5{last_grant[ds1]}} & 5'(ds1));
-      fetch_next = fetch_next | ({5{last_grant[ds1]}} & read_ptr[ds1][4:0]);
-    end
-  end
-
-  assign fetch_byte = fetch_next - 1'b1;
-  assign fetch_addr = {fetch_ds1, fetch_byte[4:2]};
+  assign fetch_next = pick_read_ptr + 1'b1;
+  assign fetch_addr = {fetch_ds1, pick_read_ptr[4:2]};
 
   assign port_a_next = lookup_valid | spill_pending;
   assign port_a_next_addr = spill_pending ? spill_addr : {lookup_ds1, lookup_ptr[7:5]};
   assign collision = port_a_next && (port_a_next_addr == fetch_addr);
-  assign fetch_hold = fetch_valid & collision;
+  assign fetch_go = fetch_valid & ~chunk_valid & ~fill_sample & ~collision;
+  assign fetch_hold = fetch_valid & ~fetch_go;
+  assign fetch = last_grant & {VT_PER_STS{fetch_go}};
 
   logic       es_read_en;
   logic [7:0] es_read_addr;
@@ -315,14 +342,14 @@ module es_lane
     if (!rst_n) begin
       es_read_en <= 1'b0;
     end else begin
-      es_read_en <= fetch_valid & ~collision;
+      es_read_en <= fetch_go;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_valid) begin
+    if (fetch_go) begin
       es_read_addr <= fetch_addr;
-      read_lane    <= fetch_byte[1:0];
+      read_lane    <= pick_read_ptr[1:0];
     end
   end
 
@@ -333,7 +360,7 @@ module es_lane
     .clk        (clk),
     .write_en   (es_write_en),
     .write_addr (es_write_addr),
-    .write_data (es_write_data),
+    .write_data ({4{es_write_byte}}),
     .write_mask (es_write_mask),
     .read_en    (es_read_en),
     .read_addr  (es_read_addr),
@@ -367,7 +394,7 @@ module es_lane
     refill_byte    <= es_read_data[31 - 8*return_lane[1] -: 8];
   end
 
-  // A refill of a DS1 flushed since its grant is dropped.
+  // A refill of a DS1 flushed since its fetch is dropped.
   always_comb begin
     for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
       load[ds1] = refill_valid && (refill_ds1 == 5'(ds1)) && in_flight[ds1];
@@ -379,16 +406,18 @@ module es_lane
     bitbuf #(
       .BITBUF_DEPTH (BITBUF_DEPTH)
     ) u_bitbuf (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .flush     (empty[ds1]),
-      .load      (load[ds1]),
-      .load_byte (refill_byte),
-      .take      (ds1_take[ds1]),
-      .head_bit  (ds1_bit[ds1]),
-      .count     (bitbuf_count[ds1]),
-      .underflow (underflow[ds1])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .flush      (empty[ds1]),
+      .load       (load[ds1]),
+      .load_byte  (refill_byte),
+      .take       (ds1_take[ds1]),
+      .head_bit   (ds1_bit[ds1]),
+      .slot_free  (slot_free[ds1]),
+      .bytes_held (bytes_held[ds1]),
+      .bit_offset (bit_offset[ds1]),
+      .underflow  (underflow[ds1])
     );
   end
 
@@ -426,26 +455,37 @@ module es_lane
   end
 
   // DESYNCHRONIZER
-  // The fill of the DS1 under update is sampled in slot cycle 0 and summed in cycle 1.
-  logic [4:0]            update_ds1;
-  logic [8:0]            sample_ptr;
-  logic [5:0]            sample_read_ptr;
-  logic                  sample_in_flight;
-  logic [COUNT_BITS-1:0] sample_count;
-  logic                  sample_reading;
-  logic [5:0]            sample_bytes;
-  logic [8:0]            update_fill;
+  // The fill of the next DS1 to update is sampled in the last cycles of a slot and summed in the
+  // next slot.
+  logic [8:0]       sample_ptr;
+  logic [5:0]       sample_read_ptr;
+  logic             sample_restart;
+  logic             sample_in_flight;
+  logic [HELD_BITS-1:0] sample_held;
+  logic [2:0]       sample_offset;
+  logic             sample_reading;
+  logic [5:0]       sample_bytes;
+  logic [8:0]       sample_store;
+  logic [8:0]       sample_buffer;
+  logic [8:0]       update_fill;
 
   always_ff @(posedge clk) begin
-    sample_ptr       <= write_ptr[update_ds1];
-    sample_read_ptr  <= read_ptr[update_ds1];
-    sample_in_flight <= in_flight[update_ds1];
-    sample_count     <= bitbuf_count[update_ds1];
-    sample_reading   <= reading[update_ds1];
+    if (sample_now) begin
+      sample_ptr       <= pick_write_ptr;
+      sample_read_ptr  <= pick_read_ptr;
+      sample_restart   <= pick_restart;
+      sample_in_flight <= pick_in_flight;
+      sample_held      <= pick_held;
+      sample_offset    <= pick_offset;
+      sample_reading   <= pick_reading;
+    end
   end
 
+  assign sample_buffer = 9'({sample_held, 3'b0}) + {5'b0, sample_in_flight, 3'b0} - 9'(sample_offset);
+
   assign sample_bytes = sample_ptr[8:3] - sample_read_ptr;
-  assign update_fill = {sample_bytes, sample_ptr[2:0]} + {5'b0, sample_in_flight, 3'b0} + 9'(sample_count);
+  assign sample_store = sample_restart ? '0 : {sample_bytes, sample_ptr[2:0]};
+  assign update_fill = sample_store + sample_buffer;
 
   logic        acc_enable;
   logic        acc_write;
@@ -460,7 +500,8 @@ module es_lane
     .event_ds1      (chunk_ds1),
     .event_inc      (chunk_inc),
     .event_dec      (chunk_dec),
-    .update_ds1     (update_ds1),
+    .fill_ds1       (fill_ds1),
+    .fill_sample    (fill_sample),
     .fill           (update_fill),
     .running        (sample_reading),
     .acc_enable     (acc_enable),
