@@ -59,22 +59,45 @@ module es_lane
     end
   end
 
+  // Each DS1 has its pointers behind a clock gate that opens for its commit or fetch. The two
+  // never fall in one cycle, and each loads the other pointer with its own value from the lookup
+  // multiplexer.
+  logic [8:0] write_ptr_bus;
+  logic [5:0] read_ptr_bus;
+
+  for (genvar ds1 = 0; ds1 < VT_PER_STS; ds1++) begin : g_ptr
+    logic       ptr_clk;
+    logic [8:0] write_q;
+    logic [5:0] read_q;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (commit[ds1] | fetch[ds1]),
+      .scan_en (scan_en),
+      .gclk    (ptr_clk)
+    );
+
+    always_ff @(posedge ptr_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_q <= '0;
+        read_q  <= '0;
+      end else begin
+        write_q <= write_ptr_bus;
+        read_q  <= read_ptr_bus;
+      end
+    end
+
+    assign write_ptr[ds1] = write_q;
+    assign read_ptr[ds1] = read_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
       restart   <= '0;
       reading   <= '0;
       in_flight <= '0;
     end else begin
       for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
-        if (commit[ds1]) begin
-          write_ptr[ds1] <= commit_ptr;
-        end
-        if (fetch[ds1]) begin
-          read_ptr[ds1] <= fetch_next;
-        end
-
         if (empty[ds1]) begin
           restart[ds1]   <= 1'b1;
           reading[ds1]   <= 1'b0;
@@ -127,9 +150,10 @@ module es_lane
   end
 
   // STATE LOOKUP
-  // One multiplexer reads the state of a DS1 for the chunk lookup, the fill sample and the fetch,
-  // in that order of priority. Chunks are at least seven cycles apart, so one of the two sample
-  // cycles of every slot is free, and a fetch waits for a free cycle.
+  // One multiplexer reads the state of a DS1 for the chunk lookup, the commit, the fill sample and
+  // the fetch, in that order of priority. Chunks are at least seven cycles apart and commit two
+  // cycles after their lookup, so one of the two sample cycles of every slot is free, and a fetch
+  // waits for a free cycle.
   logic [4:0]       fill_ds1;
   logic             fill_sample;
   logic             sample_now;
@@ -143,8 +167,18 @@ module es_lane
   logic [2:0]       pick_offset;
   logic             pick_reading;
 
-  assign sample_now = fill_sample & ~chunk_valid;
-  assign select_ds1 = chunk_valid ? chunk_ds1 : (fill_sample ? fill_ds1 : fetch_ds1);
+  assign sample_now = fill_sample & ~chunk_valid & ~commit_valid;
+  always_comb begin
+    if (chunk_valid) begin
+      select_ds1 = chunk_ds1;
+    end else if (commit_valid) begin
+      select_ds1 = result_ds1;
+    end else if (fill_sample) begin
+      select_ds1 = fill_ds1;
+    end else begin
+      select_ds1 = fetch_ds1;
+    end
+  end
 
   assign pick_write_ptr = write_ptr[select_ds1];
   assign pick_read_ptr  = read_ptr[select_ds1];
@@ -330,9 +364,12 @@ module es_lane
   assign port_a_next = lookup_valid | spill_pending;
   assign port_a_next_addr = spill_pending ? spill_addr : {lookup_ds1, lookup_ptr[7:5]};
   assign collision = port_a_next && (port_a_next_addr == fetch_addr);
-  assign fetch_go = fetch_valid & ~chunk_valid & ~fill_sample & ~collision;
+  assign fetch_go = fetch_valid & ~chunk_valid & ~commit_valid & ~fill_sample & ~collision;
   assign fetch_hold = fetch_valid & ~fetch_go;
   assign fetch = last_grant & {VT_PER_STS{fetch_go}};
+
+  assign write_ptr_bus = commit_valid ? commit_ptr : pick_write_ptr;
+  assign read_ptr_bus = commit_valid ? pick_read_ptr : fetch_next;
 
   logic       es_read_en;
   logic [7:0] es_read_addr;
