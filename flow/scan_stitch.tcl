@@ -109,8 +109,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $order $start [expr {$start + $length - 1}]]
   set start [expr {$start + $length}]
 
-  # No chain ends on a synchronizer's first stage: the last such flops move
-  # up behind the nearest flop that may end the chain.
+  # No chain ends on a synchronizer's first stage, so the nearest flop that
+  # may end the chain is moved to its end.
   set last [expr {[llength $members] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
     if {![sync_first [lindex $members $index]]} break
