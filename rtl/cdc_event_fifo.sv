@@ -25,6 +25,8 @@ module cdc_event_fifo
   logic [PTR_BITS-1:0] wr_bin;
   logic [PTR_BITS-1:0] wr_bin_next;
   logic [PTR_BITS-1:0] wr_gray;
+  logic [PTR_BITS-1:0] wr_gray_next;
+  logic                wr_full;
   logic [PTR_BITS-1:0] rd_gray_sync;
   logic                wr_push;
   logic [PTR_BITS-1:0] rd_bin;
@@ -44,18 +46,22 @@ module cdc_event_fifo
     .q     (rd_gray_sync)
   );
 
-  // Full when the write pointer is one lap ahead of the read pointer.
-  assign wr_ready = wr_gray != {~rd_gray_sync[PTR_BITS-1 -: 2], rd_gray_sync[PTR_BITS-3:0]};
-  assign wr_push = wr_valid & wr_ready;
-  assign wr_bin_next = wr_bin + 1'b1;
+  // Full when the write pointer is one lap ahead of the read pointer. The flag is registered, so the
+  // writer sees space one cycle after the read pointer shows it.
+  assign wr_ready = ~wr_full;
+  assign wr_push = wr_valid & ~wr_full;
+  assign wr_bin_next = wr_bin + wr_push;
+  assign wr_gray_next = to_gray(wr_bin_next);
 
   always_ff @(posedge clk or negedge rst_cross_core_n) begin
     if (!rst_cross_core_n) begin
       wr_bin <= '0;
       wr_gray <= '0;
-    end else if (wr_push) begin
+      wr_full <= 1'b0;
+    end else begin
       wr_bin <= wr_bin_next;
-      wr_gray <= to_gray(wr_bin_next);
+      wr_gray <= wr_gray_next;
+      wr_full <= wr_gray_next == {~rd_gray_sync[PTR_BITS-1 -: 2], rd_gray_sync[PTR_BITS-3:0]};
     end
   end
 

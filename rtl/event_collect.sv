@@ -34,23 +34,29 @@ module event_collect
   localparam int COUNT_BITS  = 7;
 
   // INPUT REGISTERS
-  logic                 dm_event;
   logic [1:0]           dm_lane_q;
   logic [4:0]           dm_ds1_q;
-  logic [KINDS-1:0]     dm_kinds;
+  logic                 dm_inc_q;
+  logic                 dm_dec_q;
+  logic                 dm_ndf_q;
+  logic                 dm_alarm_q;
   logic [STS_COUNT-1:0] slip_valid_q;
   logic [4:0]           slip_ds1_q [STS_COUNT];
   logic                 par_err_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dm_event <= 1'b0;
-      dm_kinds <= '0;
+      dm_inc_q <= 1'b0;
+      dm_dec_q <= 1'b0;
+      dm_ndf_q <= 1'b0;
+      dm_alarm_q <= 1'b0;
       slip_valid_q <= '0;
       par_err_q <= 1'b0;
     end else begin
-      dm_event <= dm_valid;
-      dm_kinds <= dm_valid ? {dm_inc, dm_dec, dm_ndf, 1'b0, dm_alarm} : '0;
+      dm_inc_q <= dm_valid & dm_inc;
+      dm_dec_q <= dm_valid & dm_dec;
+      dm_ndf_q <= dm_valid & dm_ndf;
+      dm_alarm_q <= dm_valid & dm_alarm;
       slip_valid_q <= slip_valid;
       par_err_q <= par_err;
     end
@@ -68,8 +74,11 @@ module event_collect
   always_comb begin
     for (int t = 0; t < VT_COUNT; t++) begin
       set_kinds[t] = '0;
-      if (dm_event && dm_lane_q == 2'(t / VT_PER_STS) && dm_ds1_q == 5'(t % VT_PER_STS)) begin
-        set_kinds[t] = dm_kinds;
+      if (dm_lane_q == 2'(t / VT_PER_STS) && dm_ds1_q == 5'(t % VT_PER_STS)) begin
+        set_kinds[t][KIND_INC] = dm_inc_q;
+        set_kinds[t][KIND_DEC] = dm_dec_q;
+        set_kinds[t][KIND_NDF] = dm_ndf_q;
+        set_kinds[t][KIND_ALARM] = dm_alarm_q;
       end
       if (slip_valid_q[t / VT_PER_STS] && slip_ds1_q[t / VT_PER_STS] == 5'(t % VT_PER_STS)) begin
         set_kinds[t][KIND_SLIP] = 1'b1;
@@ -84,13 +93,12 @@ module event_collect
   logic [6:0]            cap_vt;
   logic [KINDS-1:0]      cap_kinds;
   logic [COUNT_BITS-1:0] cap_count;
-  logic                  sent;
   logic [KINDS-1:0]      pending [VT_COUNT];
   logic [COUNT_BITS-1:0] parity_pending;
   logic [KINDS-1:0]      slot_kinds;
+  logic                  slot_busy;
 
   assign capture = ~cap_valid | wr_ready;
-  assign sent = cap_valid & wr_ready;
 
   always_ff @(posedge clk or negedge rst_cross_core_n) begin
     if (!rst_cross_core_n) begin
@@ -102,9 +110,11 @@ module event_collect
 
   always_comb begin
     slot_kinds = '0;
+    slot_busy = 1'b0;
     for (int t = 0; t < VT_COUNT; t++) begin
       if (scan_slot == 7'(t)) begin
         slot_kinds = pending[t];
+        slot_busy = pending[t] != '0;
       end
     end
   end
@@ -113,7 +123,7 @@ module event_collect
     if (!rst_cross_core_n) begin
       cap_valid <= 1'b0;
     end else if (capture) begin
-      cap_valid <= (scan_slot == 7'(PARITY_SLOT)) ? (parity_pending != '0) : (slot_kinds != '0);
+      cap_valid <= (scan_slot == 7'(PARITY_SLOT)) ? (parity_pending != '0) : slot_busy;
     end
   end
 
@@ -126,39 +136,38 @@ module event_collect
   end
 
   // PENDING FLAGS
-  // A set in the cycle of the send wins over the clear, so that event is reported again.
-  // The alarm flags come out of reset set, so the register file learns every VT's alarm state.
+  // The scanner moves a VT's flags into the capture register, which always reaches the FIFO. An event
+  // in the same cycle stays pending. The alarm flags come out of reset set, so the register file learns
+  // every VT's alarm state.
   for (genvar t = 0; t < VT_COUNT; t++) begin : g_pending
-    logic [KINDS-1:0] clear_kinds;
-
-    assign clear_kinds = (sent && cap_vt == 7'(t)) ? cap_kinds : '0;
-
     always_ff @(posedge clk or negedge rst_cross_core_n) begin
       if (!rst_cross_core_n) begin
         pending[t] <= KINDS'(1 << KIND_ALARM);
+      end else if (capture && scan_slot == 7'(t)) begin
+        pending[t] <= set_kinds[t];
       end else begin
-        pending[t] <= (pending[t] & ~clear_kinds) | set_kinds[t];
+        pending[t] <= pending[t] | set_kinds[t];
       end
     end
   end
 
   // PARITY COUNT
-  logic [COUNT_BITS-1:0] parity_sent;
-  logic [COUNT_BITS:0]   parity_sum;
+  logic [COUNT_BITS:0] parity_sum;
 
-  assign parity_sent = (sent && cap_vt == EVENT_VT_GLOBAL) ? cap_count : '0;
-  assign parity_sum = {1'b0, parity_pending - parity_sent} + par_err_q;
+  assign parity_sum = {1'b0, parity_pending} + par_err_q;
 
   always_ff @(posedge clk or negedge rst_cross_core_n) begin
     if (!rst_cross_core_n) begin
       parity_pending <= '0;
+    end else if (capture && scan_slot == 7'(PARITY_SLOT)) begin
+      parity_pending <= COUNT_BITS'(par_err_q);
     end else begin
       parity_pending <= parity_sum[COUNT_BITS] ? '1 : parity_sum[COUNT_BITS-1:0];
     end
   end
 
   // EVENT WORD
-  // The alarm state is taken as the word leaves, so it is never older than the alarm flag it clears.
+  // The alarm state is taken as the word leaves, so it is never older than the alarm flag it carries.
   logic alarm_lop;
   logic alarm_ais;
 
