@@ -104,19 +104,18 @@ module cdc_config
   end
 
   // SHADOW REGISTERS
-  logic vt_clk;
-  logic vt_load;
+  // The gate opens for one cycle per transfer. Its enable comes from the synchronized request alone,
+  // and the held address only selects which shadow word takes the held data.
+  logic shadow_clk;
 
-  assign vt_load = load & (hold_addr < 7'(CFG_LANE_BASE));
-
-  clock_gate u_vt_gate (
+  clock_gate u_shadow_gate (
     .clk     (clk),
-    .enable  (vt_load),
+    .enable  (load),
     .scan_en (scan_en),
-    .gclk    (vt_clk)
+    .gclk    (shadow_clk)
   );
 
-  always_ff @(posedge vt_clk or negedge rst_core_n) begin
+  always_ff @(posedge shadow_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cfg_vt_enable <= '0;
     end else begin
@@ -129,20 +128,12 @@ module cdc_config
   end
 
   for (genvar l = 0; l < STS_COUNT; l++) begin : g_lane
-    logic                     lane_clk;
     logic [CFG_DATA_BITS-1:0] lane_shadow;
 
-    clock_gate u_lane_gate (
-      .clk     (clk),
-      .enable  (load & (hold_addr == 7'(CFG_LANE_BASE + l))),
-      .scan_en (scan_en),
-      .gclk    (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk or negedge rst_core_n) begin
+    always_ff @(posedge shadow_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         lane_shadow <= CFG_LANE_RESET;
-      end else begin
+      end else if (hold_addr == 7'(CFG_LANE_BASE + l)) begin
         lane_shadow <= hold_data;
       end
     end
