@@ -322,7 +322,13 @@ module apb_regs
   always_ff @(posedge pclk) begin
     if (seq_state == SEQ_SWEEP) begin
       rf_addr <= sweep_addr;
-      rf_write_data <= 64'(sweep_addr < 8'(CFG_WORDS));
+      if (sweep_addr < 8'(CFG_LANE_BASE)) begin
+        rf_write_data <= 64'(CFG_VT_RESET);
+      end else if (sweep_addr < 8'(CFG_WORDS)) begin
+        rf_write_data <= 64'(CFG_LANE_RESET);
+      end else begin
+        rf_write_data <= '0;
+      end
     end else if (apb_macro_start) begin
       rf_addr <= apb_word;
       rf_write_data <= sel_lane_cfg ? 64'(apb_wdata) : 64'(apb_wdata[0]);
