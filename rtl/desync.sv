@@ -37,17 +37,18 @@ module desync
   logic       last_ds1;
 
   assign last_ds1 = (update_ds1 == 5'(VT_PER_STS - 1));
-  assign fill_ds1 = last_ds1 ? '0 : update_ds1 + 1'b1;
   assign fill_sample = (slot_cycle >= 3'(SLOT_CYCLES - 2));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_cycle <= '0;
       update_ds1 <= '0;
+      fill_ds1   <= 5'd1;
       sweeping   <= 1'b1;
     end else if (slot_cycle == 3'(SLOT_CYCLES - 1)) begin
       slot_cycle <= '0;
       update_ds1 <= fill_ds1;
+      fill_ds1   <= (fill_ds1 == 5'(VT_PER_STS - 1)) ? '0 : fill_ds1 + 1'b1;
       if (last_ds1) begin
         sweeping <= 1'b0;
       end
@@ -186,11 +187,17 @@ module desync
   end
 
   // SMOOTHED PHASE, CYCLE 3
-  logic signed [SMOOTH_BITS-1:0] phase_error;
+  // (e - L) / 1024 is split into e / 1024 - L / 1024 less a borrow from the low bits, so the sum
+  // is built as one three-input addition.
+  logic signed [SMOOTH_BITS-1:0] error_high;
+  logic signed [SMOOTH_BITS-1:0] leak_high;
+  logic                          borrow;
   logic signed [SMOOTH_BITS-1:0] smooth_next;
 
-  assign phase_error = fill_error - SMOOTH_BITS'(write_leak);
-  assign smooth_next = old_smooth + (phase_error >>> FILTER_SHIFT);
+  assign error_high = fill_error >>> FILTER_SHIFT;
+  assign leak_high = SMOOTH_BITS'(write_leak >>> FILTER_SHIFT);
+  assign borrow = (fill_error[FILTER_SHIFT-1:0] < write_leak[FILTER_SHIFT-1:0]);
+  assign smooth_next = old_smooth + error_high - leak_high - SMOOTH_BITS'(borrow);
 
   always_ff @(posedge clk) begin
     if (slot_cycle == 3'd3) begin

@@ -39,6 +39,7 @@ module es_lane
   logic [VT_PER_STS-1:0][2:0]       bit_offset;
   logic [VT_PER_STS-1:0]            underflow;
   logic [VT_PER_STS-1:0]            empty;
+  logic [VT_PER_STS-1:0]            drop;        // flushes that can meet a chunk in the pipeline
   logic [VT_PER_STS-1:0]            commit;
   logic [VT_PER_STS-1:0]            fetch;
   logic [VT_PER_STS-1:0]            load;
@@ -50,11 +51,11 @@ module es_lane
   logic [8:0] commit_ptr;
   logic [5:0] fetch_next;
 
+  assign drop = ds1_ais | underflow;
+
   always_comb begin
     for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
-      empty[ds1] = ds1_ais[ds1]
-                 | underflow[ds1]
-                 | (overflow_valid && result_ds1 == 5'(ds1));
+      empty[ds1] = drop[ds1] | (overflow_valid && result_ds1 == 5'(ds1));
       commit[ds1] = commit_valid && result_ds1 == 5'(ds1);
     end
   end
@@ -207,7 +208,7 @@ module es_lane
     if (!rst_n) begin
       lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= chunk_valid && (chunk_count != '0) && !empty[chunk_ds1];
+      lookup_valid <= chunk_valid && (chunk_count != '0) && !drop[chunk_ds1];
     end
   end
 
@@ -239,7 +240,7 @@ module es_lane
   assign new_fill = 10'(lookup_fill) + 10'(lookup_count);
   assign rotated = 8'({lookup_bits, lookup_bits} >> offset);
   assign overflow = (new_fill > 10'(ES_BITS));
-  assign write_go = lookup_valid && !empty[lookup_ds1] && !overflow;
+  assign write_go = lookup_valid && !drop[lookup_ds1] && !overflow;
   assign spill = (stop > 6'd32);
 
   // PORT A
@@ -263,12 +264,12 @@ module es_lane
       es_write_en    <= write_go | spill_pending;
       spill_pending  <= write_go & spill;
       commit_valid   <= write_go;
-      overflow_valid <= lookup_valid && !empty[lookup_ds1] && overflow;
+      overflow_valid <= lookup_valid && !drop[lookup_ds1] && overflow;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_go) begin
+    if (lookup_valid) begin
       es_write_addr <= {lookup_ds1, lookup_ptr[7:5]};
       es_write_byte <= rotated;
       es_write_mask <= (32'hFFFF_FFFF >> start) & ~(32'hFFFF_FFFF >> stop);
@@ -291,7 +292,8 @@ module es_lane
   // and a read of the byte they complete reaches port B three cycles later at the earliest.
 
   // ROUND-ROBIN ARBITER
-  // The DS1 granted in the last cycle still requests until its fetch goes, so it is masked.
+  // The DS1 granted in the last cycle still requests until its fetch goes, so it is masked. A held
+  // fetch keeps its grant.
   logic [VT_PER_STS-1:0] request;
   logic [VT_PER_STS-1:0] last_grant;   // one-hot, held between grants
   logic [VT_PER_STS-1:0] eligible;
@@ -326,7 +328,7 @@ module es_lane
 
   always_comb begin
     logic lower;
-    lower = fetch_hold;
+    lower = 1'b0;
     grant_ds1 = '0;
     for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
       grant[ds1] = candidates[ds1] & !lower;
@@ -341,7 +343,7 @@ module es_lane
       fetch_valid <= 1'b0;
       fetch_ds1   <= '0;
     end else begin
-      if (grant != '0) begin
+      if (!fetch_hold && grant != '0) begin
         last_grant <= grant;
         fetch_ds1  <= grant_ds1;
       end
