@@ -16,9 +16,8 @@ module bitbuf #(
   output logic                                   underflow
 );
 
-  localparam int SLOTS      = BITBUF_DEPTH / 8;
-  localparam int HELD_BITS  = $clog2(SLOTS + 1);
-  localparam int SLOT_BITS  = (SLOTS > 1) ? $clog2(SLOTS) : 1;
+  localparam int SLOTS     = BITBUF_DEPTH / 8;
+  localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
 
   logic [SLOTS-1:0][7:0] slots;        // slot 0 holds the newest byte
   logic                  started;      // first byte loaded since the last flush
