@@ -22,7 +22,7 @@ module event_collect
   input  logic                 wr_ready
 );
 
-  // Kinds of pending event, in the order of the event word.
+  // Kinds of pending event, in the order of the event word's flags.
   localparam int KIND_INC   = 4;
   localparam int KIND_DEC   = 3;
   localparam int KIND_NDF   = 2;
@@ -91,8 +91,7 @@ module event_collect
   logic                  capture;
   logic                  cap_valid;
   logic [6:0]            cap_vt;
-  logic [KINDS-1:0]      cap_kinds;
-  logic [COUNT_BITS-1:0] cap_count;
+  logic [COUNT_BITS-1:0] cap_flags;     // flags of a VT in the top five bits, or the parity count
   logic [KINDS-1:0]      pending [VT_COUNT];
   logic [COUNT_BITS-1:0] parity_pending;
   logic [KINDS-1:0]      slot_kinds;
@@ -130,8 +129,7 @@ module event_collect
   always_ff @(posedge clk) begin
     if (capture) begin
       cap_vt <= (scan_slot == 7'(PARITY_SLOT)) ? EVENT_VT_GLOBAL : scan_slot;
-      cap_kinds <= slot_kinds;
-      cap_count <= parity_pending;
+      cap_flags <= (scan_slot == 7'(PARITY_SLOT)) ? parity_pending : {slot_kinds, 2'b00};
     end
   end
 
@@ -184,20 +182,7 @@ module event_collect
 
   assign wr_valid = cap_valid;
 
-  always_comb begin
-    wr_word.vt = cap_vt;
-    if (cap_vt == EVENT_VT_GLOBAL) begin
-      {wr_word.ptr_inc, wr_word.ptr_dec, wr_word.ndf, wr_word.slip,
-       wr_word.alarm_report, wr_word.lop, wr_word.ais} = cap_count;
-    end else begin
-      wr_word.ptr_inc = cap_kinds[KIND_INC];
-      wr_word.ptr_dec = cap_kinds[KIND_DEC];
-      wr_word.ndf = cap_kinds[KIND_NDF];
-      wr_word.slip = cap_kinds[KIND_SLIP];
-      wr_word.alarm_report = cap_kinds[KIND_ALARM];
-      wr_word.lop = alarm_lop;
-      wr_word.ais = alarm_ais;
-    end
-  end
+  assign wr_word = (cap_vt == EVENT_VT_GLOBAL) ? {cap_vt, cap_flags}
+                                               : {cap_vt, cap_flags[COUNT_BITS-1:2], alarm_lop, alarm_ais};
 
 endmodule
