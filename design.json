@@ -30,11 +30,12 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "m13_tb",
-    "files": ["model/m13_model_pkg.sv", "tb/m13_tb.sv"],
+    "files": ["model/m13_model_pkg.sv", "model/m13_reference.sv", "tb/m13_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=pointer", "+test=cbit", "+test=slip", "+test=overhead",
+                 "+test=headroom", "+test=reset_core", "+test=reset_apb", "+test=regs"]
   },
   "spec": "doc/spec.rst",
   "model": "model/m13_model_pkg.sv",

@@ -1,0 +1,684 @@
+// Reference model of the slice's traffic: DS1 sources, the STS-3 drop bus, DS3 requests and the DS3 receive side.
+package m13_model_pkg;
+
+  // SIZES AND RATES
+  localparam int  TRIBUTARIES  = 84;
+  localparam int  LANES        = 3;
+  localparam int  VT_PER_LANE  = 28;
+  localparam int  SLOT_CYCLES  = 7;
+  localparam int  ROW_BYTES    = 270;
+  localparam int  FRAME_BYTES  = 2430;
+  localparam int  SPE_BYTES    = 783;
+  localparam int  SF_CYCLES    = 68040;
+  localparam int  VC11_BYTES   = 104;
+  localparam int  DS2_FRAME    = 1176;
+  localparam int  DS3_FRAME    = 4760;
+  localparam int  HISTORY_BITS = 16384;
+  localparam int  LATENCY_MAX  = 2000;   // DS1 bits between the mapper and the DS3 output
+  localparam real CLOCK_MHZ    = 136.08;
+  localparam real DS1_MBPS     = 1.544;
+  localparam real DS3_MBPS     = 44.736;
+
+  longint now;     // rising edges of clk since time zero
+  bit     failed;
+
+  function automatic void fail(string message);
+    failed = 1;
+    $display("[%0d] ERROR %s", now, message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // FILLER
+  // Overhead and stuff bytes that the slice must ignore carry noise, so that a wrongly taken bit shows.
+  int unsigned noise_state = 32'h1234_5678;
+
+  function automatic bit [7:0] noise8();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state[7:0];
+  endfunction
+
+  // DS1 SOURCE
+  // PRBS 2^23-1 from a seed of its own, with every bit kept for the checker at the far end.
+  class ds1_source;
+    int        trib;
+    bit [22:0] lfsr;
+    real       bits_per_cycle;
+    longint    base_cycle;
+    longint    base_bits;
+    longint    mapped;
+    bit        history [HISTORY_BITS];
+
+    function new(int trib, real ppm);
+      bit [31:0] seed;
+      this.trib = trib;
+      seed = (trib + 1) * 32'h9E37_79B1;
+      lfsr = seed[31:9] | 23'd1;
+      bits_per_cycle = DS1_MBPS * (1.0 + ppm * 1.0e-6) / CLOCK_MHZ;
+    endfunction
+
+    function void set_ppm(real ppm, longint cycle);
+      base_bits = produced(cycle);
+      base_cycle = cycle;
+      bits_per_cycle = DS1_MBPS * (1.0 + ppm * 1.0e-6) / CLOCK_MHZ;
+    endfunction
+
+    function longint produced(longint cycle);
+      return base_bits + longint'($floor(real'(cycle - base_cycle) * bits_per_cycle));
+    endfunction
+
+    function bit next_bit();
+      bit value = lfsr[22] ^ lfsr[17];
+      lfsr = {lfsr[21:0], value};
+      history[mapped[13:0]] = value;
+      mapped++;
+      return value;
+    endfunction
+  endclass
+
+  // VT1.5 MAPPER
+  typedef enum int {
+    SF_NORMAL,
+    SF_INCREMENT,
+    SF_DECREMENT,
+    SF_NDF,          // NDF enabled with a new pointer
+    SF_NEW_POINTER,  // a new pointer with NDF normal, accepted after three
+    SF_BAD_SIZE,
+    SF_BAD_NDF,
+    SF_AIS
+  } sf_action_e;
+
+  class vt_mapper;
+    int         trib;
+    ds1_source  source;
+    int         pointer;
+    int         offset;                // r of the next VC-11 byte
+    bit         started;
+    longint     lag;
+    bit         s1_data;
+    bit         s2_data;
+    bit [2:0]   c1_copies;
+    bit [2:0]   c2_copies;
+    int         frames;
+    int         superframes;
+    bit         dither;                // swing S1 and S2 between frames
+    bit         corrupt;               // one wrong C-bit copy in every frame
+    bit         ndf_errors;            // one wrong NDF bit in some V1s
+    bit         partial_id;            // justifications that invert three or four bits
+    sf_action_e action;
+    int         action_value;
+    sf_action_e plan [$];
+    int         plan_value [$];
+    longint     v2_cycle;
+    int         increments;
+    int         decrements;
+    int         ndfs;
+
+    function new(int trib, ds1_source source, int pointer);
+      this.trib = trib;
+      this.source = source;
+      this.pointer = pointer;
+      offset = (78 - pointer + VC11_BYTES) % VC11_BYTES;
+      s2_data = 1;
+      c1_copies = 3'b111;
+    endfunction
+
+    function void schedule(sf_action_e what, int value = 0);
+      plan.push_back(what);
+      plan_value.push_back(value);
+    endfunction
+
+    function bit [7:0] byte_at(int pos, longint cycle);
+      bit [7:0] value;
+      if (pos == 0) begin
+        superframes++;
+        action = SF_NORMAL;
+        action_value = 0;
+        if (plan.size() > 0) begin
+          action = plan.pop_front();
+          action_value = plan_value.pop_front();
+        end
+      end
+      if (action == SF_AIS)
+        return 8'hFF;
+
+      if (pos == 28 && offset != (VC11_BYTES - pointer) % VC11_BYTES)
+        fail($sformatf("mapper %0d: VC-11 offset %0d does not match pointer %0d", trib, offset, pointer));
+
+      case (pos)
+        0:  value = v1_byte();
+        27: begin
+          value = v2_byte();
+          after_v2(cycle);
+        end
+        54: value = action == SF_DECREMENT ? data_byte(cycle) : noise8();
+        55: value = action == SF_INCREMENT ? noise8() : data_byte(cycle);
+        81: value = noise8();
+        default: value = data_byte(cycle);
+      endcase
+
+      if (pos == 54 && action == SF_DECREMENT)
+        pointer = (pointer + VC11_BYTES - 1) % VC11_BYTES;
+      if (pos == 55 && action == SF_INCREMENT)
+        pointer = (pointer + 1) % VC11_BYTES;
+      return value;
+    endfunction
+
+    // Pointer word as sent, with the I or D bits inverted for a justification
+    function bit [9:0] pointer_word();
+      bit [9:0] word = 10'(pointer);
+      bit [9:0] i_bits = 10'b10_1010_1010;
+      bit [9:0] d_bits = 10'b01_0101_0101;
+      if (partial_id && superframes % 2 == 1) begin
+        i_bits = 10'b10_1010_0000;
+        d_bits = 10'b00_0101_0101;
+      end else if (partial_id) begin
+        i_bits = 10'b10_1000_1011;
+        d_bits = 10'b01_0100_0110;
+      end
+      case (action)
+        SF_INCREMENT: word ^= i_bits;
+        SF_DECREMENT: word ^= d_bits;
+        SF_NDF, SF_NEW_POINTER: word = 10'(action_value);
+        default: ;
+      endcase
+      return word;
+    endfunction
+
+    function bit [7:0] v1_byte();
+      bit [3:0] ndf = 4'b0110;
+      bit [1:0] size = 2'b11;
+      bit [3:0] normal_variants [5] = '{4'b0110, 4'b1110, 4'b0010, 4'b0100, 4'b0111};
+      bit [3:0] enabled_variants [5] = '{4'b1001, 4'b0001, 4'b1101, 4'b1011, 4'b1000};
+      bit [9:0] word = pointer_word();
+      if (ndf_errors)
+        ndf = normal_variants[superframes % 5];
+      if (action == SF_NDF)
+        ndf = ndf_errors ? enabled_variants[superframes % 5] : 4'b1001;
+      if (action == SF_BAD_NDF)
+        ndf = 4'b0000;
+      if (action == SF_BAD_SIZE)
+        size = 2'b00;
+      return {ndf, size, word[9:8]};
+    endfunction
+
+    function bit [7:0] v2_byte();
+      bit [9:0] word = pointer_word();
+      return word[7:0];
+    endfunction
+
+    function void after_v2(longint cycle);
+      v2_cycle = cycle;
+      case (action)
+        SF_NDF, SF_NEW_POINTER: begin
+          pointer = action_value;
+          offset = (VC11_BYTES - pointer) % VC11_BYTES;
+          if (action == SF_NDF)
+            ndfs++;
+        end
+        SF_INCREMENT: increments++;
+        SF_DECREMENT: decrements++;
+        default: ;
+      endcase
+    endfunction
+
+    // Stuff decision of one VC-11 frame, so that the mapped bits keep pace with the source
+    function void new_frame(longint cycle);
+      longint target = source.produced(cycle + SF_CYCLES);
+      longint stuff;
+      if (!started) begin
+        lag = target - source.mapped - 772;
+        started = 1;
+      end
+      stuff = target - lag - source.mapped - 771;
+      if (dither)
+        stuff += frames % 2 ? -1 : 1;
+      if (stuff < 0) stuff = 0;
+      if (stuff > 2) stuff = 2;
+      case (stuff)
+        0: {s1_data, s2_data} = 2'b00;
+        1: {s1_data, s2_data} = frames % 3 == 0 ? 2'b10 : 2'b01;
+        default: {s1_data, s2_data} = 2'b11;
+      endcase
+      c1_copies = {3{~s1_data}};
+      c2_copies = {3{~s2_data}};
+      if (corrupt) begin
+        if ((frames / 3) % 2 == 0)
+          c1_copies[frames % 3] ^= 1'b1;
+        else
+          c2_copies[frames % 3] ^= 1'b1;
+      end
+      frames++;
+    endfunction
+
+    function bit [7:0] data_byte(longint cycle);
+      bit [7:0] value = noise8();
+      int r = offset;
+      if (r == 0)
+        new_frame(cycle);
+      case (r)
+        0:  value = {value[7:6], 2'b00, 3'b010, 1'b0};
+        1, 26, 52, 78: ;
+        27, 53: begin
+          value[7] = c1_copies[r == 27 ? 0 : 1];
+          value[6] = c2_copies[r == 27 ? 0 : 1];
+          value[1] = source.next_bit();
+        end
+        79: begin
+          value[7] = c1_copies[2];
+          value[6] = c2_copies[2];
+          value[2] = source.next_bit();
+          if (s1_data) value[1] = source.next_bit();
+          if (s2_data) value[0] = source.next_bit();
+        end
+        default:
+          for (int i = 7; i >= 0; i--)
+            value[i] = source.next_bit();
+      endcase
+      offset = (offset + 1) % VC11_BYTES;
+      return value;
+    endfunction
+  endclass
+
+  // STS-3 DROP BUS
+  class drop_generator;
+    ds1_source source [TRIBUTARIES];
+    vt_mapper  mapper [TRIBUTARIES];
+    int        j1_offset [LANES] = '{85, 402, 733};
+    int        byte_index;
+    longint    frame;
+    int        bad_parity;            // bytes still to send with even parity
+    int        superframes [LANES];   // V1 rows passed, per STS-1
+
+    function new(real ppm [TRIBUTARIES], int pointer [TRIBUTARIES]);
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        source[t] = new(t, ppm[t]);
+        mapper[t] = new(t, source[t], pointer[t]);
+      end
+    endfunction
+
+    function void next(longint cycle, output bit [7:0] data, output bit parity, output bit spe, output bit marker);
+      int row = byte_index / ROW_BYTES;
+      int column = byte_index % ROW_BYTES;
+      int sts = column % 3;
+      int sts_column = column / 3;
+      spe = 0;
+      marker = 0;
+      data = noise8();
+      if (sts_column < 3) begin
+        if (row == 0)
+          data = sts_column == 0 ? 8'hF6 : sts_column == 1 ? 8'h28 : 8'(sts + 1);
+        marker = row == 0 && column == 6;
+      end else begin
+        longint envelope = frame * SPE_BYTES + row * 87 + (sts_column - 3) - j1_offset[sts];
+        spe = 1;
+        if (envelope >= 0) begin
+          longint spe_frame = envelope / SPE_BYTES;
+          int spe_index = int'(envelope % SPE_BYTES);
+          int spe_row = spe_index / 87;
+          int spe_column = spe_index % 87 + 1;
+          int phase = int'(spe_frame % 4);
+          marker = spe_row == 0 && (spe_column == 1 || (spe_column == 2 && phase == 0));
+          if (spe_column != 1 && spe_column != 30 && spe_column != 59) begin
+            int block = spe_column < 30 ? 0 : spe_column < 59 ? 1 : 2;
+            int vt = spe_column - (block == 0 ? 2 : block == 1 ? 31 : 60);
+            int pos = 27 * phase + 3 * spe_row + block;
+            data = mapper[VT_PER_LANE * sts + vt].byte_at(pos, cycle);
+            if (pos == 0 && vt == VT_PER_LANE - 1)
+              superframes[sts]++;
+          end
+        end
+      end
+      parity = ~^data;
+      if (bad_parity > 0) begin
+        parity = ~parity;
+        bad_parity--;
+      end
+      byte_index++;
+      if (byte_index == FRAME_BYTES) begin
+        byte_index = 0;
+        frame++;
+      end
+    endfunction
+  endclass
+
+  // DS1 CHECKER
+  // Locks once to its own source by searching the source's history, then compares bit for bit.
+  class ds1_checker;
+    int        trib;
+    ds1_source source;
+    bit        strict;         // a mismatch after lock fails the run
+    bit        locked;
+    longint    index;          // source bit expected next
+    bit [63:0] window;
+    int        fill;
+    int        ones;
+    int        locks;
+    int        hits;
+    longint    bits;
+    longint    checked;        // bits compared since the last lock
+    longint    lock_cycle;
+    int        latency;
+
+    function new(int trib, ds1_source source);
+      this.trib = trib;
+      this.source = source;
+      strict = 1;
+    endfunction
+
+    function void restart();
+      locked = 0;
+      fill = 0;
+      ones = 0;
+    endfunction
+
+    function void put(bit value);
+      bits++;
+      ones = value ? ones + 1 : 0;
+      if (locked) begin
+        if (index >= source.mapped || value != source.history[index[13:0]]) begin
+          if (strict && index >= source.mapped)
+            fail($sformatf("DS1 %0d: output runs ahead of its source", trib));
+          if (strict)
+            fail($sformatf("DS1 %0d: bit %0d differs from its source after %0d clean bits (slip or stuff error)",
+                           trib, index, checked));
+          locked = 0;
+          hits++;
+          fill = 0;
+        end else begin
+          index++;
+          checked++;
+          if (source.mapped - index > HISTORY_BITS - 64)
+            fail($sformatf("DS1 %0d: output lags its source by %0d bits", trib, source.mapped - index));
+        end
+        return;
+      end
+      window = {window[62:0], value};
+      if (fill < 64)
+        fill++;
+      if (fill == 64 && window != '0 && window != '1 &&
+          ((window ^ (window >> 23) ^ (window >> 18)) & 64'h1FF_FFFF_FFFF) == 0)
+        find();
+    endfunction
+
+    function void find();
+      longint newest_low = source.mapped - LATENCY_MAX;
+      bit [63:0] rolling = '0;
+      if (newest_low < 63)
+        newest_low = 63;
+      for (longint i = newest_low - 63; i < source.mapped; i++) begin
+        rolling = {rolling[62:0], source.history[i[13:0]]};
+        if (i >= newest_low && rolling == window) begin
+          locked = 1;
+          locks++;
+          index = i + 1;
+          checked = 0;
+          lock_cycle = now;
+          latency = int'(source.mapped - i);
+          return;
+        end
+      end
+      fail($sformatf("DS1 %0d: carries a PRBS that is not its own source spe_index %0d bits", trib, LATENCY_MAX));
+    endfunction
+
+    function bit in_ais(int least = 64);
+      return ones >= least;
+    endfunction
+
+    function bit clean(longint least_bits);
+      return locked && locks == 1 && hits == 0 && checked >= least_bits;
+    endfunction
+  endclass
+
+  // M12 DEFRAMER
+  // Hunts the M-frame on its fixed bits, then checks every overhead bit and stuff slot.
+  class m12_receiver;
+    int         lane;
+    int         number;
+    ds1_checker tributary [4];
+    int         score [DS2_FRAME];
+    longint     count;
+    bit         locked;
+    bit         aligned;       // past the first frame start after lock
+    int         position;
+    bit [2:0]   copies;
+    bit [3:0]   stuff;
+    longint     stuffed [4];
+    longint     frames;
+    int         fixed_position [12] = '{0, 294, 588, 882, 98, 392, 686, 980, 245, 539, 833, 1127};
+    bit         fixed_value [12] = '{0, 1, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1};
+
+    function new(int lane, int number);
+      this.lane = lane;
+      this.number = number;
+    endfunction
+
+    function void restart();
+      foreach (score[c])
+        score[c] = 0;
+      count = 0;
+      locked = 0;
+      aligned = 0;
+    endfunction
+
+    function void put(bit value);
+      if (!locked) begin
+        hunt(value);
+        return;
+      end
+      decode(value);
+      position = position == DS2_FRAME - 1 ? 0 : position + 1;
+    endfunction
+
+    function void hunt(bit value);
+      for (int k = 0; k < 12; k++) begin
+        int candidate = int'((count - fixed_position[k] + DS2_FRAME * 64) % DS2_FRAME);
+        if (value == fixed_value[k]) begin
+          score[candidate]++;
+          if (score[candidate] >= 24 && !locked) begin
+            locked = 1;
+            position = int'((count + 1 - candidate + DS2_FRAME * 64) % DS2_FRAME);
+          end
+        end else
+          score[candidate] = 0;
+      end
+      count++;
+    endfunction
+
+    function void decode(bit value);
+      int block = position / 49;
+      int offset = position % 49;
+      int subframe = block / 6;
+      int kind = block % 6;
+      if (position == 0) begin
+        aligned = 1;
+        frames++;
+      end
+      if (offset == 0) begin
+        case (kind)
+          0: if (value != (subframe != 0))
+               fail($sformatf("DS3 %0d DS2 %0d: M%0d bit is %0b", lane + 1, number + 1, subframe + 1, value));
+          2: if (value != 0)
+               fail($sformatf("DS3 %0d DS2 %0d: F0 bit of subframe %0d is 1", lane + 1, number + 1, subframe + 1));
+          5: if (value != 1)
+               fail($sformatf("DS3 %0d DS2 %0d: F1 bit of subframe %0d is 0", lane + 1, number + 1, subframe + 1));
+          1: copies[0] = value;
+          3: copies[1] = value;
+          default: begin
+            copies[2] = value;
+            if (aligned && copies != 3'b000 && copies != 3'b111)
+              fail($sformatf("DS3 %0d DS2 %0d: C bits of DS1 #%0d disagree (%03b)", lane + 1, number + 1,
+                             subframe + 1, copies));
+            stuff[subframe] = copies[0];
+          end
+        endcase
+        return;
+      end
+      if (kind == 5 && offset - 1 == subframe && stuff[subframe]) begin
+        if (aligned && value != 0)
+          fail($sformatf("DS3 %0d DS2 %0d: stuffed slot of DS1 #%0d carries 1", lane + 1, number + 1, subframe + 1));
+        stuffed[subframe]++;
+        return;
+      end
+      if (aligned) begin
+        int ds1 = (offset - 1) % 4;
+        tributary[ds1].put(value ^ (ds1 == 1 || ds1 == 3));
+      end
+    endfunction
+  endclass
+
+  // DS3 DEFRAMER
+  // The first byte after the core reset starts an M-frame, so the frame position is known without a hunt.
+  class ds3_receiver;
+    int          lane;
+    m12_receiver ds2 [7];
+    int          position;
+    longint      mframes;
+    longint      bytes;
+    bit          parity;
+    bit          last_parity;
+    bit          have_parity;
+    bit [8:0]    config_word;
+    bit [8:0]    config_before;
+    longint      config_since;   // either word is accepted until this cycle
+
+    function new(int lane);
+      this.lane = lane;
+      for (int n = 0; n < 7; n++)
+        ds2[n] = new(lane, n);
+      config_word = 9'h001;
+      config_before = 9'h001;
+    endfunction
+
+    function void restart();
+      position = 0;
+      mframes = 0;
+      parity = 0;
+      have_parity = 0;
+      foreach (ds2[n])
+        ds2[n].restart();
+    endfunction
+
+    function void expect_config(bit [8:0] word, bit [8:0] previous, longint grace_until);
+      config_word = word;
+      config_before = previous;
+      config_since = grace_until;
+    endfunction
+
+    function bit feac_bit(bit [8:0] word);
+      int k = int'(mframes % 16);
+      if (!word[1] || k < 8) return 1;
+      if (k == 8 || k == 15) return 0;
+      return word[2 + k - 9];
+    endfunction
+
+    function bit lane_bit(int which, bit [8:0] word);
+      case (which)
+        0: return word[0];
+        1: return feac_bit(word);
+        default: return ~word[8];
+      endcase
+    endfunction
+
+    function void check_lane_bit(int which, bit value, string name);
+      if (value == lane_bit(which, config_word))
+        return;
+      if (now < config_since && value == lane_bit(which, config_before))
+        return;
+      fail($sformatf("DS3 %0d M-frame %0d: %s bit is %0b with LANE_CFG 0x%03h", lane + 1, mframes, name, value,
+                     config_word));
+    endfunction
+
+    function void put_byte(bit [7:0] value);
+      bytes++;
+      for (int i = 7; i >= 0; i--)
+        put_bit(value[i]);
+    endfunction
+
+    function void put_bit(bit value);
+      int subframe = position / 680;
+      int block = (position % 680) / 85;
+      int offset = position % 85;
+      if (offset == 0)
+        overhead(subframe, block, value);
+      else begin
+        parity ^= value;
+        if (block == 7 && offset - 1 == subframe) begin
+          if (value != 0)
+            fail($sformatf("DS3 %0d M-frame %0d: stuff slot of DS2 %0d carries 1", lane + 1, mframes, subframe + 1));
+        end else
+          ds2[(offset - 1) % 7].put(value);
+      end
+      position++;
+      if (position == DS3_FRAME) begin
+        position = 0;
+        mframes++;
+        last_parity = parity;
+        parity = 0;
+        have_parity = 1;
+      end
+    endfunction
+
+    function void overhead(int subframe, int block, bit value);
+      bit p = have_parity ? last_parity : 1'b0;
+      string label = $sformatf("DS3 %0d M-frame %0d subframe %0d", lane + 1, mframes, subframe + 1);
+      case (block)
+        0: case (subframe)
+          0, 1: check_lane_bit(0, value, $sformatf("X%0d", subframe + 1));
+          2, 3: if (value != p) fail($sformatf("%s: P bit is %0b, parity of the last frame %0b", label, value, p));
+          default: if (value != (subframe == 5))
+            fail($sformatf("%s: M%0d bit is %0b", label, subframe - 3, value));
+        endcase
+        1, 7: if (value != 1) fail($sformatf("%s: F%0d bit is 0", label, block == 1 ? 1 : 4));
+        3, 5: if (value != 0) fail($sformatf("%s: F%0d bit is 1", label, block == 3 ? 2 : 3));
+        default: case (subframe)
+          0: if (block == 6) check_lane_bit(1, value, "FEAC");
+             else if (value != 1) fail($sformatf("%s: %s bit is 0", label, block == 2 ? "AIC" : "Na"));
+          2: if (value != p) fail($sformatf("%s: CP bit is %0b, parity of the last frame %0b", label, value, p));
+          3: check_lane_bit(2, value, "FEBE");
+          default: if (value != 1) fail($sformatf("%s: C bit %0d is 0", label, block / 2));
+        endcase
+      endcase
+    endfunction
+  endclass
+
+  // DS3 REQUESTS
+  // One request per byte at the DS3 rate from a phase accumulator, never closer than eight cycles.
+  class ds3_requester;
+    int     port;
+    longint phase;
+    longint step;
+    bit     enabled;
+    bit     jitter;
+    longint last_request;
+
+    function new(int port, real ppm);
+      this.port = port;
+      set_ppm(ppm);
+      enabled = 1;
+      last_request = -100;
+    endfunction
+
+    function void set_ppm(real ppm);
+      step = longint'(DS3_MBPS * (1.0 + ppm * 1.0e-6) / CLOCK_MHZ * 4294967296.0);
+    endfunction
+
+    function bit tick(longint cycle);
+      if (!enabled) begin
+        phase = 0;
+        return 0;
+      end
+      phase += step;
+      if (phase < 64'd8 << 32 || cycle - last_request < 8)
+        return 0;
+      if (jitter && noise8() < 8'd64)
+        return 0;
+      phase -= 64'd8 << 32;
+      last_request = cycle;
+      return 1;
+    endfunction
+  endclass
+
+endpackage

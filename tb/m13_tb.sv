@@ -1,0 +1,1139 @@
+`timescale 1ns/1ps
+
+module m13_tb;
+  import m13_model_pkg::*;
+  import m13_reference_pkg::*;
+
+  // DESIGN PORTS
+  logic [7:0]  drop_data;
+  logic        drop_par;
+  logic        drop_spe;
+  logic        drop_c1j1v1;
+  logic        drop_valid;
+  logic        ds3_1_req, ds3_2_req, ds3_3_req;
+  logic        ds3_1_strobe, ds3_2_strobe, ds3_3_strobe;
+  logic [7:0]  ds3_1_data, ds3_2_data, ds3_3_data;
+  logic        clk;
+  logic        rst_n;
+  logic        pclk;
+  logic        presetn;
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [11:0] paddr;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        irq;
+  logic [7:0]  scan_out;
+
+  m13_slice dut (
+    .drop_data    (drop_data),
+    .drop_par     (drop_par),
+    .drop_spe     (drop_spe),
+    .drop_c1j1v1  (drop_c1j1v1),
+    .drop_valid   (drop_valid),
+    .ds3_1_req    (ds3_1_req),
+    .ds3_1_strobe (ds3_1_strobe),
+    .ds3_1_data   (ds3_1_data),
+    .ds3_2_req    (ds3_2_req),
+    .ds3_2_strobe (ds3_2_strobe),
+    .ds3_2_data   (ds3_2_data),
+    .ds3_3_req    (ds3_3_req),
+    .ds3_3_strobe (ds3_3_strobe),
+    .ds3_3_data   (ds3_3_data),
+    .scan_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (8'h00),
+    .scan_out     (scan_out),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .psel         (psel),
+    .penable      (penable),
+    .pwrite       (pwrite),
+    .paddr        (paddr),
+    .pwdata       (pwdata),
+    .prdata       (prdata),
+    .pready       (pready),
+    .pslverr      (pslverr),
+    .irq          (irq)
+  );
+
+  // CLOCKS
+  // pclk starts at a phase that no whole number of clk periods reaches, so the two drift through every alignment.
+  real clk_period = 7.348;
+
+  initial begin
+    clk = 0;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 0;
+    #3.217;
+    forever #10.0 pclk = ~pclk;
+  end
+
+  // REGISTER MAP
+  localparam bit [11:0] ID           = 12'h000;
+  localparam bit [11:0] STATUS       = 12'h004;
+  localparam bit [11:0] IRQ_STATUS   = 12'h008;
+  localparam bit [11:0] IRQ_ENABLE   = 12'h00C;
+  localparam bit [11:0] PARITY_COUNT = 12'h010;
+
+  function automatic bit [11:0] lane_cfg(int lane);
+    return 12'h040 + 12'(4 * lane);
+  endfunction
+
+  function automatic bit [11:0] vt_cfg(int trib);
+    return 12'h400 + 12'(4 * trib);
+  endfunction
+
+  function automatic bit [11:0] vt_stat_lo(int trib);
+    return 12'h800 + 12'(8 * trib);
+  endfunction
+
+  // BENCH STATE
+  string          test = "workload";
+  bit             loopback;
+  bit             ready;
+  longint         cycle_limit = 600000;
+  drop_generator  generator;
+  ds3_receiver    receiver [LANES];
+  ds3_requester   requester [LANES];
+  ds1_checker     tributary [TRIBUTARIES];
+  reference_slice reference;
+  real            ds1_ppm [TRIBUTARIES];
+  int             pointer [TRIBUTARIES];
+  real            ds3_ppm [LANES] = '{-20.0, 0.0, 20.0};
+  bit [8:0]       lane_word [LANES] = '{9'h001, 9'h001, 9'h001};
+  bit             vt_enabled [TRIBUTARIES];
+  bit             hold_core_reset = 1;
+  bit             force_first_request [LANES];
+  int             slot;
+  longint         pending [LANES][$];
+  bit             pending_first [LANES][$];
+  longint         release_cycle;
+  bit             core_was_reset;
+  int             latency_max;
+  longint         strobes [LANES];
+  int             apb_waits_max;
+
+  function automatic void note(string message);
+    $display("[%0d] %s", now, message);
+  endfunction
+
+  // DROP BUS AND DS3 REQUESTS
+  // Inputs change on the falling edge; between valid slots the drop bus carries noise.
+  always @(negedge clk) begin
+    bit       rising;
+    bit [7:0] data;
+    bit       parity, spe, marker;
+    rising = !rst_n && !hold_core_reset;
+    rst_n <= !hold_core_reset;
+    if (ready) begin
+      slot = slot == SLOT_CYCLES - 1 ? 0 : slot + 1;
+      if (slot == 0) begin
+        generator.next(now + 1, data, parity, spe, marker);
+        drop_valid <= 1;
+        drop_data <= data;
+        drop_par <= parity;
+        drop_spe <= spe;
+        drop_c1j1v1 <= marker;
+      end else begin
+        data = noise8();
+        drop_valid <= 0;
+        drop_data <= data;
+        drop_par <= data[0];
+        drop_spe <= data[1];
+        drop_c1j1v1 <= data[2] & data[3];
+      end
+      ds3_1_req <= request(0, rising);
+      ds3_2_req <= request(1, rising);
+      ds3_3_req <= request(2, rising);
+    end
+  end
+
+  function automatic bit request(int port, bit rising);
+    if (rising && force_first_request[port] && now + 1 - requester[port].last_request >= 8) begin
+      force_first_request[port] = 0;
+      requester[port].last_request = now + 1;
+      return 1;
+    end
+    return requester[port].tick(now + 1);
+  endfunction
+
+  // DS3 PORT MONITOR
+  always @(posedge clk) begin
+    now = now + 1;
+    if (now > cycle_limit)
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle_limit));
+    if (ready)
+      monitor();
+  end
+
+  function automatic void monitor();
+    bit       req [LANES] = '{ds3_1_req, ds3_2_req, ds3_3_req};
+    bit       strobe [LANES] = '{ds3_1_strobe, ds3_2_strobe, ds3_3_strobe};
+    bit [7:0] data [LANES] = '{ds3_1_data, ds3_2_data, ds3_3_data};
+    if (loopback) begin
+      if (drop_valid)
+        reference.drop(drop_data, drop_spe, drop_c1j1v1);
+      for (int p = 0; p < LANES; p++)
+        reference.m23[p].tick(now, req[p], strobe[p], data[p]);
+    end
+    if (!rst_n) begin
+      core_was_reset = 1;
+      for (int p = 0; p < LANES; p++) begin
+        if (strobe[p])
+          fail($sformatf("DS3 %0d: strobe while rst_n is low", p + 1));
+        pending[p].delete();
+        pending_first[p].delete();
+      end
+      return;
+    end
+    if (core_was_reset) begin
+      core_was_reset = 0;
+      release_cycle = now;
+      foreach (receiver[p])
+        receiver[p].restart();
+    end
+    for (int p = 0; p < LANES; p++) begin
+      if (req[p]) begin
+        pending[p].push_back(now);
+        pending_first[p].push_back(now == release_cycle);
+      end
+      if (strobe[p]) begin
+        if (pending[p].size() == 0 || pending[p][0] != now - 2)
+          fail($sformatf("DS3 %0d: strobe with no request two cycles earlier", p + 1));
+        if (pending_first[p][0])
+          fail($sformatf("DS3 %0d: request in the first cycle after rst_n rose was answered", p + 1));
+        if (now - pending[p][0] > latency_max)
+          latency_max = int'(now - pending[p][0]);
+        void'(pending[p].pop_front());
+        void'(pending_first[p].pop_front());
+        strobes[p]++;
+        receiver[p].put_byte(data[p]);
+      end
+      while (pending[p].size() > 0 && pending[p][0] < now - 2) begin
+        if (pending[p][0] >= release_cycle + 24)
+          fail($sformatf("DS3 %0d: request at cycle %0d got no strobe", p + 1, pending[p][0]));
+        void'(pending[p].pop_front());
+        void'(pending_first[p].pop_front());
+      end
+    end
+  endfunction
+
+  // APB MASTER
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output int waits, input int wait_limit = 1000);
+    @(negedge pclk);
+    psel <= 1;
+    penable <= 0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= wdata;
+    @(negedge pclk);
+    penable <= 1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (pready)
+        break;
+      waits++;
+      if (waits > wait_limit)
+        fail($sformatf("APB %s 0x%03h: pready low for %0d cycles", write ? "write" : "read", address, waits));
+    end
+    rdata = prdata;
+    error = pslverr;
+    if (waits == 0)
+      fail($sformatf("APB %s 0x%03h: pready high in the first access cycle", write ? "write" : "read", address));
+    if (waits > apb_waits_max)
+      apb_waits_max = waits;
+    @(negedge pclk);
+    psel <= 0;
+    penable <= 0;
+  endtask
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] wdata, input bit expect_error = 0);
+    bit [31:0] rdata;
+    bit        error;
+    int        waits;
+    apb_access(1, address, wdata, rdata, error, waits);
+    if (error != expect_error)
+      fail($sformatf("APB write 0x%03h: pslverr %0b, expected %0b", address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] rdata, input bit expect_error = 0);
+    bit error;
+    int waits;
+    apb_access(0, address, 0, rdata, error, waits);
+    if (error != expect_error)
+      fail($sformatf("APB read 0x%03h: pslverr %0b, expected %0b", address, error, expect_error));
+  endtask
+
+  task automatic apb_expect(input bit [11:0] address, input bit [31:0] value, input bit [31:0] mask = '1);
+    bit [31:0] rdata;
+    apb_read(address, rdata);
+    if ((rdata & mask) != (value & mask))
+      fail($sformatf("APB read 0x%03h: 0x%08h, expected 0x%08h under mask 0x%08h", address, rdata, value, mask));
+  endtask
+
+  // VT status: lop, ais, ndf, slip, increments, decrements; -1 leaves a field unchecked
+  task automatic expect_status(input int trib, input int lop, input int ais, input int ndf, input int slip,
+                               input int inc, input int dec);
+    bit [31:0] lo, hi;
+    int        got [6];
+    int        want [6] = '{lop, ais, ndf, slip, inc, dec};
+    string     name [6] = '{"LOP-V", "AIS-V", "NDF count", "slip count", "increment count", "decrement count"};
+    apb_read(vt_stat_lo(trib), lo);
+    apb_read(vt_stat_lo(trib) + 4, hi);
+    got = '{lo[0], lo[1], lo[15:8], lo[31:16], hi[15:0], hi[31:16]};
+    for (int k = 0; k < 6; k++)
+      if (want[k] >= 0 && got[k] != want[k])
+        fail($sformatf("tributary %0d: %s is %0d, expected %0d", trib, name[k], got[k], want[k]));
+  endtask
+
+  // Alarm bits once the core's report has arrived
+  task automatic expect_alarm(input int trib, input bit lop, input bit ais);
+    bit [31:0] lo, hi;
+    repeat (300) begin
+      apb_read(vt_stat_lo(trib), lo);
+      if (lo[1:0] == {ais, lop})
+        return;
+    end
+    fail($sformatf("tributary %0d: alarm bits read %02b, expected LOP-V %0b AIS-V %0b", trib, lo[1:0], lop, ais));
+  endtask
+
+  task automatic read_status(input int trib, output bit [31:0] lo, output bit [31:0] hi);
+    apb_read(vt_stat_lo(trib), lo);
+    apb_read(vt_stat_lo(trib) + 4, hi);
+  endtask
+
+  // CONFIGURATION
+  // A write reaches the core a few cycles later, so the DS3 checks accept either value for a short while.
+  task automatic set_lane(input int lane, input bit [8:0] word);
+    bit [8:0] previous = lane_word[lane];
+    lane_word[lane] = word;
+    if (loopback)
+      reference.m23[lane].config_word = word;
+    else
+      apb_write(lane_cfg(lane), 32'(word));
+    receiver[lane].expect_config(word, previous, now + 3000);
+  endtask
+
+  task automatic set_vt(input int trib, input bit enable);
+    vt_enabled[trib] = enable;
+    if (loopback)
+      reference.vt[trib].enabled = enable;
+    else
+      apb_write(vt_cfg(trib), 32'(enable));
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(input longint cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // Returns once superframe n has passed V2 on every STS-1
+  task automatic wait_after_v2(input int n);
+    while (generator.superframes[2] < n + 1)
+      @(posedge clk);
+    wait_cycles(17010 + 1500);
+  endtask
+
+  task automatic wait_until(input longint cycle);
+    while (now < cycle)
+      @(posedge clk);
+  endtask
+
+  // Returns in the gap between superframes, after every V1 of superframe n
+  task automatic wait_superframe(input int n);
+    while (generator.superframes[2] < n + 1)
+      @(posedge clk);
+    wait_cycles(200);
+  endtask
+
+  task automatic wait_v2(input int trib);
+    longint start = generator.mapper[trib].v2_cycle;
+    while (generator.mapper[trib].v2_cycle == start)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_mframes(input int lane, input longint count);
+    while (receiver[lane].mframes < count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_locked(input bit skip [TRIBUTARIES], input longint limit);
+    longint start = now;
+    forever begin
+      int missing = 0;
+      int first = -1;
+      for (int t = 0; t < TRIBUTARIES; t++)
+        if (!skip[t] && !tributary[t].locked) begin
+          missing++;
+          if (first < 0) first = t;
+        end
+      if (missing == 0)
+        break;
+      if (now - start > limit) begin
+        report_state();
+        fail($sformatf("%0d DS1s not locked to their source after %0d cycles, the first tributary %0d",
+                       missing, limit, first));
+      end
+      wait_cycles(1000);
+    end
+  endtask
+
+  function automatic void report_state();
+    for (int l = 0; l < LANES; l++) begin
+      string line = $sformatf("DS3 %0d: %0d bytes, %0d M-frames, DS2 locked", l + 1, receiver[l].bytes,
+                              receiver[l].mframes);
+      foreach (receiver[l].ds2[n])
+        line = {line, $sformatf(" %0d", receiver[l].ds2[n].locked)};
+      note(line);
+    end
+    for (int t = 0; t < TRIBUTARIES; t += 9)
+      note($sformatf("DS1 %0d: %0d bits, %0d ones in a row, %0d locks, %0d hits, source %0d bits", t,
+                     tributary[t].bits, tributary[t].ones, tributary[t].locks, tributary[t].hits,
+                     generator.source[t].mapped));
+    if (loopback)
+      for (int t = 0; t < TRIBUTARIES; t += 9)
+        note($sformatf("reference VT %0d: state %0d pointer %0d store %0d slips %0d", t, reference.vt[t].state,
+                       reference.vt[t].active, reference.vt[t].store.size(), reference.vt[t].slips));
+  endfunction
+
+  function automatic void expect_ais(input int trib, input int least = 64);
+    if (!tributary[trib].in_ais(least))
+      fail($sformatf("DS1 %0d: expected AIS, %0d ones in a row of %0d bits", trib, tributary[trib].ones,
+                     tributary[trib].bits));
+  endfunction
+
+  task automatic parity_errors(input int count, input int spacing);
+    repeat (count) begin
+      generator.bad_parity = 1;
+      wait_cycles(spacing);
+    end
+  endtask
+
+  // START-UP
+  // Both resets are released together; the first APB access waits for the sweep of the register file.
+  task automatic power_up();
+    bit [31:0] rdata;
+    bit        error;
+    int        waits;
+    hold_core_reset = 1;
+    presetn = 0;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = 0;
+    pwdata = 0;
+    wait_cycles(20);
+    @(negedge pclk);
+    presetn = 1;
+    hold_core_reset = 0;
+    if (loopback)
+      return;
+    apb_access(0, ID, 0, rdata, error, waits);
+    if (rdata != 32'h4D13_0100 || error)
+      fail($sformatf("ID reads 0x%08h", rdata));
+    note($sformatf("first access after reset waited %0d pclk cycles", waits));
+  endtask
+
+  task automatic wait_loaded();
+    bit [31:0] value;
+    if (loopback)
+      return;
+    repeat (2000) begin
+      apb_read(STATUS, value);
+      if (value[1:0] == 2'b01)
+        return;
+    end
+    fail($sformatf("STATUS stays 0x%08h after the replay", value));
+  endtask
+
+  function automatic void all_strict(bit value);
+    foreach (tributary[t])
+      tributary[t].strict = value;
+  endfunction
+
+  // COUNTS AT THE END OF A RUN
+  task automatic check_counts(input int ndf [TRIBUTARIES], input bit skip [TRIBUTARIES]);
+    if (loopback)
+      return;
+    for (int t = 0; t < TRIBUTARIES; t++)
+      if (!skip[t])
+        expect_status(t, 0, 0, ndf[t], 0, generator.mapper[t].increments, generator.mapper[t].decrements);
+  endtask
+
+  // DS1s held to bit-exact carriage that carried clean
+  function automatic int clean_count(longint least_bits);
+    int count = 0;
+    foreach (tributary[t])
+      if (tributary[t].strict && tributary[t].clean(least_bits))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int locked_count();
+    int count = 0;
+    foreach (tributary[t])
+      if (tributary[t].locked)
+        count++;
+    return count;
+  endfunction
+
+  task automatic finish_run(input int clean, input int expected_clean);
+    $display("FIGURE tributaries_clean %0d", clean);
+    $display("FIGURE request_latency_max %0d", latency_max);
+    $display("FIGURE cycles %0d", now);
+    note($sformatf("strobes %0d %0d %0d, longest APB wait %0d", strobes[0], strobes[1], strobes[2], apb_waits_max));
+    if (clean != expected_clean)
+      fail($sformatf("%0d DS1s carried clean, expected %0d", clean, expected_clean));
+    if (latency_max != 2)
+      fail($sformatf("request to strobe took up to %0d cycles", latency_max));
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // TRAFFIC SET-UP
+  function automatic void spread(real span);
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      ds1_ppm[t] = -span + 2.0 * span * real'((t * 37) % TRIBUTARIES) / real'(TRIBUTARIES - 1);
+      pointer[t] = (t * 7) % 25;
+    end
+  endfunction
+
+  function automatic void build();
+    generator = new(ds1_ppm, pointer);
+    foreach (receiver[l]) begin
+      receiver[l] = new(l);
+      requester[l] = new(l, ds3_ppm[l]);
+    end
+    foreach (tributary[t]) begin
+      tributary[t] = new(t, generator.source[t]);
+      receiver[t / VT_PER_LANE].ds2[(t % VT_PER_LANE) / 4].tributary[t % 4] = tributary[t];
+      vt_enabled[t] = 1;
+    end
+    if (loopback)
+      reference = new();
+  endfunction
+
+  function automatic void acquire_all(int except = -1);
+    foreach (generator.mapper[t])
+      if (t != except)
+        generator.mapper[t].schedule(SF_NDF, pointer[t]);
+  endfunction
+
+  // TESTS
+  // Sustained STS-3 with every DS1 at its own offset, a few justifications and all three DS3 ports at the DS3 rate.
+  task automatic test_workload();
+    bit skip [TRIBUTARIES] = '{default: 0};
+    int ndf [TRIBUTARIES] = '{default: 1};
+    cycle_limit = 560000;
+    spread(130.0);
+    build();
+    foreach (generator.mapper[t])
+      generator.mapper[t].dither = t % 3 == 0;
+    requester[1].jitter = 1;
+    acquire_all();
+    generator.mapper[5].schedule(SF_NORMAL);
+    generator.mapper[5].schedule(SF_INCREMENT);
+    generator.mapper[40].schedule(SF_NORMAL);
+    generator.mapper[40].schedule(SF_DECREMENT);
+    generator.mapper[40].schedule(SF_DECREMENT);
+    generator.mapper[70].schedule(SF_NORMAL);
+    generator.mapper[70].schedule(SF_NORMAL);
+    generator.mapper[70].schedule(SF_INCREMENT);
+    generator.mapper[77].schedule(SF_NORMAL);
+    generator.mapper[77].schedule(SF_NORMAL);
+    generator.mapper[77].schedule(SF_NORMAL);
+    generator.mapper[77].schedule(SF_DECREMENT);
+    ready = 1;
+    power_up();
+    wait_loaded();
+    wait_locked(skip, 120000);
+    note("all DS1s locked");
+    wait_until(530000);
+    check_counts(ndf, skip);
+    if (!loopback) begin
+      apb_expect(PARITY_COUNT, 0);
+      apb_expect(STATUS, 1);
+    end
+    finish_run(clean_count(2000), TRIBUTARIES);
+  endtask
+
+  // DS3 overhead: X, FEAC and FEBE force from LANE_CFG, with parity and framing checked throughout.
+  task automatic test_overhead();
+    bit skip [TRIBUTARIES] = '{default: 0};
+    int ndf [TRIBUTARIES] = '{default: 1};
+    cycle_limit = 330000;
+    spread(60.0);
+    build();
+    acquire_all();
+    ready = 1;
+    power_up();
+    set_lane(0, {1'b0, 6'b101101, 1'b1, 1'b0});
+    set_lane(1, {1'b1, 6'b000000, 1'b0, 1'b1});
+    set_lane(2, {1'b1, 6'b010010, 1'b1, 1'b0});
+    if (!loopback) begin
+      apb_expect(lane_cfg(0), 32'h0B6);
+      apb_expect(lane_cfg(1), 32'h101);
+      apb_expect(lane_cfg(2), 32'h14A);
+    end
+    wait_loaded();
+    wait_locked(skip, 120000);
+    wait_mframes(0, 17);
+    wait_mframes(2, 17);
+    set_lane(0, 9'h001);
+    set_lane(1, {1'b0, 6'b111111, 1'b1, 1'b1});
+    set_lane(2, {1'b0, 6'b100001, 1'b1, 1'b1});
+    wait_mframes(1, 21);
+    check_counts(ndf, skip);
+    finish_run(clean_count(2000), TRIBUTARIES);
+  endtask
+
+  // Pointer processing: justifications in consecutive superframes, NDF, LOP-V, AIS-V and recovery.
+  task automatic test_pointer();
+    bit skip [TRIBUTARIES] = '{default: 0};
+    int ndf [TRIBUTARIES] = '{default: 1};
+    bit [31:0] value;
+    cycle_limit = 780000;
+    spread(100.0);
+    for (int t = 56; t < TRIBUTARIES; t++)
+      pointer[t] = 1 + (t * 5) % 24;
+    pointer[10] = 0;
+    build();
+    for (int t = 0; t < 56; t++)
+      generator.mapper[t].schedule(SF_NDF, pointer[t]);
+    for (int t = 56; t < TRIBUTARIES; t++)
+      ndf[t] = 0;
+
+    // Three increments and three decrements back to back
+    generator.mapper[3].schedule(SF_NORMAL);
+    repeat (3) generator.mapper[3].schedule(SF_INCREMENT);
+    generator.mapper[33].schedule(SF_NORMAL);
+    repeat (3) generator.mapper[33].schedule(SF_DECREMENT);
+
+    // NDF in NORM to 103, then an increment that wraps to 0
+    repeat (4) generator.mapper[62].schedule(SF_NORMAL);
+    generator.mapper[62].schedule(SF_NDF, 103);
+    generator.mapper[62].schedule(SF_NORMAL);
+    generator.mapper[62].schedule(SF_INCREMENT);
+    ndf[62] = 1;
+    tributary[62].strict = 0;
+
+    // Decrement from 0 wraps to 103 and back
+    generator.mapper[10].schedule(SF_NORMAL);
+    generator.mapper[10].schedule(SF_DECREMENT);
+    generator.mapper[10].schedule(SF_NORMAL);
+    generator.mapper[10].schedule(SF_INCREMENT);
+
+    // Eight invalid pointers give LOP-V; NDF recovers
+    for (int k = 0; k < 8; k++)
+      generator.mapper[47].schedule(k % 2 ? SF_BAD_NDF : SF_BAD_SIZE);
+    generator.mapper[47].schedule(SF_NDF, 9);
+    ndf[47] = 2;
+    tributary[47].strict = 0;
+
+    // Seven invalid pointers and one good one give no LOP-V
+    for (int k = 0; k < 7; k++)
+      generator.mapper[50].schedule(k % 2 ? SF_BAD_SIZE : SF_BAD_NDF);
+    generator.mapper[50].schedule(SF_NORMAL);
+    generator.mapper[50].schedule(SF_BAD_SIZE);
+    generator.mapper[50].schedule(SF_BAD_SIZE);
+
+    // AIS-V after three all-ones pairs; NDF recovers
+    generator.mapper[75].schedule(SF_NORMAL);
+    generator.mapper[75].schedule(SF_NORMAL);
+    generator.mapper[75].schedule(SF_NORMAL);
+    repeat (4) generator.mapper[75].schedule(SF_AIS);
+    generator.mapper[75].schedule(SF_NDF, 12);
+    ndf[75] = 1;
+    tributary[75].strict = 0;
+
+    // Majority decoding of NDF and of I and D bits
+    generator.mapper[20].ndf_errors = 1;
+    generator.mapper[20].partial_id = 1;
+    generator.mapper[20].schedule(SF_NORMAL);
+    generator.mapper[20].schedule(SF_INCREMENT);
+    generator.mapper[20].schedule(SF_NORMAL);
+    generator.mapper[20].schedule(SF_INCREMENT);
+    generator.mapper[21].ndf_errors = 1;
+    generator.mapper[21].partial_id = 1;
+    generator.mapper[21].schedule(SF_NORMAL);
+    generator.mapper[21].schedule(SF_DECREMENT);
+
+    ready = 1;
+    power_up();
+    wait_loaded();
+    if (!loopback) begin
+      apb_expect(IRQ_ENABLE, 0);
+      apb_write(IRQ_ENABLE, 32'h3);
+      expect_status(60, 1, 0, 0, 0, 0, 0);
+    end
+
+    wait_after_v2(1);
+    if (!loopback) begin
+      apb_write(IRQ_STATUS, 32'hF);
+      apb_expect(IRQ_STATUS, 0, 32'h3);
+      expect_status(60, 1, 0, 0, 0, 0, 0);
+    end
+    wait_after_v2(2);
+    if (!loopback) begin
+      expect_status(60, 0, 0, 0, 0, 0, 0);
+      apb_expect(IRQ_STATUS, 32'h2, 32'h2);
+      if (!irq)
+        fail("irq low with a pointer event enabled");
+    end
+
+    wait_after_v2(5);
+    if (!loopback) begin
+      expect_status(75, 0, 1, 0, 0, 0, 0);
+      expect_status(47, 0, 0, 1, 0, 0, 0);
+      apb_write(IRQ_STATUS, 32'h1);
+      apb_write(IRQ_ENABLE, 32'h1);
+    end
+    expect_ais(75, 1000);
+
+    wait_after_v2(8);
+    if (!loopback) begin
+      expect_status(47, 1, 0, 1, 0, 0, 0);
+      expect_status(50, 0, 0, 1, 0, 0, 0);
+      apb_expect(IRQ_STATUS, 32'h1, 32'h1);
+      if (!irq)
+        fail("irq low with an alarm change enabled");
+      apb_write(IRQ_ENABLE, 32'h0);
+      @(posedge pclk);
+      @(posedge pclk);
+      if (irq)
+        fail("irq high with every enable clear");
+    end
+    expect_ais(47);
+
+    wait_after_v2(9);
+    wait_cycles(30000);
+    for (int t = 0; t < TRIBUTARIES; t++)
+      if (!tributary[t].locked)
+        fail($sformatf("DS1 %0d not locked at the end", t));
+    check_counts(ndf, skip);
+    finish_run(clean_count(1000), TRIBUTARIES - 3);
+  endtask
+
+  // C-bit majority: one copy of C1 or C2 is wrong in every VC-11 frame of every VT.
+  task automatic test_cbit();
+    bit skip [TRIBUTARIES] = '{default: 0};
+    int ndf [TRIBUTARIES] = '{default: 1};
+    cycle_limit = 280000;
+    spread(130.0);
+    for (int t = 0; t < TRIBUTARIES; t++)
+      pointer[t] = (t * 11) % 25;
+    build();
+    foreach (generator.mapper[t]) begin
+      generator.mapper[t].corrupt = 1;
+      generator.mapper[t].dither = 1;
+    end
+    acquire_all();
+    ready = 1;
+    power_up();
+    wait_loaded();
+    wait_locked(skip, 120000);
+    wait_until(250000);
+    check_counts(ndf, skip);
+    finish_run(clean_count(1500), TRIBUTARIES);
+  endtask
+
+  // Stuffing headroom: DS1s at +130 ppm on a DS3 at -20 ppm with pointer decrements, and the opposite corner.
+  task automatic test_headroom();
+    bit skip [TRIBUTARIES] = '{default: 0};
+    int ndf [TRIBUTARIES] = '{default: 1};
+    cycle_limit = 500000;
+    spread(0.0);
+    for (int t = 0; t < TRIBUTARIES; t++)
+      ds1_ppm[t] = t / VT_PER_LANE == 1 ? 130.0 : -130.0;
+    ds3_ppm = '{20.0, -20.0, 20.0};
+    build();
+    acquire_all();
+    for (int t = 28; t < 56; t++) begin
+      generator.mapper[t].schedule(SF_NORMAL);
+      if (t % 4 == 0)
+        generator.mapper[t].schedule(SF_DECREMENT);
+      else
+        generator.mapper[t].schedule(SF_NORMAL);
+      generator.mapper[t].schedule(SF_DECREMENT);
+    end
+    ready = 1;
+    power_up();
+    wait_loaded();
+    wait_locked(skip, 120000);
+    wait_until(470000);
+    check_counts(ndf, skip);
+    finish_run(clean_count(3000), TRIBUTARIES);
+  endtask
+
+  // Elastic-store slips: DS3 3 stops requesting until its DS1 stores overflow, then recovers.
+  task automatic test_slip();
+    bit skip [TRIBUTARIES] = '{default: 0};
+    int ndf [TRIBUTARIES] = '{default: 1};
+    bit [31:0] lo, hi;
+    int mark [TRIBUTARIES];
+    cycle_limit = 300000;
+    spread(50.0);
+    build();
+    acquire_all();
+    ready = 1;
+    power_up();
+    wait_loaded();
+    wait_locked(skip, 120000);
+    if (!loopback)
+      apb_write(IRQ_STATUS, 32'hF);
+    for (int t = 56; t < TRIBUTARIES; t++)
+      tributary[t].strict = 0;
+    note("DS3 3 stops requesting");
+    requester[2].enabled = 0;
+    wait_cycles(30000);
+    requester[2].enabled = 1;
+    note("DS3 3 requests again");
+    wait_cycles(70000);
+    for (int t = 56; t < TRIBUTARIES; t++)
+      skip[t] = 1;
+    wait_locked('{default: 0}, 30000);
+    if (!loopback) begin
+      apb_expect(IRQ_STATUS, 32'h4, 32'h4);
+      for (int t = 56; t < TRIBUTARIES; t++) begin
+        read_status(t, lo, hi);
+        if (lo[31:16] == 0)
+          fail($sformatf("tributary %0d: no slip counted while its DS3 stood still", t));
+        apb_write(vt_stat_lo(t), 0);
+        expect_status(t, 0, 0, 0, 0, 0, 0);
+      end
+    end
+    foreach (tributary[t])
+      mark[t] = tributary[t].hits;
+    wait_cycles(60000);
+    for (int t = 56; t < TRIBUTARIES; t++) begin
+      if (!tributary[t].locked || tributary[t].hits != mark[t])
+        fail($sformatf("DS1 %0d: not clean after the DS3 resumed", t));
+      if (!loopback)
+        expect_status(t, 0, 0, 0, 0, 0, 0);
+    end
+    check_counts(ndf, skip);
+    finish_run(clean_count(1000), 56);
+  endtask
+
+  // Core reset alone in mid-traffic, a second one during the replay, and a VT_CFG write during the replay.
+  // The three STS-1s share one J1 offset, so the V2s of all 84 VTs follow each other and their events queue up.
+  task automatic test_reset_core();
+    bit skip [TRIBUTARIES] = '{default: 0};
+    bit [31:0] lo, hi, value;
+    cycle_limit = 330000;
+    spread(80.0);
+    build();
+    generator.j1_offset = '{402, 402, 402};
+    acquire_all();
+    foreach (generator.mapper[t])
+      generator.mapper[t].schedule(SF_INCREMENT);
+    ready = 1;
+    power_up();
+    set_vt(7, 0);
+    set_lane(0, 9'h000);
+    wait_loaded();
+    skip[7] = 1;
+    wait_locked(skip, 120000);
+    expect_ais(7);
+
+    // Reset in the middle of the increments, with events queued for the register file
+    wait_superframe(0);
+    parity_errors(2, 100);
+    wait_v2(41);
+    all_strict(0);
+    foreach (force_first_request[p])
+      force_first_request[p] = 1;
+    hold_core_reset = 1;
+    note("core reset");
+    wait_cycles(40);
+    hold_core_reset = 0;
+    foreach (receiver[l])
+      receiver[l].expect_config(lane_word[l], 9'h001, now + 30000);
+
+    // Reset again while the configuration is replayed, then write two VT_CFG words during the next replay
+    repeat (40) @(posedge pclk);
+    if (!loopback) begin
+      apb_read(STATUS, value);
+      note($sformatf("STATUS 0x%0h during the replay", value));
+    end
+    foreach (force_first_request[p])
+      force_first_request[p] = 1;
+    hold_core_reset = 1;
+    note("core reset during the replay");
+    wait_cycles(30);
+    hold_core_reset = 0;
+    set_vt(7, 1);
+    set_vt(9, 0);
+    wait_loaded();
+    if (!loopback)
+      for (int t = 0; t < TRIBUTARIES; t += 13)
+        expect_alarm(t, 1, 0);
+
+    // Pointers again after one frame, then every DS1 but the disabled one relocks
+    wait_cycles(20000);
+    wait_superframe(generator.superframes[2]);
+    acquire_all();
+    skip = '{default: 0};
+    skip[9] = 1;
+    wait_locked(skip, 150000);
+    wait_cycles(15000);
+    expect_ais(9, 1000);
+    if (!loopback) begin
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        read_status(t, lo, hi);
+        if (lo[1:0] != 0 || hi[15:0] > 1 || hi[31:16] != 0 || lo[31:16] != 0)
+          fail($sformatf("tributary %0d: status 0x%08h_%08h after the core reset", t, hi, lo));
+      end
+      apb_expect(vt_cfg(7), 1);
+      apb_expect(vt_cfg(9), 0);
+      apb_expect(STATUS, 1);
+    end
+    finish_run(locked_count(), TRIBUTARIES - 1);
+  endtask
+
+  // APB reset alone in mid-traffic: the DS1s run on, the sweep holds the first access, alarms read back.
+  task automatic test_reset_apb();
+    bit skip [TRIBUTARIES] = '{default: 0};
+    bit [31:0] rdata, lo, hi;
+    bit error;
+    int waits;
+    cycle_limit = 260000;
+    spread(100.0);
+    build();
+    generator.j1_offset = '{402, 402, 402};
+    acquire_all(12);
+    repeat (20) generator.mapper[12].schedule(SF_BAD_SIZE);
+    foreach (generator.mapper[t])
+      generator.mapper[t].schedule(SF_INCREMENT);
+    ready = 1;
+    power_up();
+    set_vt(5, 0);
+    set_vt(44, 0);
+    set_vt(44, 1);
+    wait_loaded();
+    skip[5] = 1;
+    skip[12] = 1;
+    wait_locked(skip, 120000);
+    expect_ais(5);
+    expect_ais(12);
+    tributary[5].strict = 0;
+
+    // Reset in the middle of the increments
+    wait_superframe(0);
+    parity_errors(2, 100);
+    wait_v2(41);
+    @(negedge pclk);
+    presetn = 0;
+    note("APB reset");
+    repeat (10) @(negedge pclk);
+    presetn = 1;
+    if (!loopback) begin
+      psel <= 1;
+      penable <= 0;
+      pwrite <= 0;
+      paddr <= vt_cfg(5);
+      @(negedge pclk);
+      penable <= 1;
+      waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (pready)
+          break;
+        waits++;
+        if (waits > 2000)
+          fail("the first access after the APB reset never completes");
+      end
+      rdata = prdata;
+      error = pslverr;
+      @(negedge pclk);
+      psel <= 0;
+      penable <= 0;
+      note($sformatf("access in the first cycle after presetn rose waited %0d cycles", waits));
+      if (waits < 200 || error || rdata != 1)
+        fail($sformatf("first access after the APB reset: %0d wait cycles, pslverr %0b, VT_CFG 0x%08h",
+                       waits, error, rdata));
+      apb_expect(PARITY_COUNT, 0);
+      expect_alarm(12, 1, 0);
+      for (int t = 0; t < TRIBUTARIES; t++)
+        if (t != 12)
+          expect_status(t, 0, 0, 0, 0, -1, 0);
+      wait_loaded();
+      apb_expect(lane_cfg(0), 1);
+      apb_expect(IRQ_ENABLE, 0);
+    end
+    skip[5] = 0;
+    if (loopback)
+      reference.vt[5].enabled = 1;
+    wait_cycles(40000);
+    wait_locked(skip, 60000);
+    if (!loopback)
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        read_status(t, lo, hi);
+        if (lo[15:0] != (t == 12) || lo[31:16] != 0 || hi[15:0] > 1 || hi[31:16] != 0)
+          fail($sformatf("tributary %0d: status 0x%08h_%08h after the APB reset", t, hi, lo));
+      end
+    finish_run(clean_count(500), TRIBUTARIES - 2);
+  endtask
+
+  // Register map, slave errors, W1C, interrupt, and a clear meeting an event on the same VT.
+  task automatic test_regs();
+    bit skip [TRIBUTARIES] = '{default: 0};
+    bit [11:0] unmapped [8] = '{12'h014, 12'h03C, 12'h04C, 12'h3FC, 12'h550, 12'h7FC, 12'hAA0, 12'hFFC};
+    bit [31:0] lo, hi, value;
+    longint due [TRIBUTARIES];
+    int order [$];
+    int late;
+    int outcome [2];
+    cycle_limit = 200000;
+    spread(30.0);
+    build();
+    acquire_all(80);
+    repeat (10) generator.mapper[80].schedule(SF_BAD_SIZE);
+    foreach (generator.mapper[t])
+      if (t != 80) begin
+        generator.mapper[t].schedule(SF_INCREMENT);
+        generator.mapper[t].schedule(SF_DECREMENT);
+      end
+    ready = 1;
+    power_up();
+    if (loopback)
+      fail("the register test needs the design");
+
+    // Map and reset values
+    apb_expect(ID + 2, 32'h4D13_0100);
+    apb_expect(IRQ_ENABLE, 0);
+    apb_expect(PARITY_COUNT, 0);
+    for (int l = 0; l < LANES; l++)
+      apb_expect(lane_cfg(l), 1);
+    for (int t = 0; t < TRIBUTARIES; t++)
+      apb_expect(vt_cfg(t), 1);
+    wait_loaded();
+
+    // Slave errors, and reads of unmapped words return 0
+    foreach (unmapped[k]) begin
+      apb_read(unmapped[k], value, 1);
+      if (value != 0)
+        fail($sformatf("unmapped 0x%03h reads 0x%08h", unmapped[k], value));
+      apb_write(unmapped[k], '1, 1);
+    end
+    apb_write(ID, 0, 1);
+    apb_write(STATUS, 0, 1);
+    apb_expect(ID, 32'h4D13_0100);
+
+    // Read and write
+    apb_write(IRQ_ENABLE, 32'h5);
+    apb_expect(IRQ_ENABLE, 32'h5, 32'hF);
+    apb_write(IRQ_ENABLE, 32'hA);
+    apb_expect(IRQ_ENABLE, 32'hA, 32'hF);
+    apb_write(IRQ_ENABLE, 0);
+    set_lane(1, 9'h1AB);
+    apb_expect(lane_cfg(1), 32'h1AB, 32'h1FF);
+    set_lane(1, 9'h001);
+    apb_write(vt_cfg(30), 0);
+    apb_expect(vt_cfg(30), 0, 32'h1);
+    apb_write(vt_cfg(30), 1);
+    apb_expect(vt_cfg(30), 1, 32'h1);
+    apb_expect(lane_cfg(0), 1, 32'h1FF);
+
+    // Parity errors, their counter and interrupt
+    apb_write(IRQ_STATUS, 32'hF);
+    apb_write(IRQ_ENABLE, 32'h8);
+    parity_errors(5, 3000);
+    apb_expect(PARITY_COUNT, 5);
+    apb_expect(IRQ_STATUS, 32'h8, 32'h8);
+    if (!irq)
+      fail("irq low with a parity error enabled");
+    apb_write(IRQ_ENABLE, 32'h0);
+    repeat (2) @(posedge pclk);
+    if (irq)
+      fail("irq high with its enable clear");
+    apb_write(IRQ_ENABLE, 32'h8);
+    repeat (2) @(posedge pclk);
+    if (!irq)
+      fail("irq low again with the enable set");
+    apb_write(IRQ_STATUS, 32'h8);
+    apb_expect(IRQ_STATUS, 0, 32'h8);
+    repeat (2) @(posedge pclk);
+    if (irq)
+      fail("irq high after W1C");
+    apb_write(PARITY_COUNT, 32'h1234);
+    apb_expect(PARITY_COUNT, 0);
+
+    // A clear keeps the alarm bits
+    expect_status(80, 1, 0, 0, 0, 0, 0);
+    apb_write(vt_stat_lo(80) + 4, 0);
+    expect_status(80, 1, 0, 0, 0, 0, 0);
+
+    // Clears swept across the decrement events of superframe 2, one VT at a time
+    skip[80] = 1;
+    wait_locked(skip, 120000);
+    wait_after_v2(1);
+    for (int t = 0; t < TRIBUTARIES; t++)
+      if (t != 80) begin
+        expect_status(t, 0, 0, 1, 0, 1, 0);
+        due[t] = generator.mapper[t].v2_cycle + SF_CYCLES + 21 * (t % VT_PER_LANE) + 7 * (t / VT_PER_LANE);
+        order.push_back(t);
+      end
+    for (int i = 1; i < order.size(); i++)
+      for (int j = i; j > 0 && due[order[j]] < due[order[j - 1]]; j--) begin
+        int swap = order[j];
+        order[j] = order[j - 1];
+        order[j - 1] = swap;
+      end
+    foreach (order[k]) begin
+      wait_until(due[order[k]] - 8);
+      if (now > due[order[k]] + 30)
+        late++;
+      apb_write(vt_stat_lo(order[k]), 0);
+    end
+    wait_cycles(3000);
+    foreach (order[k]) begin
+      read_status(order[k], lo, hi);
+      if (lo != 0 || hi[15:0] != 0 || hi[31:16] > 1)
+        fail($sformatf("tributary %0d: status 0x%08h_%08h after a clear met its decrement", order[k], hi, lo));
+      outcome[hi[31:16]]++;
+    end
+    note($sformatf("clears ahead of the event %0d, behind it %0d, issued late %0d", outcome[1], outcome[0], late));
+    finish_run(clean_count(500), TRIBUTARIES - 1);
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    ready = 0;
+    hold_core_reset = 1;
+    rst_n = 0;
+    drop_valid = 0;
+    ds3_1_req = 0;
+    ds3_2_req = 0;
+    ds3_3_req = 0;
+    void'($value$plusargs("test=%s", test));
+    loopback = $test$plusargs("loopback");
+    note($sformatf("test %s%s", test, loopback ? " on the reference model" : ""));
+    case (test)
+      "workload":   test_workload();
+      "overhead":   test_overhead();
+      "pointer":    test_pointer();
+      "cbit":       test_cbit();
+      "headroom":   test_headroom();
+      "slip":       test_slip();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "regs":       test_regs();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+  end
+
+endmodule
