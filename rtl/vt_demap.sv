@@ -172,7 +172,7 @@ module vt_demap
 
   // STATE READ
   // The 84:1 read is split over two stages, a 28:1 AND-OR in each lane from registered one-hot selects
-  // and then an OR of the lanes, because the entries are spread along the drop receiver's band.
+  // and then an OR of the lanes, because the entries spread across the whole north band.
   vt_state_t lane_read [STS_COUNT];
   vt_state_t s1_lane_state [STS_COUNT];
 
@@ -365,7 +365,7 @@ module vt_demap
       end
       ndf_event = 1'b1;
     end else if (s3_normal && in_norm && s3_same) begin
-      pointer_next.invalid_count = 3'd0;
+      // active pointer, counts cleared above
     end else if (s3_normal && in_norm && s3_increment) begin
       pointer_next.inc_pending = 1'b1;
     end else if (s3_normal && in_norm && s3_decrement) begin
@@ -394,8 +394,8 @@ module vt_demap
   // DS1 BITS OF A DATA BYTE
   logic       carries_data;
   logic       skip_after_v3;
-  logic       s1_is_data;
-  logic       s2_is_data;
+  logic       take_s1;
+  logic       take_s2;
   logic [7:0] extract_bits;
   logic [3:0] extract_count;
   vt_state_t  data_next;
@@ -409,8 +409,8 @@ module vt_demap
     majority = (votes[0] & votes[1]) | (votes[0] & votes[2]) | (votes[1] & votes[2]);
   endfunction
 
-  assign s1_is_data = s3_state.copies_seen ? ~majority({s3_state.c1_copies, s3_data[7]}) : ~s3_data[7];
-  assign s2_is_data = s3_state.copies_seen ? ~majority({s3_state.c2_copies, s3_data[6]}) : ~s3_data[6];
+  assign take_s1 = s3_state.copies_seen ? ~majority({s3_state.c1_copies, s3_data[7]}) : ~s3_data[7];
+  assign take_s2 = s3_state.copies_seen ? ~majority({s3_state.c2_copies, s3_data[6]}) : ~s3_data[6];
 
   always_comb begin
     data_next = s3_state;
@@ -439,7 +439,7 @@ module vt_demap
         end
       end
       7'd79: begin
-        case ({s1_is_data, s2_is_data})
+        case ({take_s1, take_s2})
           2'b11: begin
             extract_bits = {s3_data[2:0], 5'd0};
             extract_count = 4'd3;
