@@ -119,6 +119,7 @@ module m13_tb;
   bit             pending_first [LANES][$];
   longint         release_cycle;
   bit             core_was_reset;
+  bit             reset_seen;
   int             latency_max;
   longint         strobes [LANES];
   int             apb_waits_max;
@@ -186,6 +187,10 @@ module m13_tb;
       for (int p = 0; p < LANES; p++)
         reference.m23[p].tick(now, req[p], strobe[p], data[p]);
     end
+    if (!rst_n)
+      reset_seen = 1;
+    if (!reset_seen)
+      return;
     if (!rst_n) begin
       core_was_reset = 1;
       for (int p = 0; p < LANES; p++) begin
@@ -422,11 +427,15 @@ module m13_tb;
   endtask
 
   // START-UP
-  // Both resets are released together; the first APB access waits for the sweep of the register file.
+  // Both resets rise first and then fall, because flops behind a closed clock gate take an asynchronous
+  // reset only on its edge in simulation. They are released together, and the first APB access waits
+  // for the sweep of the register file.
   task automatic power_up();
     bit [31:0] rdata;
     bit        error;
     int        waits;
+    presetn = 1;
+    wait_cycles(8);
     hold_core_reset = 1;
     presetn = 0;
     psel = 0;
@@ -1113,8 +1122,9 @@ module m13_tb;
   // RUN SELECTION
   initial begin
     ready = 0;
-    hold_core_reset = 1;
-    rst_n = 0;
+    hold_core_reset = 0;
+    rst_n = 1;
+    presetn = 1;
     drop_valid = 0;
     ds3_1_req = 0;
     ds3_2_req = 0;
