@@ -504,8 +504,17 @@ module vt_demap
     end
   end
 
+  // The write-back word resets to the reset state, because the entries are still clocked on the
+  // first edge after the reset is released.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_state <= STATE_RESET;
+    end else begin
+      s4_state <= next_state;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    s4_state <= next_state;
     dm_lane  <= s3_lane;
     dm_ds1   <= s3_ds1;
     dm_bits  <= (carries_data && in_norm) ? extract_bits : 8'd0;
@@ -514,8 +523,20 @@ module vt_demap
 
   assign dm_valid = s4_valid;
 
+  // Every entry is also clocked while the reset is applied. A simulation that starts in reset sees
+  // no falling edge on rst_n, and the gated entries would otherwise never load their LOP state.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
   for (genvar t = 0; t < VT_COUNT; t++) begin : g_write
-    assign entry_write[t] = s4_valid && dm_lane == 2'(t / VT_PER_STS) && dm_ds1 == 5'(t % VT_PER_STS);
+    assign entry_write[t] = in_reset || (s4_valid && dm_lane == 2'(t / VT_PER_STS) && dm_ds1 == 5'(t % VT_PER_STS));
   end
 
 endmodule
