@@ -1,5 +1,5 @@
 set tools [file dirname [file normalize [info script]]]
-foreach name {EQ_NETLIST EQ_REF EQ_HINTS EQ_DIR EQ_TOP EQ_LIBS EQ_REMOVED_PORTS EQ_CONSTANTS EQ_CLOCKS EQ_IGNORED EQ_BUDGET_S EQ_THREADS EQ_GOLDEN_X EQ_FINDINGS EQCHECK} {
+foreach name {EQ_GOLDEN EQ_KIND EQ_NETLIST EQ_HINTS EQ_DIR EQ_TOP EQ_LIBS EQ_REMOVED_PORTS EQ_CONSTANTS EQ_CLOCKS EQ_IGNORED EQ_BUDGET_S EQ_THREADS EQ_GOLDEN_X EQ_FINDINGS EQCHECK} {
     set [string tolower $name] $env($name)
 }
 
@@ -11,12 +11,23 @@ file mkdir $eq_dir/in
 set work [file normalize $eq_dir]
 set work [exec realpath $work]
 
-file copy $eq_ref $work/in/ref.v
-file copy $eq_ref.boxes $work/in/ref.v.boxes
-exec [info nameofexecutable] $tools/remove_ports.tcl $eq_netlist $work/in/netlist.v {*}$eq_removed_ports
-if {[file isdirectory $eq_hints]} {
-    file copy $eq_hints $work/in/hints
+# The reference of the RTL has no scan outputs already; a golden netlist loses them as the candidate does.
+set remove_ports [list [info nameofexecutable] $tools/remove_ports.tcl]
+if {$eq_kind eq "reference"} {
+    file copy $eq_golden $work/in/golden.v
+    file copy $eq_golden.boxes $work/in/golden.v.boxes
+    set golden_paths {['in/golden.v', 'in/golden.v.boxes']}
+    set candidate_paths {['in/netlist.v', 'in/golden.v.boxes']}
+    if {[file isdirectory $eq_hints]} {
+        file copy $eq_hints $work/in/hints
+    }
+} else {
+    exec {*}$remove_ports $eq_golden $work/in/golden.v {*}$eq_removed_ports
+    set golden_paths {['in/golden.v']}
+    set candidate_paths {['in/netlist.v']}
+    set eq_golden_x free
 }
+exec {*}$remove_ports $eq_netlist $work/in/netlist.v {*}$eq_removed_ports
 
 # UNDEFINED VALUES
 # As 'gatesyn help ref' asks, an x, undriven net or full or parallel case of the RTL lets the netlist
@@ -42,14 +53,13 @@ proc yaml_list {items} {
 set constants [lmap pair $eq_constants { string map {: ": "} $pair }]
 set job [list \
     "input_paths:" \
-    {  - ['in/ref.v', 'in/ref.v.boxes']} \
-    {  - ['in/netlist.v', 'in/ref.v.boxes']} \
+    "  - $golden_paths" \
+    "  - $candidate_paths" \
     "verilog_design1_top: '$eq_top'" \
     "verilog_design2_top: '$eq_top'" \
     "liberty_files: [yaml_list $eq_libs]" \
     "mode: replace" \
     "golden_x: $eq_golden_x" \
-    "coarse_cells: true" \
     "clock: [yaml_list $eq_clocks]" \
     "control_rule: off" \
     "constants: {[join $constants {, }]}" \
@@ -57,6 +67,9 @@ set job [list \
     "threads: $eq_threads" \
     "report_json: report.json" \
     "log_file: eqcheck.log"]
+if {$eq_kind eq "reference"} {
+    lappend job "coarse_cells: true"
+}
 if {[file isdirectory $work/in/hints]} {
     lappend job {hints: ['in/hints']}
 }

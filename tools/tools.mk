@@ -71,22 +71,31 @@ $(EQ_DIR)/ref/ref.v: $(EQ_DIR)/ref/inputs.sha256
 	  --findings $(EQ_DIR)/ref/findings.txt -o $@ $(RTL_FILES) > $(EQ_DIR)/ref/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref/ref.log; exit 1; }
 
-# The netlist of a job: synthesis's own, or a stage that the flow writes.
-eq_netlist = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(1).v)
+# Each job proves a candidate against a golden: the synthesized netlist against the reference, and a
+# netlist of the layout flow against the synthesized one, which the first proof has tied to the RTL.
+# $(1) golden, $(2) its kind (reference or netlist), $(3) candidate, $(4) job folder, $(5) ignored cells
+eq_job = EQ_GOLDEN='$(1)' EQ_KIND='$(2)' EQ_NETLIST='$(3)' EQ_DIR='$(4)' EQ_IGNORED='$(5)' \
+	EQ_GOLDEN_X='$(EQ_GOLDEN_X)' EQ_FINDINGS='$(EQ_DIR)/ref/findings.txt' EQ_HINTS='$(SYNTH_DIR)/stages' \
+	EQ_TOP='$(DESIGN_TOP)' EQ_LIBS='$(CELL_LIB) $(MACRO_LIBS)' EQ_REMOVED_PORTS='$(EQ_REMOVED_PORTS)' \
+	EQ_CONSTANTS='$(EQ_CONSTANTS)' EQ_CLOCKS='$(EQ_CLOCKS)' EQ_BUDGET_S='$(EQ_BUDGET_S)' \
+	EQ_THREADS='$(TOOL_THREADS)' EQCHECK='$(EQCHECK)' $(TCLSH) tools/eqcheck.tcl
 
-.SECONDEXPANSION:
 .PRECIOUS: $(EQ_DIR)/%/inputs.sha256 $(EQ_DIR)/%/pass
-$(EQ_DIR)/%/inputs.sha256: $$(call eq_netlist,$$*) $(EQ_DIR)/ref/ref.v FORCE
-	@$(call content_stamp,$(call eq_netlist,$*) $(EQ_DIR)/ref/ref.v $(EQ_DIR)/ref/inputs.sha256,$* $(EQ_GOLDEN_X))
+
+$(EQ_DIR)/synth/inputs.sha256: $(SYNTH_NETLIST) $(EQ_DIR)/ref/ref.v FORCE
+	@$(call content_stamp,$(SYNTH_NETLIST) $(EQ_DIR)/ref/ref.v $(EQ_DIR)/ref/inputs.sha256,$(EQ_GOLDEN_X))
+
+$(EQ_DIR)/synth/pass: $(EQ_DIR)/synth/inputs.sha256
+	rm -f $@
+	$(call eq_job,$(EQ_DIR)/ref/ref.v,reference,$(SYNTH_NETLIST),$(EQ_DIR)/synth/job,)
+	touch $@
+
+$(EQ_DIR)/%/inputs.sha256: $(FLOW_DIR)/%.v $(EQ_DIR)/synth/pass FORCE
+	@$(call content_stamp,$(FLOW_DIR)/$*.v $(EQ_DIR)/synth/inputs.sha256 $(EQ_SCRIPTS),$(EQ_SETTINGS))
 
 $(EQ_DIR)/%/pass: $(EQ_DIR)/%/inputs.sha256
 	rm -f $@
-	EQ_NETLIST='$(call eq_netlist,$*)' EQ_REF='$(EQ_DIR)/ref/ref.v' EQ_HINTS='$(SYNTH_DIR)/stages' \
-	EQ_DIR='$(EQ_DIR)/$*/job' EQ_TOP='$(DESIGN_TOP)' EQ_LIBS='$(CELL_LIB) $(MACRO_LIBS)' \
-	EQ_REMOVED_PORTS='$(EQ_REMOVED_PORTS)' EQ_CONSTANTS='$(EQ_CONSTANTS)' EQ_CLOCKS='$(EQ_CLOCKS)' \
-	EQ_IGNORED='$(if $(filter synth,$*),,$(EQ_PHYSICAL_CELLS))' EQ_BUDGET_S='$(EQ_BUDGET_S)' \
-	EQ_THREADS='$(TOOL_THREADS)' EQCHECK='$(EQCHECK)' \
-	EQ_GOLDEN_X='$(EQ_GOLDEN_X)' EQ_FINDINGS='$(EQ_DIR)/ref/findings.txt' $(TCLSH) tools/eqcheck.tcl
+	$(call eq_job,$(SYNTH_NETLIST),netlist,$(FLOW_DIR)/$*.v,$(EQ_DIR)/$*/job,$(EQ_PHYSICAL_CELLS))
 	touch $@
 
 # A netlist with one inverted output must fail the check.
@@ -96,11 +105,8 @@ eqcheck-fault: $(SYNTH_NETLIST) $(EQ_DIR)/ref/ref.v
 	rm -rf $(EQ_DIR)/fault
 	mkdir -p $(EQ_DIR)/fault
 	$(TCLSH) $(EQ_FAULT_CASE) $(SYNTH_NETLIST) $(EQ_DIR)/fault/faulty.v
-	if EQ_NETLIST='$(EQ_DIR)/fault/faulty.v' EQ_REF='$(EQ_DIR)/ref/ref.v' EQ_HINTS='$(SYNTH_DIR)/stages' \
-	   EQ_DIR='$(EQ_DIR)/fault/job' EQ_TOP='$(DESIGN_TOP)' EQ_LIBS='$(CELL_LIB) $(MACRO_LIBS)' \
-	   EQ_REMOVED_PORTS='$(EQ_REMOVED_PORTS)' EQ_CONSTANTS='$(EQ_CONSTANTS)' EQ_CLOCKS='$(EQ_CLOCKS)' \
-	   EQ_IGNORED='' EQ_BUDGET_S='$(EQ_BUDGET_S)' EQ_THREADS='$(TOOL_THREADS)' EQCHECK='$(EQCHECK)' \
-	   EQ_GOLDEN_X='$(EQ_GOLDEN_X)' EQ_FINDINGS='$(EQ_DIR)/ref/findings.txt' $(TCLSH) tools/eqcheck.tcl; then echo "the faulty netlist passed"; exit 1; fi
+	if $(call eq_job,$(EQ_DIR)/ref/ref.v,reference,$(EQ_DIR)/fault/faulty.v,$(EQ_DIR)/fault/job,); then \
+	  echo "the faulty netlist passed"; exit 1; fi
 	@echo "the faulty netlist failed, as it must"
 
 .PHONY: eqcheck-fault
