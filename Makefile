@@ -53,4 +53,16 @@ all: synth eqcheck $(FLOW_TARGETS)
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR)
 
-.PHONY: all synth eqcheck early clean
+# CONTINUOUS INTEGRATION
+# Function and bench on the RTL, the flow through placement with its floorplan and scan check, the
+# early sign-off check of the constraints on the placed layout, and the equivalence of the placed netlist.
+SIGNOFF_OUT := build/signoff
+CI_CHECKS ?= lock,design,bench,mutants
+
+ci:
+	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) flow
+	$(MAKE) eqcheck
+	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/ci_early
+
+.PHONY: all synth eqcheck early clean ci
