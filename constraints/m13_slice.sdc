@@ -140,4 +140,13 @@ if {$mode eq "func"} {
     set config_words [get_cells [list u_config${sep}hold_addr* u_config${sep}hold_data* u_config${sep}hold_last*]]
     set_max_delay 5.0 -ignore_clock_latency -from $config_words -to [get_clocks clk]
     set_false_path -hold -from $config_words -to [get_clocks clk]
+
+    # A scan chain changes clock through a lockup latch, which the layout adds, so the netlist before
+    # stitching has none. scan_en is 0 in func, so the link from the latch to the flop of the other clock
+    # carries no data and is bounded like the other crossings. Shift times it between related clocks.
+    set lockups [get_cells -quiet scan_lockup_*]
+    if {[llength $lockups]} {
+        set_max_delay 5.0 -ignore_clock_latency -from $lockups
+        set_false_path -hold -from $lockups
+    }
 }

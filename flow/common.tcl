@@ -5,16 +5,27 @@ if {[info exists ::env(FLOW_OVERRIDES)]} {
   source $::env(FLOW_OVERRIDES)
 }
 
-proc read_kit {} {
-  global tech_lef cell_lef sram_dir macro_cells slow_libs threads
+# One corner is read as the default one. With several, each corner gets its
+# own Liberty files, named by the lists slow_libs and fast_libs.
+proc read_kit {{corners slow}} {
+  global tech_lef cell_lef sram_dir macro_cells threads
   set_thread_count $threads
   read_lef $tech_lef
   read_lef $cell_lef
   foreach cell $macro_cells {
     read_lef $sram_dir/lef/$cell.lef
   }
-  foreach lib $slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [set ::[lindex $corners 0]_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -38,9 +49,9 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners slow}} {
   global build_dir signal_layers clock_layers
-  read_kit
+  read_kit $corners
   read_db $build_dir/$name.db
   read_constraints
   set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -77,6 +77,20 @@ flow-faults: check-floorplan-fault $(SYNTH_NETLIST)
 	grep 'not on their supply net' $(FLOW_DIR)/fault_supply/pdn.log
 	@echo "both faulty runs stopped, as they must"
 
+# TIMING BY MODE
+# Each mode of the constraints is timed on a saved stage, in a session of its own.
+$(FLOW_DIR)/%.modes.rpt: $(FLOW_DIR)/%.db flow/timing.tcl $(FLOW_COMMON) $(SDC_FILES)
+	rm -f $@
+	for mode in func shift; do \
+	  $(FLOW_ENV) FLOW_STAGE=$* SIGNOFF_MODE=$$mode \
+	    $(call layout_run,flow/timing.tcl,$(FLOW_DIR)/timing_$*_$$mode.log) \
+	    || { tail -20 $(FLOW_DIR)/timing_$*_$$mode.log; exit 1; }; \
+	done
+	cat $(FLOW_DIR)/$*_func.timing.rpt > $@.new
+	tail -n +2 $(FLOW_DIR)/$*_shift.timing.rpt >> $@.new
+	mv $@.new $@
+	@cat $@
+
 # PICTURE
 $(FLOW_DIR)/6_resize.png: $(FLOW_DIR)/6_resize.db flow/image.tcl
 	FLOW_BUILD=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen \
@@ -89,11 +103,12 @@ place: $(FLOW_DIR)/5_stitch.db
 resize: $(FLOW_DIR)/6_resize.db
 flow-check: $(FLOW_DIR)/check.pass
 flow-image: $(FLOW_DIR)/6_resize.png
-flow: resize flow-check flow-image
+flow-modes: $(FLOW_DIR)/6_resize.modes.rpt
+flow: resize flow-check flow-image flow-modes
 	@cat $(FLOW_DIR)/*.time
 
 FLOW_TARGETS := flow
 FLOW_NETLISTS := 6_resize
 EARLY_INPUT := $(FLOW_DIR)/6_resize.def
 
-.PHONY: floorplan place resize flow-check flow-image flow check-floorplan-fault flow-faults
+.PHONY: floorplan place resize flow-check flow-image flow-modes flow check-floorplan-fault flow-faults

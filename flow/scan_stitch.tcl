@@ -74,9 +74,8 @@ proc sync_first {inst} {
 
 # ORDER BY LOCATION
 # Flops are walked in serpentine strips across the core. The scan ports are
-# timed on the main clock, so the flops of the other clock form one block in
-# the middle of the first chain, and every chain starts and ends on the main
-# clock.
+# timed on the main clock, so every chain starts and ends on the main clock
+# and the flops of the other clock form one block inside a chain.
 set core [$block getCoreArea]
 set strip [expr {int($scan_strip_height * [$block getDbUnitsPerMicron])}]
 set keyed {}
@@ -97,9 +96,81 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
   }
 }
 set total [llength $flops]
-set chain_length [expr {($total + $scan_chains - 1) / $scan_chains}]
-set offset [expr {max(1, ($chain_length - [llength $other]) / 2)}]
-set order [concat [lrange $main 0 [expr {$offset - 1}]] $other [lrange $main $offset end]]
+
+proc nearest {x y points} {
+  set best ""
+  set best_distance 0
+  foreach {inst px py} $points {
+    set length [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $length < $best_distance} {
+      set best $inst
+      set best_distance $length
+    }
+  }
+  list $best $best_distance
+}
+
+# BLOCK OF THE OTHER CLOCK
+# The block goes between two neighbouring main flops next to it, entered at
+# its flop nearest the first and left at its flop nearest the second, so both
+# lockup links stay short. It must lie inside one chain.
+set chain_starts {}
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chain_starts $start
+  incr start [expr {$total / $scan_chains + ($chain < $total % $scan_chains ? 1 : 0)}]
+}
+lappend chain_starts $total
+
+set order $main
+if {[llength $other]} {
+  set reach [expr {int($scan_join_reach * [$block getDbUnitsPerMicron])}]
+  set xs [lmap inst $other {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $other {lindex [$inst getLocation] 1}]
+  set box_x0 [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
+  set box_x1 [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
+  set box_y0 [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+  set box_y1 [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+  set count [llength $other]
+  set points {}
+  foreach inst $other {
+    lappend points $inst {*}[$inst getLocation]
+  }
+  set best ""
+  for {set index 1} {$index < [llength $main]} {incr index} {
+    set chain_ok 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+      set first [lindex $chain_starts $chain]
+      set next [lindex $chain_starts [expr {$chain + 1}]]
+      if {$first <= $index - 1 && $index + $count < $next - 1} {
+        set chain_ok 1
+        break
+      }
+    }
+    if {!$chain_ok} continue
+    set before [lindex $main [expr {$index - 1}]]
+    set after [lindex $main $index]
+    lassign [$before getLocation] x y
+    if {$x < $box_x0 || $x > $box_x1 || $y < $box_y0 || $y > $box_y1} continue
+    lassign [nearest $x $y $points] entry entry_distance
+    set index_entry [lsearch -exact $points $entry]
+    lassign [nearest {*}[$after getLocation] [lreplace $points $index_entry [expr {$index_entry + 2}]]] \
+      leave leave_distance
+    set cost [expr {$entry_distance + $leave_distance}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $index $cost $entry $leave]
+    }
+  }
+  if {$best eq ""} {
+    error "no main flops within $scan_join_reach um of the $count flops of the other clock fit one chain"
+  }
+  lassign $best index cost entry leave
+  set inner [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $other $entry] $leave]
+  set order [concat [lrange $main 0 [expr {$index - 1}]] [list $entry] $inner [list $leave] \
+    [lrange $main $index end]]
+  puts [format "other clock joins the chain after main flop %d, links of %.1f um in all" \
+    $index [expr {double($cost) / [$block getDbUnitsPerMicron]}]]
+}
 
 # CHAINS
 set chains {}
@@ -247,7 +318,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach inst $members {
     if {$previous ne "" && [dict get $domain $previous] ne [dict get $domain $inst]} {
       # Lockup latch, open while the launching clock is low, so the capturing
-      # flop of the other clock sees the data half a cycle late.
+      # flop of the other clock sees the data half a cycle late. It is placed
+      # at the capturing flop, so the link across the clocks stays short.
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$chain_lockups"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_${chain}_${chain_lockups}_tie"]
       set tie_net [odb::dbNet_create $block "scan_lockup_${chain}_${chain_lockups}_reset"]
@@ -257,8 +329,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
       set source [odb::dbNet_create $block "scan_lockup_${chain}_${chain_lockups}_q"]
       [$latch findITerm Q] connect $source
-      place_beside $latch $previous
-      place_beside $tie $previous
+      place_beside $latch $inst
+      place_beside $tie $inst
       incr chain_lockups
     }
     set scan_data [$inst findITerm SCD]

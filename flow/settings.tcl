@@ -17,7 +17,12 @@ set slow_libs [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach cell $macro_cells {
   lappend slow_libs $sram_dir/lib/${cell}_slow_1p08V_125C.lib
 }
+set fast_libs [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach cell $macro_cells {
+  lappend fast_libs $sram_dir/lib/${cell}_fast_1p32V_m55C.lib
+}
 set layer_rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 set site CoreSite
 
 # DESIGN
@@ -105,6 +110,7 @@ set scan_tie_cell {sg13g2_tiehi L_HI}
 set scan_buffer_cell sg13g2_buf_1
 set scan_strip_height 60.0              ;# serpentine strip for ordering by location
 set scan_main_clock clk                  ;# the clock of the scan ports
+set scan_join_reach 100.0               ;# main flops this near the other clock's flops may take its block
 set scan_sync_first {stage1}            ;# first flop of sync_2ff and reset_sync
 
 # REPAIR
