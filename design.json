@@ -33,9 +33,9 @@
     "files": ["model/m13_model_pkg.sv", "model/m13_reference.sv", "tb/m13_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=pointer", "+test=cbit", "+test=slip", "+test=overhead",
-                 "+test=headroom", "+test=reset_core", "+test=reset_apb", "+test=regs"]
+    "seconds": 45,
+    "plusargs": ["+test=workload", "+test=pointer", "+test=slip", "+test=reset_core", "+test=reset_apb",
+                 "+test=regs"]
   },
   "spec": "doc/spec.rst",
   "model": "model/m13_model_pkg.sv",

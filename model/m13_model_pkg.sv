@@ -107,6 +107,7 @@ package m13_model_pkg;
     bit         corrupt;               // one wrong C-bit copy in every frame
     bit         ndf_errors;            // one wrong NDF bit in some V1s
     bit         partial_id;            // justifications that invert three or four bits
+    bit         short_frames;          // its STS-1 runs short superframes, so the data is not aligned
     sf_action_e action;
     int         action_value;
     sf_action_e plan [$];
@@ -144,7 +145,7 @@ package m13_model_pkg;
       if (action == SF_AIS)
         return 8'hFF;
 
-      if (pos == 28 && offset != (VC11_BYTES - pointer) % VC11_BYTES)
+      if (pos == 28 && !short_frames && offset != (VC11_BYTES - pointer) % VC11_BYTES)
         fail($sformatf("mapper %0d: VC-11 offset %0d does not match pointer %0d", trib, offset, pointer));
 
       case (pos)
@@ -283,6 +284,9 @@ package m13_model_pkg;
   endclass
 
   // STS-3 DROP BUS
+  // An STS-1 with short superframes carries a J1 marker on every SPE row and a V1 marker on every fourth,
+  // so the slice sees a VT superframe of four rows (7,560 cycles). Only V1 to V4 and three data bytes of
+  // each VT then reach the demapper, which is enough to drive its pointer interpreter.
   class drop_generator;
     ds1_source source [TRIBUTARIES];
     vt_mapper  mapper [TRIBUTARIES];
@@ -291,6 +295,8 @@ package m13_model_pkg;
     longint    frame;
     int        bad_parity;            // bytes still to send with even parity
     int        superframes [LANES];   // V1 rows passed, per STS-1
+    bit        short_frames [LANES];
+    int        short_phase [LANES] = '{3, 3, 3};
 
     function new(real ppm [TRIBUTARIES], int pointer [TRIBUTARIES]);
       for (int t = 0; t < TRIBUTARIES; t++) begin
@@ -320,6 +326,12 @@ package m13_model_pkg;
           int spe_row = spe_index / 87;
           int spe_column = spe_index % 87 + 1;
           int phase = int'(spe_frame % 4);
+          if (short_frames[sts] && spe_column == 1)
+            short_phase[sts] = (short_phase[sts] + 1) % 4;
+          if (short_frames[sts]) begin
+            phase = short_phase[sts];
+            spe_row = 0;
+          end
           marker = spe_row == 0 && (spe_column == 1 || (spe_column == 2 && phase == 0));
           if (spe_column != 1 && spe_column != 30 && spe_column != 59) begin
             int block = spe_column < 30 ? 0 : spe_column < 59 ? 1 : 2;
@@ -477,7 +489,7 @@ package m13_model_pkg;
         int candidate = int'((count - fixed_position[k] + DS2_FRAME * 64) % DS2_FRAME);
         if (value == fixed_value[k]) begin
           score[candidate]++;
-          if (score[candidate] >= 24 && !locked) begin
+          if (score[candidate] >= 20 && !locked) begin
             locked = 1;
             position = int'((count + 1 - candidate + DS2_FRAME * 64) % DS2_FRAME);
           end

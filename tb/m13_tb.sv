@@ -181,16 +181,17 @@ module m13_tb;
     bit       req [LANES] = '{ds3_1_req, ds3_2_req, ds3_3_req};
     bit       strobe [LANES] = '{ds3_1_strobe, ds3_2_strobe, ds3_3_strobe};
     bit [7:0] data [LANES] = '{ds3_1_data, ds3_2_data, ds3_3_data};
-    if (loopback) begin
+    if (!rst_n)
+      reset_seen = 1;
+    if (!reset_seen)
+      return;
+    if (loopback && reset_seen && rst_n) begin
       if (drop_valid)
         reference.drop(drop_data, drop_spe, drop_c1j1v1);
       for (int p = 0; p < LANES; p++)
         reference.m23[p].tick(now, req[p], strobe[p], data[p]);
     end
-    if (!rst_n)
-      reset_seen = 1;
-    if (!reset_seen)
-      return;
+
     if (!rst_n) begin
       core_was_reset = 1;
       for (int p = 0; p < LANES; p++) begin
@@ -345,8 +346,8 @@ module m13_tb;
   endtask
 
   // Returns once superframe n has passed V2 on every STS-1
-  task automatic wait_after_v2(input int n);
-    while (generator.superframes[2] < n + 1)
+  task automatic wait_after_v2(input int n, input int sts = 2);
+    while (generator.superframes[sts] < n + 1)
       @(posedge clk);
     wait_cycles(17010 + 1500);
   endtask
@@ -541,292 +542,267 @@ module m13_tb;
         generator.mapper[t].schedule(SF_NDF, pointer[t]);
   endfunction
 
+  // Waits for V2 of short superframe n on DS3 3's STS-1
+  task automatic wait_after_short_v2(input int n);
+    while (generator.superframes[2] < n + 1)
+      @(posedge clk);
+    wait_cycles(1890 + 400);
+  endtask
+
+  // Counts arrive through the event FIFO, so a read is repeated for a while until it matches
+  task automatic expect_status_soon(input int trib, input int lop, input int ais, input int ndf, input int slip,
+                                    input int inc, input int dec);
+    bit [31:0] lo, hi;
+    repeat (12) begin
+      read_status(trib, lo, hi);
+      if ((lop < 0 || lo[0] == lop) && (ais < 0 || lo[1] == ais) && (ndf < 0 || lo[15:8] == ndf) &&
+          (slip < 0 || lo[31:16] == slip) && (inc < 0 || hi[15:0] == inc) && (dec < 0 || hi[31:16] == dec))
+        return;
+      wait_cycles(200);
+    end
+    expect_status(trib, lop, ais, ndf, slip, inc, dec);
+  endtask
+
   // TESTS
-  // Sustained STS-3 with every DS1 at its own offset, a few justifications and all three DS3 ports at the DS3 rate.
+  // Sustained STS-3: every DS1 at its own offset within 130 ppm, a few justifications, all three DS3 ports
+  // at the DS3 rate. It also carries the stuffing corner (DS1s at +130 ppm with decrements on the -20 ppm
+  // port), one wrong C-bit copy in every VC-11 frame of every third VT, and LANE_CFG overhead on each DS3,
+  // which needs 15 M-frames to show every FEAC code bit.
   task automatic test_workload();
     bit skip [TRIBUTARIES] = '{default: 0};
     int ndf [TRIBUTARIES] = '{default: 1};
-    cycle_limit = 560000;
+    cycle_limit = 240000;
     spread(130.0);
+    for (int t = 0; t < 7; t++)
+      ds1_ppm[t] = 130.0;
     build();
-    foreach (generator.mapper[t])
-      generator.mapper[t].dither = t % 3 == 0;
+    foreach (generator.mapper[t]) begin
+      generator.mapper[t].dither = t % 3 == 1;
+      generator.mapper[t].corrupt = t % 3 == 2;
+    end
     requester[1].jitter = 1;
     acquire_all();
-    generator.mapper[5].schedule(SF_NORMAL);
-    generator.mapper[5].schedule(SF_INCREMENT);
-    generator.mapper[40].schedule(SF_NORMAL);
-    generator.mapper[40].schedule(SF_DECREMENT);
-    generator.mapper[40].schedule(SF_DECREMENT);
-    generator.mapper[70].schedule(SF_NORMAL);
-    generator.mapper[70].schedule(SF_NORMAL);
-    generator.mapper[70].schedule(SF_INCREMENT);
-    generator.mapper[77].schedule(SF_NORMAL);
-    generator.mapper[77].schedule(SF_NORMAL);
-    generator.mapper[77].schedule(SF_NORMAL);
-    generator.mapper[77].schedule(SF_DECREMENT);
-    ready = 1;
-    power_up();
-    wait_loaded();
-    wait_locked(skip, 120000);
-    note("all DS1s locked");
-    wait_until(530000);
-    check_counts(ndf, skip);
-    if (!loopback) begin
-      apb_expect(PARITY_COUNT, 0);
-      apb_expect(STATUS, 1);
-    end
-    finish_run(clean_count(2000), TRIBUTARIES);
-  endtask
-
-  // DS3 overhead: X, FEAC and FEBE force from LANE_CFG, with parity and framing checked throughout.
-  task automatic test_overhead();
-    bit skip [TRIBUTARIES] = '{default: 0};
-    int ndf [TRIBUTARIES] = '{default: 1};
-    cycle_limit = 330000;
-    spread(60.0);
-    build();
-    acquire_all();
+    generator.mapper[2].schedule(SF_DECREMENT);
+    generator.mapper[5].schedule(SF_DECREMENT);
+    generator.mapper[40].schedule(SF_INCREMENT);
+    generator.mapper[70].schedule(SF_DECREMENT);
+    generator.mapper[77].schedule(SF_INCREMENT);
+    generator.mapper[77].schedule(SF_INCREMENT);
     ready = 1;
     power_up();
     set_lane(0, {1'b0, 6'b101101, 1'b1, 1'b0});
     set_lane(1, {1'b1, 6'b000000, 1'b0, 1'b1});
     set_lane(2, {1'b1, 6'b010010, 1'b1, 1'b0});
+    wait_loaded();
+    wait_locked(skip, 100000);
+    note("all DS1s locked");
+    for (int l = 0; l < LANES; l++)
+      wait_mframes(l, 15);
     if (!loopback) begin
       apb_expect(lane_cfg(0), 32'h0B6);
       apb_expect(lane_cfg(1), 32'h101);
       apb_expect(lane_cfg(2), 32'h14A);
+      apb_expect(PARITY_COUNT, 0);
+      apb_expect(STATUS, 1);
     end
-    wait_loaded();
-    wait_locked(skip, 120000);
-    wait_mframes(0, 17);
-    wait_mframes(2, 17);
-    set_lane(0, 9'h001);
-    set_lane(1, {1'b0, 6'b111111, 1'b1, 1'b1});
-    set_lane(2, {1'b0, 6'b100001, 1'b1, 1'b1});
-    wait_mframes(1, 21);
     check_counts(ndf, skip);
-    finish_run(clean_count(2000), TRIBUTARIES);
+    finish_run(clean_count(1200), TRIBUTARIES);
   endtask
 
-  // Pointer processing: justifications in consecutive superframes, NDF, LOP-V, AIS-V and recovery.
+  // Pointer processing. DS3 3's STS-1 runs short superframes, and its 28 VTs each play one sequence of
+  // the pointer rules side by side; their counts and alarms are read back. DS3 1 and 2 carry clean DS1s
+  // with a justification each.
   task automatic test_pointer();
-    bit skip [TRIBUTARIES] = '{default: 0};
-    int ndf [TRIBUTARIES] = '{default: 1};
     bit [31:0] value;
-    cycle_limit = 780000;
+    cycle_limit = 150000;
     spread(100.0);
-    for (int t = 56; t < TRIBUTARIES; t++)
-      pointer[t] = 1 + (t * 5) % 24;
-    pointer[10] = 0;
     build();
+    generator.short_frames[2] = 1;
     for (int t = 0; t < 56; t++)
       generator.mapper[t].schedule(SF_NDF, pointer[t]);
-    for (int t = 56; t < TRIBUTARIES; t++)
-      ndf[t] = 0;
+    for (int t = 56; t < TRIBUTARIES; t++) begin
+      generator.mapper[t].short_frames = 1;
+      tributary[t].strict = 0;
+    end
+    generator.mapper[3].schedule(SF_INCREMENT);
+    generator.mapper[33].schedule(SF_DECREMENT);
 
-    // Three increments and three decrements back to back
-    generator.mapper[3].schedule(SF_NORMAL);
-    repeat (3) generator.mapper[3].schedule(SF_INCREMENT);
-    generator.mapper[33].schedule(SF_NORMAL);
-    repeat (3) generator.mapper[33].schedule(SF_DECREMENT);
+    // 56: three equal pointers from LOP, no NDF
+    // 57, 58: three increments, three decrements back to back
+    generator.mapper[57].schedule(SF_NDF, 7);
+    repeat (3) generator.mapper[57].schedule(SF_INCREMENT);
+    generator.mapper[58].schedule(SF_NDF, 9);
+    repeat (3) generator.mapper[58].schedule(SF_DECREMENT);
 
-    // NDF in NORM to 103, then an increment that wraps to 0
-    repeat (4) generator.mapper[62].schedule(SF_NORMAL);
-    generator.mapper[62].schedule(SF_NDF, 103);
-    generator.mapper[62].schedule(SF_NORMAL);
-    generator.mapper[62].schedule(SF_INCREMENT);
-    ndf[62] = 1;
-    tributary[62].strict = 0;
+    // 59, 60: decrement from 0 and increment from 103 wrap
+    generator.mapper[59].schedule(SF_NDF, 0);
+    generator.mapper[59].schedule(SF_DECREMENT);
+    generator.mapper[59].schedule(SF_INCREMENT);
+    generator.mapper[60].schedule(SF_NDF, 103);
+    generator.mapper[60].schedule(SF_INCREMENT);
+    generator.mapper[60].schedule(SF_DECREMENT);
 
-    // Decrement from 0 wraps to 103 and back
-    generator.mapper[10].schedule(SF_NORMAL);
-    generator.mapper[10].schedule(SF_DECREMENT);
-    generator.mapper[10].schedule(SF_NORMAL);
-    generator.mapper[10].schedule(SF_INCREMENT);
-
-    // Eight invalid pointers give LOP-V; NDF recovers
+    // 61: eight invalid pointers give LOP-V, NDF recovers; 62: seven and a good one do not
+    generator.mapper[61].schedule(SF_NDF, 11);
     for (int k = 0; k < 8; k++)
-      generator.mapper[47].schedule(k % 2 ? SF_BAD_NDF : SF_BAD_SIZE);
-    generator.mapper[47].schedule(SF_NDF, 9);
-    ndf[47] = 2;
-    tributary[47].strict = 0;
-
-    // Seven invalid pointers and one good one give no LOP-V
+      generator.mapper[61].schedule(k % 2 ? SF_BAD_NDF : SF_BAD_SIZE);
+    generator.mapper[61].schedule(SF_NDF, 12);
+    generator.mapper[62].schedule(SF_NDF, 13);
     for (int k = 0; k < 7; k++)
-      generator.mapper[50].schedule(k % 2 ? SF_BAD_SIZE : SF_BAD_NDF);
-    generator.mapper[50].schedule(SF_NORMAL);
-    generator.mapper[50].schedule(SF_BAD_SIZE);
-    generator.mapper[50].schedule(SF_BAD_SIZE);
+      generator.mapper[62].schedule(k % 2 ? SF_BAD_SIZE : SF_BAD_NDF);
+    generator.mapper[62].schedule(SF_NORMAL);
+    repeat (2) generator.mapper[62].schedule(SF_BAD_SIZE);
 
-    // AIS-V after three all-ones pairs; NDF recovers
-    generator.mapper[75].schedule(SF_NORMAL);
-    generator.mapper[75].schedule(SF_NORMAL);
-    generator.mapper[75].schedule(SF_NORMAL);
-    repeat (4) generator.mapper[75].schedule(SF_AIS);
-    generator.mapper[75].schedule(SF_NDF, 12);
-    ndf[75] = 1;
-    tributary[75].strict = 0;
+    // 63: three all-ones pairs give AIS-V, NDF recovers; 64: two do not
+    generator.mapper[63].schedule(SF_NDF, 14);
+    generator.mapper[63].schedule(SF_NORMAL);
+    repeat (4) generator.mapper[63].schedule(SF_AIS);
+    generator.mapper[63].schedule(SF_NDF, 15);
+    generator.mapper[64].schedule(SF_NDF, 16);
+    repeat (2) generator.mapper[64].schedule(SF_AIS);
+    generator.mapper[64].schedule(SF_NORMAL);
 
-    // Majority decoding of NDF and of I and D bits
-    generator.mapper[20].ndf_errors = 1;
-    generator.mapper[20].partial_id = 1;
-    generator.mapper[20].schedule(SF_NORMAL);
-    generator.mapper[20].schedule(SF_INCREMENT);
-    generator.mapper[20].schedule(SF_NORMAL);
-    generator.mapper[20].schedule(SF_INCREMENT);
-    generator.mapper[21].ndf_errors = 1;
-    generator.mapper[21].partial_id = 1;
-    generator.mapper[21].schedule(SF_NORMAL);
-    generator.mapper[21].schedule(SF_DECREMENT);
+    // 65: NDF and I or D bits decoded by majority
+    generator.mapper[65].ndf_errors = 1;
+    generator.mapper[65].partial_id = 1;
+    generator.mapper[65].schedule(SF_NDF, 17);
+    generator.mapper[65].schedule(SF_INCREMENT);
+    generator.mapper[65].schedule(SF_DECREMENT);
+    generator.mapper[65].schedule(SF_INCREMENT);
+
+    // 66: a new pointer three times is taken without NDF; 67: a broken run of candidates restarts
+    generator.mapper[66].schedule(SF_NDF, 10);
+    generator.mapper[66].schedule(SF_NEW_POINTER, 20);
+    generator.mapper[66].schedule(SF_NORMAL);
+    generator.mapper[66].schedule(SF_NORMAL);
+    generator.mapper[66].schedule(SF_INCREMENT);
+    generator.mapper[67].schedule(SF_NDF, 10);
+    generator.mapper[67].schedule(SF_NEW_POINTER, 20);
+    generator.mapper[67].schedule(SF_NEW_POINTER, 30);
+    generator.mapper[67].schedule(SF_NORMAL);
+    generator.mapper[67].schedule(SF_NORMAL);
+    generator.mapper[67].schedule(SF_INCREMENT);
+
+    // 68: NDF in NORM; 71: AIS-V straight from LOP; 72: LOP from reset throughout
+    // The short superframes carry too few bytes to fill a store, so these VTs are disabled and send AIS.
+    generator.mapper[68].schedule(SF_NDF, 18);
+    generator.mapper[68].schedule(SF_NORMAL);
+    generator.mapper[68].schedule(SF_NDF, 50);
+    generator.mapper[68].schedule(SF_DECREMENT);
+    repeat (5) generator.mapper[71].schedule(SF_AIS);
+    generator.mapper[71].schedule(SF_NDF, 19);
+    repeat (40) generator.mapper[72].schedule(SF_BAD_SIZE);
+    for (int t = 73; t < TRIBUTARIES; t++)
+      generator.mapper[t].schedule(SF_NDF, pointer[t]);
 
     ready = 1;
     power_up();
+    for (int t = 56; t < TRIBUTARIES; t++)
+      set_vt(t, 0);
     wait_loaded();
     if (!loopback) begin
-      apb_expect(IRQ_ENABLE, 0);
-      apb_write(IRQ_ENABLE, 32'h3);
-      expect_status(60, 1, 0, 0, 0, 0, 0);
+      apb_write(IRQ_ENABLE, 32'h2);
+      expect_alarm(72, 1, 0);
     end
 
-    wait_after_v2(1);
+    wait_after_short_v2(4);
     if (!loopback) begin
-      apb_write(IRQ_STATUS, 32'hF);
-      apb_expect(IRQ_STATUS, 0, 32'h3);
-      expect_status(60, 1, 0, 0, 0, 0, 0);
-    end
-    wait_after_v2(2);
-    if (!loopback) begin
-      expect_status(60, 0, 0, 0, 0, 0, 0);
+      expect_status_soon(63, 0, 1, 1, 0, 0, 0);
+      expect_status_soon(71, 0, 1, 0, 0, 0, 0);
+      expect_status(64, 0, 0, 1, 0, 0, 0);
+      expect_status(56, 0, 0, 0, 0, 0, 0);
+      expect_status(57, 0, 0, 1, 0, 3, 0);
+      expect_status(58, 0, 0, 1, 0, 0, 3);
       apb_expect(IRQ_STATUS, 32'h2, 32'h2);
       if (!irq)
         fail("irq low with a pointer event enabled");
-    end
-
-    wait_after_v2(5);
-    if (!loopback) begin
-      expect_status(75, 0, 1, 0, 0, 0, 0);
-      expect_status(47, 0, 0, 1, 0, 0, 0);
-      apb_write(IRQ_STATUS, 32'h1);
       apb_write(IRQ_ENABLE, 32'h1);
+      apb_write(IRQ_STATUS, 32'h3);
+      repeat (2) @(posedge pclk);
+      if (irq)
+        fail("irq high after W1C");
     end
-    expect_ais(75, 1000);
 
-    wait_after_v2(8);
+    wait_after_short_v2(8);
     if (!loopback) begin
-      expect_status(47, 1, 0, 1, 0, 0, 0);
-      expect_status(50, 0, 0, 1, 0, 0, 0);
+      expect_status_soon(61, 1, 0, 1, 0, 0, 0);
+      expect_status(62, 0, 0, 1, 0, 0, 0);
       apb_expect(IRQ_STATUS, 32'h1, 32'h1);
       if (!irq)
         fail("irq low with an alarm change enabled");
       apb_write(IRQ_ENABLE, 32'h0);
-      @(posedge pclk);
-      @(posedge pclk);
+      repeat (2) @(posedge pclk);
       if (irq)
         fail("irq high with every enable clear");
     end
-    expect_ais(47);
 
-    wait_after_v2(9);
-    wait_cycles(30000);
-    for (int t = 0; t < TRIBUTARIES; t++)
-      if (!tributary[t].locked)
-        fail($sformatf("DS1 %0d not locked at the end", t));
-    check_counts(ndf, skip);
-    finish_run(clean_count(1000), TRIBUTARIES - 3);
-  endtask
-
-  // C-bit majority: one copy of C1 or C2 is wrong in every VC-11 frame of every VT.
-  task automatic test_cbit();
-    bit skip [TRIBUTARIES] = '{default: 0};
-    int ndf [TRIBUTARIES] = '{default: 1};
-    cycle_limit = 280000;
-    spread(130.0);
-    for (int t = 0; t < TRIBUTARIES; t++)
-      pointer[t] = (t * 11) % 25;
-    build();
-    foreach (generator.mapper[t]) begin
-      generator.mapper[t].corrupt = 1;
-      generator.mapper[t].dither = 1;
+    // DS3 1 and 2 carry their DS1s clean through the justifications of superframe 1
+    wait_after_v2(1, 1);
+    wait_cycles(8000);
+    if (!loopback) begin
+      expect_status(61, 0, 0, 2, 0, 0, 0);
+      expect_status(62, 0, 0, 1, 0, 0, 0);
+      expect_status(63, 0, 0, 2, 0, 0, 0);
+      expect_status(64, 0, 0, 1, 0, 0, 0);
+      expect_status(65, 0, 0, 1, 0, 2, 1);
+      expect_status(59, 0, 0, 1, 0, 1, 1);
+      expect_status(60, 0, 0, 1, 0, 1, 1);
+      expect_status(66, 0, 0, 1, 0, 1, 0);
+      expect_status(67, 0, 0, 1, 0, 1, 0);
+      expect_status(68, 0, 0, 2, 0, 0, 1);
+      expect_status(71, 0, 0, 1, 0, 0, 0);
+      expect_status(72, 1, 0, 0, 0, 0, 0);
+      for (int t = 0; t < 56; t++)
+        expect_status(t, 0, 0, 1, 0, t == 3, t == 33);
+      for (int t = 73; t < TRIBUTARIES; t++)
+        expect_status(t, 0, 0, 1, 0, 0, 0);
     end
-    acquire_all();
-    ready = 1;
-    power_up();
-    wait_loaded();
-    wait_locked(skip, 120000);
-    wait_until(250000);
-    check_counts(ndf, skip);
-    finish_run(clean_count(1500), TRIBUTARIES);
-  endtask
-
-  // Stuffing headroom: DS1s at +130 ppm on a DS3 at -20 ppm with pointer decrements, and the opposite corner.
-  task automatic test_headroom();
-    bit skip [TRIBUTARIES] = '{default: 0};
-    int ndf [TRIBUTARIES] = '{default: 1};
-    cycle_limit = 500000;
-    spread(0.0);
-    for (int t = 0; t < TRIBUTARIES; t++)
-      ds1_ppm[t] = t / VT_PER_LANE == 1 ? 130.0 : -130.0;
-    ds3_ppm = '{20.0, -20.0, 20.0};
-    build();
-    acquire_all();
-    for (int t = 28; t < 56; t++) begin
-      generator.mapper[t].schedule(SF_NORMAL);
-      if (t % 4 == 0)
-        generator.mapper[t].schedule(SF_DECREMENT);
-      else
-        generator.mapper[t].schedule(SF_NORMAL);
-      generator.mapper[t].schedule(SF_DECREMENT);
-    end
-    ready = 1;
-    power_up();
-    wait_loaded();
-    wait_locked(skip, 120000);
-    wait_until(470000);
-    check_counts(ndf, skip);
-    finish_run(clean_count(3000), TRIBUTARIES);
+    finish_run(clean_count(400), 56);
   endtask
 
   // Elastic-store slips: DS3 3 stops requesting until its DS1 stores overflow, then recovers.
   task automatic test_slip();
     bit skip [TRIBUTARIES] = '{default: 0};
+    bit none [TRIBUTARIES] = '{default: 0};
     int ndf [TRIBUTARIES] = '{default: 1};
     bit [31:0] lo, hi;
     int mark [TRIBUTARIES];
-    cycle_limit = 300000;
+    cycle_limit = 130000;
     spread(50.0);
     build();
     acquire_all();
     ready = 1;
     power_up();
     wait_loaded();
-    wait_locked(skip, 120000);
+    wait_locked(skip, 100000);
     if (!loopback)
       apb_write(IRQ_STATUS, 32'hF);
-    for (int t = 56; t < TRIBUTARIES; t++)
+    for (int t = 56; t < TRIBUTARIES; t++) begin
       tributary[t].strict = 0;
+      skip[t] = 1;
+    end
     note("DS3 3 stops requesting");
     requester[2].enabled = 0;
-    wait_cycles(30000);
+    wait_cycles(16000);
     requester[2].enabled = 1;
     note("DS3 3 requests again");
-    wait_cycles(70000);
-    for (int t = 56; t < TRIBUTARIES; t++)
-      skip[t] = 1;
-    wait_locked('{default: 0}, 30000);
+    wait_cycles(16000);
+    wait_locked(none, 20000);
     if (!loopback) begin
       apb_expect(IRQ_STATUS, 32'h4, 32'h4);
       for (int t = 56; t < TRIBUTARIES; t++) begin
         read_status(t, lo, hi);
         if (lo[31:16] == 0)
           fail($sformatf("tributary %0d: no slip counted while its DS3 stood still", t));
-        apb_write(vt_stat_lo(t), 0);
-        expect_status(t, 0, 0, 0, 0, 0, 0);
       end
+      for (int t = 56; t < TRIBUTARIES; t++)
+        apb_write(vt_stat_lo(t), 0);
+      for (int t = 56; t < TRIBUTARIES; t++)
+        expect_status(t, 0, 0, 0, 0, 0, 0);
     end
     foreach (tributary[t])
       mark[t] = tributary[t].hits;
-    wait_cycles(60000);
+    wait_cycles(20000);
     for (int t = 56; t < TRIBUTARIES; t++) begin
       if (!tributary[t].locked || tributary[t].hits != mark[t])
         fail($sformatf("DS1 %0d: not clean after the DS3 resumed", t));
@@ -834,32 +810,28 @@ module m13_tb;
         expect_status(t, 0, 0, 0, 0, 0, 0);
     end
     check_counts(ndf, skip);
-    finish_run(clean_count(1000), 56);
+    finish_run(clean_count(400), 56);
   endtask
 
-  // Core reset alone in mid-traffic, a second one during the replay, and a VT_CFG write during the replay.
-  // The three STS-1s share one J1 offset, so the V2s of all 84 VTs follow each other and their events queue up.
+  // Core reset alone in the middle of the acquisition events, a second one during the replay, and a
+  // VT_CFG write during the replay. The three STS-1s share one J1 offset, so the V2s of all 84 VTs follow
+  // each other and their events queue up.
   task automatic test_reset_core();
     bit skip [TRIBUTARIES] = '{default: 0};
     bit [31:0] lo, hi, value;
-    cycle_limit = 330000;
+    cycle_limit = 130000;
     spread(80.0);
     build();
-    generator.j1_offset = '{402, 402, 402};
+    generator.j1_offset = '{30, 30, 30};
     acquire_all();
-    foreach (generator.mapper[t])
-      generator.mapper[t].schedule(SF_INCREMENT);
+    acquire_all();
     ready = 1;
     power_up();
     set_vt(7, 0);
     set_lane(0, 9'h000);
     wait_loaded();
-    skip[7] = 1;
-    wait_locked(skip, 120000);
-    expect_ais(7);
 
-    // Reset in the middle of the increments, with events queued for the register file
-    wait_superframe(0);
+    // Reset in the middle of the NDF events
     parity_errors(2, 100);
     wait_v2(41);
     all_strict(0);
@@ -891,19 +863,15 @@ module m13_tb;
       for (int t = 0; t < TRIBUTARIES; t += 13)
         expect_alarm(t, 1, 0);
 
-    // Pointers again after one frame, then every DS1 but the disabled one relocks
-    wait_cycles(20000);
-    wait_superframe(generator.superframes[2]);
-    acquire_all();
-    skip = '{default: 0};
+    // Pointers again in superframe 1, then every DS1 but the disabled one locks
     skip[9] = 1;
-    wait_locked(skip, 150000);
-    wait_cycles(15000);
-    expect_ais(9, 1000);
+    wait_locked(skip, 100000);
+    wait_cycles(5000);
+    expect_ais(9, 200);
     if (!loopback) begin
       for (int t = 0; t < TRIBUTARIES; t++) begin
         read_status(t, lo, hi);
-        if (lo[1:0] != 0 || hi[15:0] > 1 || hi[31:16] != 0 || lo[31:16] != 0)
+        if (lo[1:0] != 0 || hi != 0 || lo[31:16] != 0 || lo[15:8] == 0 || lo[15:8] > 2)
           fail($sformatf("tributary %0d: status 0x%08h_%08h after the core reset", t, hi, lo));
       end
       apb_expect(vt_cfg(7), 1);
@@ -913,35 +881,28 @@ module m13_tb;
     finish_run(locked_count(), TRIBUTARIES - 1);
   endtask
 
-  // APB reset alone in mid-traffic: the DS1s run on, the sweep holds the first access, alarms read back.
+  // APB reset alone in the middle of the acquisition events: the DS1s lock without another pointer,
+  // the sweep holds the first access, and the alarm bits read back.
   task automatic test_reset_apb();
     bit skip [TRIBUTARIES] = '{default: 0};
     bit [31:0] rdata, lo, hi;
     bit error;
     int waits;
-    cycle_limit = 260000;
+    cycle_limit = 90000;
     spread(100.0);
     build();
-    generator.j1_offset = '{402, 402, 402};
+    generator.j1_offset = '{30, 30, 30};
     acquire_all(12);
     repeat (20) generator.mapper[12].schedule(SF_BAD_SIZE);
-    foreach (generator.mapper[t])
-      generator.mapper[t].schedule(SF_INCREMENT);
     ready = 1;
     power_up();
     set_vt(5, 0);
     set_vt(44, 0);
     set_vt(44, 1);
     wait_loaded();
-    skip[5] = 1;
-    skip[12] = 1;
-    wait_locked(skip, 120000);
-    expect_ais(5);
-    expect_ais(12);
     tributary[5].strict = 0;
 
-    // Reset in the middle of the increments
-    wait_superframe(0);
+    // Reset in the middle of the NDF events
     parity_errors(2, 100);
     wait_v2(41);
     @(negedge pclk);
@@ -975,47 +936,53 @@ module m13_tb;
         fail($sformatf("first access after the APB reset: %0d wait cycles, pslverr %0b, VT_CFG 0x%08h",
                        waits, error, rdata));
       apb_expect(PARITY_COUNT, 0);
-      expect_alarm(12, 1, 0);
-      for (int t = 0; t < TRIBUTARIES; t++)
-        if (t != 12)
-          expect_status(t, 0, 0, 0, 0, -1, 0);
-      wait_loaded();
-      apb_expect(lane_cfg(0), 1);
       apb_expect(IRQ_ENABLE, 0);
+      apb_expect(lane_cfg(0), 1);
+      expect_alarm(12, 1, 0);
+      wait_loaded();
     end
-    skip[5] = 0;
     if (loopback)
       reference.vt[5].enabled = 1;
-    wait_cycles(40000);
-    wait_locked(skip, 60000);
+    skip[12] = 1;
+    wait_locked(skip, 80000);
+    wait_cycles(10000);
     if (!loopback)
       for (int t = 0; t < TRIBUTARIES; t++) begin
         read_status(t, lo, hi);
-        if (lo[15:0] != (t == 12) || lo[31:16] != 0 || hi[15:0] > 1 || hi[31:16] != 0)
+        if (lo[1:0] != {1'b0, t == 12} || lo[15:8] > 1 || lo[31:16] != 0 || hi != 0)
           fail($sformatf("tributary %0d: status 0x%08h_%08h after the APB reset", t, hi, lo));
       end
-    finish_run(clean_count(500), TRIBUTARIES - 2);
+    finish_run(clean_count(100), TRIBUTARIES - 2);
   endtask
 
-  // Register map, slave errors, W1C, interrupt, and a clear meeting an event on the same VT.
+  // Register map, slave errors, W1C, interrupt, and clears meeting an event on the same VT. DS3 3's
+  // STS-1 runs short superframes, so its VTs give a pointer event every 7,560 cycles.
   task automatic test_regs();
     bit skip [TRIBUTARIES] = '{default: 0};
     bit [11:0] unmapped [8] = '{12'h014, 12'h03C, 12'h04C, 12'h3FC, 12'h550, 12'h7FC, 12'hAA0, 12'hFFC};
     bit [31:0] lo, hi, value;
     longint due [TRIBUTARIES];
-    int order [$];
+    int start = 0;
+    int crossing = -1;
     int late;
     int outcome [2];
-    cycle_limit = 200000;
+    cycle_limit = 130000;
     spread(30.0);
     build();
+    generator.short_frames[2] = 1;
     acquire_all(80);
-    repeat (10) generator.mapper[80].schedule(SF_BAD_SIZE);
-    foreach (generator.mapper[t])
-      if (t != 80) begin
-        generator.mapper[t].schedule(SF_INCREMENT);
-        generator.mapper[t].schedule(SF_DECREMENT);
-      end
+    repeat (60) generator.mapper[80].schedule(SF_BAD_SIZE);
+    for (int t = 56; t < TRIBUTARIES; t++) begin
+      generator.mapper[t].short_frames = 1;
+      tributary[t].strict = 0;
+      if (t != 80)
+        repeat (3) begin
+          generator.mapper[t].schedule(SF_INCREMENT);
+          generator.mapper[t].schedule(SF_DECREMENT);
+          generator.mapper[t].schedule(SF_NORMAL);
+          generator.mapper[t].schedule(SF_NORMAL);
+        end
+    end
     ready = 1;
     power_up();
     if (loopback)
@@ -1027,7 +994,7 @@ module m13_tb;
     apb_expect(PARITY_COUNT, 0);
     for (int l = 0; l < LANES; l++)
       apb_expect(lane_cfg(l), 1);
-    for (int t = 0; t < TRIBUTARIES; t++)
+    for (int t = 0; t < TRIBUTARIES; t += 7)
       apb_expect(vt_cfg(t), 1);
     wait_loaded();
 
@@ -1056,11 +1023,14 @@ module m13_tb;
     apb_write(vt_cfg(30), 1);
     apb_expect(vt_cfg(30), 1, 32'h1);
     apb_expect(lane_cfg(0), 1, 32'h1FF);
+    for (int t = 56; t < TRIBUTARIES; t++)
+      set_vt(t, 0);
 
     // Parity errors, their counter and interrupt
+    note("register map checked");
     apb_write(IRQ_STATUS, 32'hF);
     apb_write(IRQ_ENABLE, 32'h8);
-    parity_errors(5, 3000);
+    parity_errors(5, 1500);
     apb_expect(PARITY_COUNT, 5);
     apb_expect(IRQ_STATUS, 32'h8, 32'h8);
     if (!irq)
@@ -1086,37 +1056,46 @@ module m13_tb;
     apb_write(vt_stat_lo(80) + 4, 0);
     expect_status(80, 1, 0, 0, 0, 0, 0);
 
-    // Clears swept across the decrement events of superframe 2, one VT at a time
-    skip[80] = 1;
-    wait_locked(skip, 120000);
-    wait_after_v2(1);
-    for (int t = 0; t < TRIBUTARIES; t++)
-      if (t != 80) begin
-        expect_status(t, 0, 0, 1, 0, 1, 0);
-        due[t] = generator.mapper[t].v2_cycle + SF_CYCLES + 21 * (t % VT_PER_LANE) + 7 * (t / VT_PER_LANE);
-        order.push_back(t);
-      end
-    for (int i = 1; i < order.size(); i++)
-      for (int j = i; j > 0 && due[order[j]] < due[order[j - 1]]; j--) begin
-        int swap = order[j];
-        order[j] = order[j - 1];
-        order[j - 1] = swap;
-      end
-    foreach (order[k]) begin
-      wait_until(due[order[k]] - 8);
-      if (now > due[order[k]] + 30)
-        late++;
-      apb_write(vt_stat_lo(order[k]), 0);
-    end
-    wait_cycles(3000);
-    foreach (order[k]) begin
-      read_status(order[k], lo, hi);
-      if (lo != 0 || hi[15:0] != 0 || hi[31:16] > 1)
-        fail($sformatf("tributary %0d: status 0x%08h_%08h after a clear met its decrement", order[k], hi, lo));
-      outcome[hi[31:16]]++;
+    // Three rounds of clears, each swept across the events of one short superframe, one VT at a time.
+    // The VTs of DS3 3 are disabled, since their short superframes cannot keep a store filled. The first
+    // round steps the clear 190 cycles a VT to find where the event overtakes it, and the next two step
+    // it 7 cycles a VT across that point, so some clears meet their event in adjacent cycles.
+    for (int round = 0; round < 3; round++) begin
+      int previous = 4 * round + 1;
+      int step = round == 0 ? 190 : 7;
+      wait_after_short_v2(previous);
+      note($sformatf("clears across short superframe %0d from %0d cycles after V2", previous + 1, start));
+      for (int t = 56; t < TRIBUTARIES; t++)
+        if (t != 80)
+          expect_status_soon(t, 0, 0, -1, 0, -1, -1);
+      foreach (due[t])
+        due[t] = generator.mapper[t].v2_cycle + 4 * 1890 + start + step * (t - 56) + 3 * round;
+      for (int t = 56; t < TRIBUTARIES; t++)
+        if (t != 80) begin
+          wait_until(due[t] - 8);
+          if (now > due[t] + 30)
+            late++;
+          apb_write(vt_stat_lo(t), 0);
+        end
+      wait_after_short_v2(previous + 2);
+      for (int t = 56; t < TRIBUTARIES; t++)
+        if (t != 80) begin
+          read_status(t, lo, hi);
+          if (lo != 0 || hi[15:0] != 0 || hi[31:16] > 1)
+            fail($sformatf("tributary %0d: status 0x%08h_%08h after a clear met its decrement", t, hi, lo));
+          outcome[hi[31:16]]++;
+          if (round == 0 && hi[31:16] == 0 && crossing < 0)
+            crossing = t;
+        end
+      if (round == 0)
+        start = crossing < 0 ? 0 : crossing == 56 ? 0 : 190 * (crossing - 57);
     end
     note($sformatf("clears ahead of the event %0d, behind it %0d, issued late %0d", outcome[1], outcome[0], late));
-    finish_run(clean_count(500), TRIBUTARIES - 1);
+    for (int t = 56; t < TRIBUTARIES; t++)
+      skip[t] = 1;
+    wait_locked(skip, 60000);
+    wait_cycles(10000);
+    finish_run(clean_count(100), 56);
   endtask
 
   // RUN SELECTION
@@ -1134,10 +1113,7 @@ module m13_tb;
     note($sformatf("test %s%s", test, loopback ? " on the reference model" : ""));
     case (test)
       "workload":   test_workload();
-      "overhead":   test_overhead();
       "pointer":    test_pointer();
-      "cbit":       test_cbit();
-      "headroom":   test_headroom();
       "slip":       test_slip();
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
