@@ -737,8 +737,9 @@ module m13_tb;
     end
 
     // DS3 1 and 2 carry their DS1s clean through the justifications of superframe 1
+    // Justification events may be reported as late as V3, one frame after V2
     wait_after_v2(1, 1);
-    wait_cycles(8000);
+    wait_cycles(19000);
     if (!loopback) begin
       expect_status(61, 0, 0, 2, 0, 0, 0);
       expect_status(62, 0, 0, 1, 0, 0, 0);
