@@ -284,6 +284,13 @@ constant is 1,024 updates, 1.47 ms, which smooths the byte-wise arrival of the
 DS1 bits and the VT overhead gaps (about 16 bits peak to peak) while keeping the
 fill within about 10 bits of the centre.
 
+What the ports show of this: the delay of a running DS1 through the slice,
+counted in DS1 bits between the bit leaving in a DS3 byte and the newest bit of
+that DS1 sent on the drop bus, follows its fill. With no pointer activity it
+stays within 20 bits of the centre (108 to 148 bits). A pointer step moves it by
+8 bits, and the step leaks out at the leak rate, so 3 ms after an increment the
+delay is still at least 6 bits below its level before the increment.
+
 M12 multiplexer
 ---------------
 
