@@ -286,10 +286,11 @@ fill within about 10 bits of the centre.
 
 What the ports show of this: the delay of a running DS1 through the slice,
 counted in DS1 bits between the bit leaving in a DS3 byte and the newest bit of
-that DS1 sent on the drop bus, follows its fill. With no pointer activity it
-stays within 20 bits of the centre (108 to 148 bits). A pointer step moves it by
-8 bits, and the step leaks out at the leak rate, so 3 ms after an increment the
-delay is still at least 6 bits below its level before the increment.
+that DS1 sent on the drop bus, is its fill plus up to 8 bits in flight. With no
+pointer activity it stays between 100 and 160 bits. A pointer step moves it by
+8 bits, and the step leaks out at the leak rate, so the mean delay over the
+millisecond that ends 3 ms after an increment is still at least 6 bits below the
+mean over the millisecond before it.
 
 M12 multiplexer
 ---------------
