@@ -25,7 +25,8 @@ has its failing case, the fix now in the specification, and the bench run
        DS1's first C bit, and uses it for all three C bits and the slot.
      - Every run: the bench's M12 deframer checks that the three C bits agree
        and that the slot is used exactly when they say stuff, and the DS1
-       checkers see any slip (``workload``, ``overhead``).
+       checkers see any slip.
+       ``workload`` also runs every M-frame of all 84 DS1s with stuffing.
    * - 2
      - Stuff headroom and leak rate were misstated. At +130 ppm on a DS3 at
        -20 ppm only about 160 b/s of headroom is left, so a leak faster than
@@ -33,8 +34,9 @@ has its failing case, the fix now in the specification, and the bench run
      - minor
      - Figures recomputed in the specification (161 b/s). The leak takes
        107.9 ms per step.
-     - ``headroom``: a DS1 at +130 ppm on a port at -20 ppm with a pointer
-       decrement, carried with no slip.
+     - ``workload``: DS1s at +130 ppm on the port at -20 ppm with pointer
+       decrements, carried with no slip. The run lasts only about 1.6 ms, far too
+       short to load the 161 b/s margin, so this is a partial cover.
    * - 3
      - A 16-entry FIFO with both pointers at 13: ``presetn`` pulses, the read
        pointer jumps to 0 and the core side can see the FIFO full. The config
@@ -63,8 +65,9 @@ has its failing case, the fix now in the specification, and the bench run
        replay; writes share the replay's queue, which reads the macro when it
        sends. The APB side of the crossing waits four cycles after reset so it
        sees the level before any last word can clear it.
-     - ``reset_core``: a core reset during the replay; ``apb``: an APB write
-       to a VT during a replay.
+     - ``reset_core``: a second core reset during the replay, then VT_CFG
+       writes during the next replay, seen at the DS3 output (the re-enabled DS1
+       relocks, the disabled one sends AIS).
    * - 6
      - In shift both clocks come in phase, but the deeper ``clk`` tree makes a
        ``pclk``-to-``clk`` link race (about -0.16 to -0.31 ns hold at the fast
@@ -81,7 +84,8 @@ has its failing case, the fix now in the specification, and the bench run
      - An event update is one uninterrupted read-modify-write and an APB access
        to that word waits with ``pready`` low. The interface specification
        gives the outcome.
-     - ``apb``: an APB clear and an event on one VT in adjacent cycles.
+     - ``regs``: APB clears swept in 7-cycle steps across the event update of
+       one VT, with 34 clears landing before the event and 47 after it.
    * - 8
      - The east column's pin channels are about 215 um. A lane's logic (about
        4,400 cells) would fill a 160 um channel to 83 to 91% at synthesis.
