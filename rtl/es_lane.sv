@@ -40,6 +40,7 @@ module es_lane
   logic [VT_PER_STS-1:0]            underflow;
   logic [VT_PER_STS-1:0]            empty;
   logic [VT_PER_STS-1:0]            drop;        // flushes that can meet a chunk in the pipeline
+  logic [31:0]                      drop_table;  // zeros past DS1 27
   logic [VT_PER_STS-1:0]            commit;
   logic [VT_PER_STS-1:0]            fetch;
   logic [VT_PER_STS-1:0]            load;
@@ -52,6 +53,7 @@ module es_lane
   logic [5:0] fetch_next;
 
   assign drop = ds1_ais | underflow;
+  assign drop_table = 32'(drop);
 
   always_comb begin
     for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
@@ -181,13 +183,37 @@ module es_lane
     end
   end
 
-  assign pick_write_ptr = write_ptr[select_ds1];
-  assign pick_read_ptr  = read_ptr[select_ds1];
-  assign pick_restart   = restart[select_ds1];
-  assign pick_in_flight = in_flight[select_ds1];
-  assign pick_held      = bytes_held[select_ds1];
-  assign pick_offset    = bit_offset[select_ds1];
-  assign pick_reading   = reading[select_ds1];
+  // The table is padded with zeros to 32 entries, so a select past DS1 27, which never occurs,
+  // reads a defined value rather than an x.
+  typedef struct packed {
+    logic [8:0]           write_ptr;
+    logic [5:0]           read_ptr;
+    logic                 restart;
+    logic                 in_flight;
+    logic [HELD_BITS-1:0] held;
+    logic [2:0]           offset;
+    logic                 reading;
+  } ds1_state_t;
+
+  ds1_state_t [31:0] state_table;
+  ds1_state_t        pick;
+
+  always_comb begin
+    state_table = '0;
+    for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
+      state_table[ds1] = '{write_ptr[ds1], read_ptr[ds1], restart[ds1], in_flight[ds1],
+                           bytes_held[ds1], bit_offset[ds1], reading[ds1]};
+    end
+  end
+
+  assign pick = state_table[select_ds1];
+  assign pick_write_ptr = pick.write_ptr;
+  assign pick_read_ptr  = pick.read_ptr;
+  assign pick_restart   = pick.restart;
+  assign pick_in_flight = pick.in_flight;
+  assign pick_held      = pick.held;
+  assign pick_offset    = pick.offset;
+  assign pick_reading   = pick.reading;
 
   // WRITE LOOKUP
   // A DS1 flushed while its chunk is in the pipeline drops the chunk, since its pointers were read
@@ -208,7 +234,7 @@ module es_lane
     if (!rst_n) begin
       lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= chunk_valid && (chunk_count != '0) && !drop[chunk_ds1];
+      lookup_valid <= chunk_valid && (chunk_count != '0) && !drop_table[chunk_ds1];
     end
   end
 
@@ -240,7 +266,7 @@ module es_lane
   assign new_fill = 10'(lookup_fill) + 10'(lookup_count);
   assign rotated = 8'({lookup_bits, lookup_bits} >> offset);
   assign overflow = (new_fill > 10'(ES_BITS));
-  assign write_go = lookup_valid && !drop[lookup_ds1] && !overflow;
+  assign write_go = lookup_valid && !drop_table[lookup_ds1] && !overflow;
   assign spill = (stop > 6'd32);
 
   // PORT A
@@ -264,7 +290,7 @@ module es_lane
       es_write_en    <= write_go | spill_pending;
       spill_pending  <= write_go & spill;
       commit_valid   <= write_go;
-      overflow_valid <= lookup_valid && !drop[lookup_ds1] && overflow;
+      overflow_valid <= lookup_valid && !drop_table[lookup_ds1] && overflow;
     end
   end
 
