@@ -94,11 +94,15 @@ module desync
   // An event that arrives in the capture cycle of its own DS1 stays pending for the next update.
   logic [VT_PER_STS-1:0] inc_pending;
   logic [VT_PER_STS-1:0] dec_pending;
+  logic [31:0]           inc_table;     // zeros past DS1 27
+  logic [31:0]           dec_table;
   logic                  capture;
   logic                  take_inc;
   logic                  take_dec;
 
   assign capture = (slot_cycle == 3'd1);
+  assign inc_table = 32'(inc_pending);
+  assign dec_table = 32'(dec_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,8 +132,8 @@ module desync
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      take_inc  <= inc_pending[update_ds1];
-      take_dec  <= dec_pending[update_ds1];
+      take_inc  <= inc_table[update_ds1];
+      take_dec  <= dec_table[update_ds1];
       fill_q    <= fill;
       running_q <= running;
     end
