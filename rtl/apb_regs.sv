@@ -143,6 +143,11 @@ module apb_regs
   logic                 send_op_last;
   logic                 cfg_write_issue;
   logic [CFG_WORDS-1:0] others_dirty;
+  logic [127:0]         dirty_table;    // zeros past the last word
+  logic                 send_dirty;
+
+  assign dirty_table = 128'(dirty);
+  assign send_dirty = dirty_table[send_ptr];
 
   assign replay_restart = shadow_unloaded_sync & ~unloaded_prev;
 
@@ -181,7 +186,7 @@ module apb_regs
 
       if (replay_restart) begin
         send_ptr <= '0;
-      end else if (send_start | (~dirty[send_ptr] & (dirty != '0))) begin
+      end else if (send_start | (~send_dirty & (dirty != '0))) begin
         send_ptr <= (send_ptr == 7'(CFG_WORDS - 1)) ? '0 : send_ptr + 1'b1;
       end
     end
@@ -241,7 +246,7 @@ module apb_regs
   end
 
   // Events and sends take turns when both wait, so a stream of events never holds up a replay.
-  assign send_wants = ~send_valid & dirty[send_ptr];
+  assign send_wants = ~send_valid & send_dirty;
   assign apb_macro_start = (seq_state == SEQ_IDLE) & apb_busy & sel_macro;
   assign event_start = (seq_state == SEQ_IDLE) & ~apb_macro_start & event_waiting & ~(send_wants & send_turn);
   assign send_start = (seq_state == SEQ_IDLE) & ~apb_macro_start & send_wants & ~event_start;
