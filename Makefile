@@ -53,16 +53,24 @@ all: synth eqcheck $(FLOW_TARGETS)
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR)
 
+# README PICTURE
+# doc/layout.png is generated here, as a reduced copy of the flow's picture of its last stage.
+LAYOUT_PICTURE ?= $(FLOW_DIR)/6_resize.png
+
+picture: $(LAYOUT_PICTURE)
+	convert $(LAYOUT_PICTURE) -resize 640x -strip -colors 32 PNG8:doc/layout.png
+
 # CONTINUOUS INTEGRATION
 # Function and bench on the RTL, the flow through placement with its floorplan and scan check, the
 # early sign-off check of the constraints on the placed layout, and the equivalence of the placed netlist.
 SIGNOFF_OUT := build/signoff
 CI_CHECKS ?= lock,design,bench,mutants
+CI_CORES ?= 8
 
 ci:
-	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_function
+	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) flow
 	$(MAKE) eqcheck
 	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/ci_early
 
-.PHONY: all synth eqcheck early clean ci
+.PHONY: all synth eqcheck early clean ci picture
