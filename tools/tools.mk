@@ -54,9 +54,9 @@ EQ_CONSTANTS := scan_en:0
 EQ_CLOCKS := clk pclk
 EQ_PHYSICAL_CELLS := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
 EQ_BUDGET_S ?= 1800
-# auto takes dont_care where the reference's findings name an x of the RTL (a read past the end of a
-# vector, say), which may then be any value in the netlist, as sign-off also takes it; else free.
-EQ_GOLDEN_X ?= auto
+# An x of the RTL is a free value that the netlist must match, now that the RTL reads no vector past
+# its end. auto takes dont_care where the reference's findings name an x of the RTL, as sign-off does.
+EQ_GOLDEN_X ?= free
 EQ_SCRIPTS := tools/tools.mk tools/eqcheck.tcl tools/remove_ports.tcl
 EQ_SETTINGS = $(EQ_REMOVED_PORTS) $(EQ_CONSTANTS) $(EQ_CLOCKS) $(EQ_PHYSICAL_CELLS) $(EQ_BUDGET_S) $(EQ_GOLDEN_X) \
               $(shell $(GATESYN) --version) $(shell $(EQCHECK) --version)
