@@ -5,8 +5,7 @@ if {[info exists ::env(FLOW_OVERRIDES)]} {
   source $::env(FLOW_OVERRIDES)
 }
 
-# One corner is read as the default one. With several, each corner gets its
-# own Liberty files, named by the lists slow_libs and fast_libs.
+# Liberty files of every corner named are read, the first corner's first.
 proc read_kit {{corners slow}} {
   global tech_lef cell_lef sram_dir macro_cells threads
   set_thread_count $threads
@@ -15,26 +14,24 @@ proc read_kit {{corners slow}} {
   foreach cell $macro_cells {
     read_lef $sram_dir/lef/$cell.lef
   }
-  if {[llength $corners] == 1} {
-    foreach lib [set ::[lindex $corners 0]_libs] {
-      read_liberty $lib
-    }
-    return
-  }
-  define_corners {*}$corners
   foreach corner $corners {
     foreach lib [set ::${corner}_libs] {
-      read_liberty -corner $corner $lib
+      read_liberty $lib
     }
   }
 }
 
 # A constraint that matches nothing is only a warning in the timer, so the
 # messages of read_sdc are captured and any such warning stops the run.
-proc read_constraints {} {
-  global sdc_file layer_rc_script dont_use_cells
+proc read_constraints {{mode ""}} {
+  global sdc_file
+  set options {}
+  if {$mode ne ""} {
+    set ::SIGNOFF_MODE $mode
+    set options [list -mode $mode]
+  }
   sta::redirect_string_begin
-  set failed [catch {read_sdc $sdc_file} result]
+  set failed [catch {read_sdc {*}$options $sdc_file} result]
   set messages [sta::redirect_string_end]
   puts -nonewline $messages
   if {$failed} {
@@ -44,17 +41,39 @@ proc read_constraints {} {
   if {$unmatched} {
     error "$unmatched constraint objects in $sdc_file match nothing"
   }
-
-  source $layer_rc_script
-  set_dont_use $dont_use_cells
 }
 
-proc open_stage {name {corners slow}} {
-  global build_dir signal_layers clock_layers
+# With modes named, each mode's constraints are read into it, and every mode
+# is timed at every corner as a scene of its own (func_slow, shift_fast).
+# Without, the constraints are read once, in the mode that they choose.
+proc open_stage {name {corners slow} {modes {}}} {
+  global build_dir signal_layers clock_layers layer_rc_script dont_use_cells
   read_kit $corners
   read_db $build_dir/$name.db
-  read_constraints
+  if {[llength $modes]} {
+    foreach mode $modes {
+      set_mode $mode
+    }
+    foreach mode $modes {
+      foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs]
+      }
+    }
+    foreach mode $modes {
+      read_constraints $mode
+    }
+    set_mode [lindex $modes 0]
+  } else {
+    read_constraints
+  }
+  source $layer_rc_script
+  set_dont_use $dont_use_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Scenes of the session, for reports.
+proc scene_names {} {
+  lmap scene [sta::scenes] {$scene name}
 }
 
 proc save_stage {name} {
@@ -75,4 +94,24 @@ proc macro_insts {} {
 
 proc timing_summary {label} {
   puts "$label: wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.2f [sta::total_negative_slack -max]] ns"
+  if {[llength [sta::scenes]] < 2} return
+  foreach scene [scene_names] {
+    puts [format "  %-12s setup %8.3f %10.2f   hold %8.3f %10.2f" $scene \
+      [sta::worst_slack -corner $scene -max] [sta::total_negative_slack -corner $scene -max] \
+      [sta::worst_slack -corner $scene -min] [sta::total_negative_slack -corner $scene -min]]
+  }
+}
+
+# Clock pins of the registers of a clock. SRAMs are timed as registers and
+# are left out.
+proc register_clock_pins {clock} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }

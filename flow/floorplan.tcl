@@ -5,6 +5,8 @@ read_kit
 read_verilog $netlist
 link_design $top
 read_constraints
+source $layer_rc_script
+set_dont_use $dont_use_cells
 
 # Inputs may be bounded by set_max_delay alone (the resets), so the check for
 # missing port delays is left to the unconstrained endpoints.

@@ -32,8 +32,36 @@ $(FLOW_DIR)/4_place.db: $(FLOW_DIR)/3_pdn.db flow/place.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/5_stitch.db: $(FLOW_DIR)/4_place.db flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call flow_stage,scan_stitch)
 
-$(FLOW_DIR)/6_resize.db $(FLOW_DIR)/6_resize.v &: $(FLOW_DIR)/5_stitch.db flow/resize.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/6_resize.db $(FLOW_DIR)/6_resize.v $(FLOW_DIR)/6_resize.def &: $(FLOW_DIR)/5_stitch.db flow/resize.tcl $(FLOW_COMMON)
 	$(call flow_stage,resize)
+
+# LAYOUT STAGES
+$(FLOW_DIR)/7_cts.db $(FLOW_DIR)/7_cts.v &: $(FLOW_DIR)/6_resize.db flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON)
+	$(call flow_stage,cts)
+
+$(FLOW_DIR)/8_grt.db $(FLOW_DIR)/8_grt.v &: $(FLOW_DIR)/7_cts.db flow/grt.tcl flow/channel_report.tcl $(FLOW_COMMON)
+	$(call flow_stage,grt)
+
+$(FLOW_DIR)/9_route.db $(FLOW_DIR)/9_route.def $(FLOW_DIR)/9_route.v &: $(FLOW_DIR)/8_grt.db flow/route.tcl \
+    flow/clock_report.tcl $(FLOW_COMMON)
+	$(call flow_stage,route)
+
+# GDS
+# The routed DEF with the kit's layouts of the cells and SRAMs.
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(foreach cell,$(MACRO_CELLS),$(KIT_DIR)/sg13g2_sram/lef/$(cell).lef)
+GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(foreach cell,$(MACRO_CELLS),$(KIT_DIR)/sg13g2_sram/gds/$(cell).gds)
+
+$(FLOW_DIR)/9_route.gds: $(FLOW_DIR)/9_route.def flow/gds.py
+	rm -f $@
+	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(DESIGN_TOP) \
+	  -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files='$(GDS_LEFS)' -rd cell_gds='$(GDS_CELLS)' -r flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/gds.log
 
 # CHECKS
 # The floorplan is held to the targets before placement, and the repaired
@@ -78,24 +106,17 @@ flow-faults: check-floorplan-fault $(SYNTH_NETLIST)
 	@echo "both faulty runs stopped, as they must"
 
 # TIMING BY MODE
-# Each mode of the constraints is timed on a saved stage, in a session of its own.
+# Every mode at every corner, on a saved stage.
 $(FLOW_DIR)/%.modes.rpt: $(FLOW_DIR)/%.db flow/timing.tcl $(FLOW_COMMON) $(SDC_FILES)
 	rm -f $@
-	for mode in func shift; do \
-	  $(FLOW_ENV) FLOW_STAGE=$* SIGNOFF_MODE=$$mode \
-	    $(call layout_run,flow/timing.tcl,$(FLOW_DIR)/timing_$*_$$mode.log) \
-	    || { tail -20 $(FLOW_DIR)/timing_$*_$$mode.log; exit 1; }; \
-	done
-	cat $(FLOW_DIR)/$*_func.timing.rpt > $@.new
-	tail -n +2 $(FLOW_DIR)/$*_shift.timing.rpt >> $@.new
-	mv $@.new $@
-	@cat $@
+	$(FLOW_ENV) FLOW_STAGE=$* $(call layout_run,flow/timing.tcl,$(FLOW_DIR)/timing_$*.log) \
+	  || { rm -f $@; tail -20 $(FLOW_DIR)/timing_$*.log; exit 1; }
 
 # PICTURE
-$(FLOW_DIR)/6_resize.png: $(FLOW_DIR)/6_resize.db flow/image.tcl
-	FLOW_BUILD=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
+	FLOW_BUILD=$(FLOW_DIR) FLOW_IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/image_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/image_$*.log; exit 1; }
 
 # TARGETS
 floorplan: $(FLOW_DIR)/3_pdn.db
@@ -107,8 +128,14 @@ flow-modes: $(FLOW_DIR)/6_resize.modes.rpt
 flow: resize flow-check flow-image flow-modes
 	@cat $(FLOW_DIR)/*.time
 
+cts: $(FLOW_DIR)/7_cts.db
+grt: $(FLOW_DIR)/8_grt.db
+route: $(FLOW_DIR)/9_route.db
+layout: $(FLOW_DIR)/9_route.gds $(FLOW_DIR)/9_route.png $(FLOW_DIR)/9_route.modes.rpt
+	@cat $(FLOW_DIR)/*.time
+
 FLOW_TARGETS := flow
 FLOW_NETLISTS := 6_resize
 EARLY_INPUT := $(FLOW_DIR)/6_resize.def
 
-.PHONY: floorplan place resize flow-check flow-image flow-modes flow check-floorplan-fault flow-faults
+.PHONY: floorplan place resize cts grt route layout flow-check flow-image flow-modes flow check-floorplan-fault flow-faults

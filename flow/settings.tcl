@@ -41,7 +41,7 @@ set core_utilization 0.54
 set core_aspect 1.6                     ;# width over height, long edge north
 set core_margin 10.0                    ;# die edge to core, room for pin escapes
 set north_band 320.0                    ;# macro-free band under the north pins
-set outer_margin 40.0                   ;# core edge to the macro columns
+set outer_margin 60.0                   ;# core edge to the macro columns, a vertical routing passage
 set halo_pinless 20.0
 set halo_pin 5.0                        ;# keeps the first row clear of the SRAM pin shapes
 set macro_orients {R0 MX}
@@ -117,3 +117,41 @@ set scan_sync_first {stage1}            ;# first flop of sync_2ff and reset_sync
 set setup_margin 0.0
 set max_utilization 80
 set report_slack 1.5                    ;# endpoints under this slack go into the unit report
+
+# CLOCK TREE
+set clock_ports {clk pclk}
+set cts_cluster_size 8                  ;# the kit's fanout limit holds in the tree too
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15
+set timing_modes {func shift}            ;# timed together from the tree on
+set clock_balance_port pclk
+set clock_balance_reference clk
+set clock_balance_buffer sg13g2_buf_4
+set clock_balance_step 0.12              ;# ns that one buffer adds at the slow corner
+set clock_balance_rounds 4
+
+# The SRAMs sample their inputs about 1 ns after the clock pin, so their clock
+# pins lead the registers' and meet input hold without pads.
+set macro_clock_lead 0.8                ;# slow corner
+set macro_clock_repeater sg13g2_buf_8
+set macro_clock_repeater_distance 800.0 ;# um
+set macro_clock_buffer sg13g2_buf_4
+set macro_clock_buffer_step 0.12        ;# ns that one more buffer adds at the slow corner
+set macro_clock_rounds 12
+set hold_margin 0.1
+set hold_limit 0.08                     ;# hold buffer area over cell area
+
+# GLOBAL ROUTE
+# Metal2 keeps some capacity back for pin access. Metal4 and Metal5 carry no
+# cell pins and keep little, because the accumulator row leaves Metal2 and
+# Metal4 only the outer margins and the central channel to cross it.
+set grt_layer_adjustments {Metal1 0.3 Metal2 0.15 Metal3 0.3 Metal4 0.05 Metal5 0.1}
+set grt_congestion_iterations 50
+# A few gcell edges over the adjusted capacity still have free tracks, so
+# the stage stops only above this many tracks of overflow.
+set grt_overflow_limit 100
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30                   ;# percent below the allowed ratio
+
+# DETAILED ROUTE
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,11 +1,11 @@
 include = "signoff/m13_slice.limits.toml"
 design = "design.json"
 
-# Draft: the layout's file names follow the flow's last stage, which is not written yet.
+# The routed layout of make layout, and its GDS with the kit's cell and SRAM layouts.
 [files]
 synth = "build/synth/m13_slice.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/9_route.def"
+gds = "build/flow/9_route.gds"
 
 # MODES
 

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage 8_grt {slow fast} $timing_modes
+set block [ord::get_db_block]
+
+# FILL
+# Filler cells go in before detailed routing, so the router sees them. Decap
+# cells break the kit's Metal1 spacing rule, so they are left out.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 1
+detailed_route -check_only -output_drc $build_dir/route_check.rpt
+set violations [regexp -all {violation type} [read [open $build_dir/route_check.rpt]]]
+puts "router violations: $violations"
+check_antennas -report_file $build_dir/route_antennas.rpt
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage 9_route
+write_verilog $build_dir/9_route.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $rcx_rules
+timing_summary "routed, extracted"
+report_design_area
+report_wire_length -summary
+set clock_report_stage 9_route
+source [file join [file dirname [info script]] clock_report.tcl]
+
+if {$violations > 0} {
+  error "$violations router violations remain"
+}
