@@ -26,7 +26,10 @@ save_stage 9_route
 write_verilog $build_dir/9_route.v
 
 # TIMING ON EXTRACTED WIRES
+# The timer sees the extracted wires only once they are read back as SPEF.
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/9_route.spef
+read_spef $build_dir/9_route.spef
 timing_summary "routed, extracted"
 report_design_area
 report_wire_length -summary

@@ -13,6 +13,8 @@ if {$number >= 7} {
 open_stage $stage $corners {func shift}
 if {$number >= 9} {
   extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/$stage.timing.spef
+  read_spef $build_dir/$stage.timing.spef
 } else {
   estimate_parasitics -placement
 }
