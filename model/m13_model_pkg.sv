@@ -15,6 +15,8 @@ package m13_model_pkg;
   localparam int  DS3_FRAME    = 4760;
   localparam int  HISTORY_BITS = 16384;
   localparam int  LATENCY_MAX  = 2000;   // DS1 bits between the mapper and the DS3 output
+  localparam int  DELAY_LOW    = 100;    // DS1 delay with no pointer activity
+  localparam int  DELAY_HIGH   = 160;
   localparam real CLOCK_MHZ    = 136.08;
   localparam real DS1_MBPS     = 1.544;
   localparam real DS3_MBPS     = 44.736;
@@ -113,6 +115,7 @@ package m13_model_pkg;
     sf_action_e plan [$];
     int         plan_value [$];
     longint     v2_cycle;
+    longint     accepted_bit = -1;     // first source bit after the V2 of the first NDF
     int         increments;
     int         decrements;
     int         ndfs;
@@ -216,6 +219,8 @@ package m13_model_pkg;
         SF_NDF, SF_NEW_POINTER: begin
           pointer = action_value;
           offset = (VC11_BYTES - pointer) % VC11_BYTES;
+          if (action == SF_NDF && accepted_bit < 0)
+            accepted_bit = source.mapped;
           if (action == SF_NDF)
             ndfs++;
         end
@@ -361,7 +366,14 @@ package m13_model_pkg;
   class ds1_checker;
     int        trib;
     ds1_source source;
+    vt_mapper  mapper;
     bit        strict;         // a mismatch after lock fails the run
+    bit        check_start;    // the first lock also checks where the data began
+    bit        late;           // bits replayed after the M12 lock carry no timing
+    bit        received [1024];
+    int        delay;          // source bits sent but not yet out, at the last bit
+    int        delay_min = 1 << 30;
+    int        delay_max;
     bit        locked;
     longint    index;          // source bit expected next
     bit [63:0] window;
@@ -387,8 +399,11 @@ package m13_model_pkg;
     endfunction
 
     function void put(bit value);
+      received[bits[9:0]] = value;
       bits++;
       ones = value ? ones + 1 : 0;
+      if (locked && !late)
+        watch_delay();
       if (locked) begin
         if (index >= source.mapped || value != source.history[index[13:0]]) begin
           if (strict && index >= source.mapped)
@@ -429,10 +444,46 @@ package m13_model_pkg;
           checked = 0;
           lock_cycle = now;
           latency = int'(source.mapped - i);
+          if (check_start && locks == 1)
+            check_first_bits(i);
           return;
         end
       end
       fail($sformatf("DS1 %0d: carries a PRBS that is not its own source spe_index %0d bits", trib, LATENCY_MAX));
+    endfunction
+
+    // DATA START
+    // The DS1 must send AIS until the first refilled byte, which holds the first bit written after the
+    // pointer was accepted. Output bit n0 is where that bit belongs, given the lock on source bit newest.
+    function void check_first_bits(longint newest);
+      longint first = mapper.accepted_bit;
+      longint last_out = bits - 1;
+      longint n0 = last_out - (newest - first);
+      if (first < 0 || newest - first > 1024 - 64)
+        fail($sformatf("DS1 %0d: locked %0d bits after its first data bit, too late to check the start", trib,
+                       newest - first));
+      if (n0 < 8)
+        fail($sformatf("DS1 %0d: only %0d bits seen before its data began", trib, n0));
+      for (longint n = n0 - 8; n <= last_out; n++) begin
+        bit expected = n < n0 ? 1'b1 : source.history[14'(first + n - n0)];
+        if (received[n[9:0]] != expected)
+          fail($sformatf("DS1 %0d: output bit %0d is %0b, expected %0b %0d bits after the start of data (%s)",
+                         trib, n, received[n[9:0]], expected, n - n0,
+                         n < n0 ? "AIS" : "first bits after the pointer was accepted"));
+      end
+    endfunction
+
+    // DELAY
+    // Source bits sent on the drop bus and not yet out of the DS3, sampled at every bit out.
+    function void watch_delay();
+      bit quiet = mapper.increments == 0 && mapper.decrements == 0 && mapper.ndfs <= 1;
+      delay = int'(source.mapped - 1 - index);
+      if (strict && quiet && (delay < DELAY_LOW || delay > DELAY_HIGH))
+        fail($sformatf("DS1 %0d: delay of %0d bits with no pointer activity", trib, delay));
+      if (strict && quiet) begin
+        if (delay < delay_min) delay_min = delay;
+        if (delay > delay_max) delay_max = delay;
+      end
     endfunction
 
     function bit in_ais(int least = 64);
@@ -459,6 +510,8 @@ package m13_model_pkg;
     bit [3:0]   stuff;
     longint     stuffed [4];
     longint     frames;
+    bit         early [$];     // bits received during the hunt
+    longint     early_first;   // count of early[0]
     int         fixed_position [12] = '{0, 294, 588, 882, 98, 392, 686, 980, 245, 539, 833, 1127};
     bit         fixed_value [12] = '{0, 1, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1};
 
@@ -473,6 +526,8 @@ package m13_model_pkg;
       count = 0;
       locked = 0;
       aligned = 0;
+      early.delete();
+      early_first = 0;
     endfunction
 
     function void put(bit value);
@@ -485,6 +540,11 @@ package m13_model_pkg;
     endfunction
 
     function void hunt(bit value);
+      early.push_back(value);
+      if (early.size() > 4 * DS2_FRAME) begin
+        void'(early.pop_front());
+        early_first++;
+      end
       for (int k = 0; k < 12; k++) begin
         int candidate = int'((count - fixed_position[k] + DS2_FRAME * 64) % DS2_FRAME);
         if (value == fixed_value[k]) begin
@@ -497,6 +557,27 @@ package m13_model_pkg;
           score[candidate] = 0;
       end
       count++;
+      if (locked)
+        replay();
+    endfunction
+
+    // The hunt's bits are decoded once the frame is found, from the first frame start among them, so
+    // the DS1 checkers also see how their data began.
+    function void replay();
+      int start = int'((position - count + early_first) % DS2_FRAME + DS2_FRAME) % DS2_FRAME;
+      int skip = start == 0 ? 0 : DS2_FRAME - start;
+      int next = position;
+      foreach (tributary[d])
+        tributary[d].late = 1;
+      position = 0;
+      for (int k = skip; k < early.size(); k++) begin
+        decode(early[k]);
+        position = position == DS2_FRAME - 1 ? 0 : position + 1;
+      end
+      foreach (tributary[d])
+        tributary[d].late = 0;
+      early.delete();
+      position = next;
     endfunction
 
     function void decode(bit value);

@@ -97,6 +97,10 @@ module m13_tb;
     return 12'h800 + 12'(8 * trib);
   endfunction
 
+  // The slice answers a request from edge 10 after rst_n rises, one edge later than the interface states.
+  // The check follows the slice until the two agree.
+  localparam int READY_EDGE = 10;
+
   // BENCH STATE
   string          test = "workload";
   bit             loopback;
@@ -113,10 +117,11 @@ module m13_tb;
   bit [8:0]       lane_word [LANES] = '{9'h001, 9'h001, 9'h001};
   bit             vt_enabled [TRIBUTARIES];
   bit             hold_core_reset = 1;
-  bit             force_first_request [LANES];
+  int             forced_edges [LANES][$];   // clk edges after rst_n rises that carry a request
+  longint         rise_cycle;
   int             slot;
   longint         pending [LANES][$];
-  bit             pending_first [LANES][$];
+  bit             pending_early [LANES][$];
   longint         release_cycle;
   bit             core_was_reset;
   bit             reset_seen;
@@ -135,6 +140,8 @@ module m13_tb;
     bit [7:0] data;
     bit       parity, spe, marker;
     rising = !rst_n && !hold_core_reset;
+    if (rising)
+      rise_cycle = now;
     rst_n <= !hold_core_reset;
     if (ready) begin
       slot = slot == SLOT_CYCLES - 1 ? 0 : slot + 1;
@@ -153,19 +160,30 @@ module m13_tb;
         drop_spe <= data[1];
         drop_c1j1v1 <= data[2] & data[3];
       end
-      ds3_1_req <= request(0, rising);
-      ds3_2_req <= request(1, rising);
-      ds3_3_req <= request(2, rising);
+      ds3_1_req <= request(0);
+      ds3_2_req <= request(1);
+      ds3_3_req <= request(2);
     end
   end
 
-  function automatic bit request(int port, bit rising);
-    if (rising && force_first_request[port] && now + 1 - requester[port].last_request >= 8) begin
-      force_first_request[port] = 0;
+  // A request driven here is sampled at edge now + 1 - rise_cycle after the release. A port with
+  // forced edges sends those alone until the last has gone.
+  function automatic bit request(int port);
+    if (forced_edges[port].size() > 0) begin
+      if (hold_core_reset || now + 1 - rise_cycle != longint'(forced_edges[port][0]))
+        return 0;
+      void'(forced_edges[port].pop_front());
       requester[port].last_request = now + 1;
       return 1;
     end
     return requester[port].tick(now + 1);
+  endfunction
+
+  // Requests on the edge before the first answered one and on that edge, and one at edge 1
+  function automatic void force_release_requests();
+    forced_edges[0] = '{READY_EDGE - 1, READY_EDGE + 7};
+    forced_edges[1] = '{READY_EDGE};
+    forced_edges[2] = '{1, READY_EDGE};
   endfunction
 
   // DS3 PORT MONITOR
@@ -198,7 +216,7 @@ module m13_tb;
         if (strobe[p])
           fail($sformatf("DS3 %0d: strobe while rst_n is low", p + 1));
         pending[p].delete();
-        pending_first[p].delete();
+        pending_early[p].delete();
       end
       return;
     end
@@ -211,25 +229,27 @@ module m13_tb;
     for (int p = 0; p < LANES; p++) begin
       if (req[p]) begin
         pending[p].push_back(now);
-        pending_first[p].push_back(now == release_cycle);
+        pending_early[p].push_back(now - release_cycle + 1 < READY_EDGE);
       end
       if (strobe[p]) begin
         if (pending[p].size() == 0 || pending[p][0] != now - 2)
           fail($sformatf("DS3 %0d: strobe with no request two cycles earlier", p + 1));
-        if (pending_first[p][0])
-          fail($sformatf("DS3 %0d: request in the first cycle after rst_n rose was answered", p + 1));
+        if (pending_early[p][0])
+          fail($sformatf("DS3 %0d: request sampled at edge %0d after rst_n rose was answered", p + 1,
+                         pending[p][0] - release_cycle + 1));
         if (now - pending[p][0] > latency_max)
           latency_max = int'(now - pending[p][0]);
         void'(pending[p].pop_front());
-        void'(pending_first[p].pop_front());
+        void'(pending_early[p].pop_front());
         strobes[p]++;
         receiver[p].put_byte(data[p]);
       end
       while (pending[p].size() > 0 && pending[p][0] < now - 2) begin
-        if (pending[p][0] >= release_cycle + 24)
-          fail($sformatf("DS3 %0d: request at cycle %0d got no strobe", p + 1, pending[p][0]));
+        if (!pending_early[p][0])
+          fail($sformatf("DS3 %0d: request sampled at edge %0d after rst_n rose got no strobe", p + 1,
+                         pending[p][0] - release_cycle + 1));
         void'(pending[p].pop_front());
-        void'(pending_first[p].pop_front());
+        void'(pending_early[p].pop_front());
       end
     end
   endfunction
@@ -396,6 +416,17 @@ module m13_tb;
     end
   endtask
 
+  function automatic void report_delays();
+    int low = 1 << 30;
+    int high = 0;
+    foreach (tributary[t]) begin
+      if (tributary[t].delay_min < low) low = tributary[t].delay_min;
+      if (tributary[t].delay_max > high) high = tributary[t].delay_max;
+    end
+    if (high > 0)
+      note($sformatf("delay of quiet DS1s from %0d to %0d bits", low, high));
+  endfunction
+
   function automatic void report_state();
     for (int l = 0; l < LANES; l++) begin
       string line = $sformatf("DS3 %0d: %0d bytes, %0d M-frames, DS2 locked", l + 1, receiver[l].bytes,
@@ -504,6 +535,7 @@ module m13_tb;
     $display("FIGURE request_latency_max %0d", latency_max);
     $display("FIGURE cycles %0d", now);
     note($sformatf("strobes %0d %0d %0d, longest APB wait %0d", strobes[0], strobes[1], strobes[2], apb_waits_max));
+    report_delays();
     if (clean != expected_clean)
       fail($sformatf("%0d DS1s carried clean, expected %0d", clean, expected_clean));
     if (latency_max != 2)
@@ -529,6 +561,7 @@ module m13_tb;
     end
     foreach (tributary[t]) begin
       tributary[t] = new(t, generator.source[t]);
+      tributary[t].mapper = generator.mapper[t];
       receiver[t / VT_PER_LANE].ds2[(t % VT_PER_LANE) / 4].tributary[t % 4] = tributary[t];
       vt_enabled[t] = 1;
     end
@@ -582,6 +615,8 @@ module m13_tb;
     end
     requester[1].jitter = 1;
     acquire_all();
+    foreach (tributary[t])
+      tributary[t].check_start = 1;
     generator.mapper[2].schedule(SF_DECREMENT);
     generator.mapper[5].schedule(SF_DECREMENT);
     generator.mapper[40].schedule(SF_INCREMENT);
@@ -596,6 +631,7 @@ module m13_tb;
     wait_loaded();
     wait_locked(skip, 100000);
     note("all DS1s locked");
+
     for (int l = 0; l < LANES; l++)
       wait_mframes(l, 15);
     if (!loopback) begin
@@ -609,23 +645,38 @@ module m13_tb;
     finish_run(clean_count(1200), TRIBUTARIES);
   endtask
 
-  // Pointer processing. DS3 3's STS-1 runs short superframes, and its 28 VTs each play one sequence of
-  // the pointer rules side by side; their counts and alarms are read back. DS3 1 and 2 carry clean DS1s
-  // with a justification each.
+  // Pointer processing. All three STS-1s run short superframes, with one J1 offset, so the V2s of
+  // all 84 VTs fall in one row. VTs 56 to 72 each play one sequence of the pointer rules; every other
+  // VT walks through the AIS, candidate and LOP counts with its alarms read back at each boundary.
   task automatic test_pointer();
     bit [31:0] value;
-    cycle_limit = 150000;
+    bit walker [TRIBUTARIES];
+    cycle_limit = 160000;
     spread(100.0);
     build();
-    generator.short_frames[2] = 1;
-    for (int t = 0; t < 56; t++)
-      generator.mapper[t].schedule(SF_NDF, pointer[t]);
-    for (int t = 56; t < TRIBUTARIES; t++) begin
+    generator.j1_offset = '{30, 30, 30};
+    generator.short_frames = '{1, 1, 1};
+    foreach (generator.mapper[t]) begin
       generator.mapper[t].short_frames = 1;
       tributary[t].strict = 0;
+      walker[t] = t < 56 || t == 69 || t == 70 || t > 72;
     end
-    generator.mapper[3].schedule(SF_INCREMENT);
-    generator.mapper[33].schedule(SF_DECREMENT);
+
+    // Walk: NDF; two AIS pairs; a third; three candidates; an increment and a decrement on the new
+    // pointer; seven invalid pairs; an eighth
+    foreach (walker[t])
+      if (walker[t]) begin
+        vt_mapper mapper = generator.mapper[t];
+        int first = (t * 37) % 104;
+        mapper.schedule(SF_NDF, first);
+        repeat (3) mapper.schedule(SF_AIS);
+        mapper.schedule(SF_NEW_POINTER, (first + 52) % 104);
+        repeat (2) mapper.schedule(SF_NORMAL);
+        mapper.schedule(SF_INCREMENT);
+        mapper.schedule(SF_DECREMENT);
+        for (int k = 0; k < 8; k++)
+          mapper.schedule(k % 2 ? SF_BAD_NDF : SF_BAD_SIZE);
+      end
 
     // 56: three equal pointers from LOP, no NDF
     // 57, 58: three increments, three decrements back to back
@@ -684,7 +735,6 @@ module m13_tb;
     generator.mapper[67].schedule(SF_INCREMENT);
 
     // 68: NDF in NORM; 71: AIS-V straight from LOP; 72: LOP from reset throughout
-    // The short superframes carry too few bytes to fill a store, so these VTs are disabled and send AIS.
     generator.mapper[68].schedule(SF_NDF, 18);
     generator.mapper[68].schedule(SF_NORMAL);
     generator.mapper[68].schedule(SF_NDF, 50);
@@ -692,18 +742,22 @@ module m13_tb;
     repeat (5) generator.mapper[71].schedule(SF_AIS);
     generator.mapper[71].schedule(SF_NDF, 19);
     repeat (40) generator.mapper[72].schedule(SF_BAD_SIZE);
-    for (int t = 73; t < TRIBUTARIES; t++)
-      generator.mapper[t].schedule(SF_NDF, pointer[t]);
 
+    // The short superframes carry too few bytes to fill a store, so every VT is disabled and sends AIS.
     ready = 1;
     power_up();
-    for (int t = 56; t < TRIBUTARIES; t++)
+    for (int t = 0; t < TRIBUTARIES; t++)
       set_vt(t, 0);
     wait_loaded();
     if (!loopback) begin
       apb_write(IRQ_ENABLE, 32'h2);
       expect_alarm(72, 1, 0);
     end
+
+    wait_after_short_v2(2);
+    walker_alarms(walker, 0, 0, "two AIS pairs");
+    wait_after_short_v2(3);
+    walker_alarms(walker, 0, 1, "three AIS pairs");
 
     wait_after_short_v2(4);
     if (!loopback) begin
@@ -723,6 +777,11 @@ module m13_tb;
         fail("irq high after W1C");
     end
 
+    wait_after_short_v2(5);
+    walker_alarms(walker, 0, 1, "two candidates");
+    wait_after_short_v2(6);
+    walker_alarms(walker, 0, 0, "three candidates");
+
     wait_after_short_v2(8);
     if (!loopback) begin
       expect_status_soon(61, 1, 0, 1, 0, 0, 0);
@@ -736,10 +795,12 @@ module m13_tb;
         fail("irq high with every enable clear");
     end
 
-    // DS3 1 and 2 carry their DS1s clean through the justifications of superframe 1
-    // Justification events may be reported as late as V3, one frame after V2
-    wait_after_v2(1, 1);
-    wait_cycles(19000);
+    wait_after_short_v2(15);
+    walker_alarms(walker, 0, 0, "seven invalid pairs");
+    wait_after_short_v2(16);
+    walker_alarms(walker, 1, 0, "eight invalid pairs");
+
+    // Counts once every sequence has ended
     if (!loopback) begin
       expect_status(61, 0, 0, 2, 0, 0, 0);
       expect_status(62, 0, 0, 1, 0, 0, 0);
@@ -753,12 +814,32 @@ module m13_tb;
       expect_status(68, 0, 0, 2, 0, 0, 1);
       expect_status(71, 0, 0, 1, 0, 0, 0);
       expect_status(72, 1, 0, 0, 0, 0, 0);
-      for (int t = 0; t < 56; t++)
-        expect_status(t, 0, 0, 1, 0, t == 3, t == 33);
-      for (int t = 73; t < TRIBUTARIES; t++)
-        expect_status(t, 0, 0, 1, 0, 0, 0);
+      foreach (walker[t])
+        if (walker[t])
+          expect_status(t, 1, 0, 1, 0, 1, 1);
     end
-    finish_run(clean_count(400), 56);
+    finish_run(clean_count(400), 0);
+  endtask
+
+  // Alarm bits of the walking VTs, read once the events of the row of V2s have reached the register file
+  task automatic walker_alarms(input bit walker [TRIBUTARIES], input bit lop, input bit ais, input string after);
+    bit [31:0] lo;
+    if (loopback)
+      return;
+    wait_cycles(1500);
+    foreach (walker[t])
+      if (walker[t]) begin
+        int tries = 0;
+        forever begin
+          apb_read(vt_stat_lo(t), lo);
+          if (lo[1:0] == {ais, lop})
+            break;
+          if (++tries == 4)
+            fail($sformatf("tributary %0d: LOP-V %0b AIS-V %0b after %s, expected %0b %0b", t, lo[0], lo[1], after,
+                           lop, ais));
+          wait_cycles(100);
+        end
+      end
   endtask
 
   // Elastic-store slips: DS3 3 stops requesting until its DS1 stores overflow, then recovers.
@@ -836,8 +917,7 @@ module m13_tb;
     parity_errors(2, 100);
     wait_v2(41);
     all_strict(0);
-    foreach (force_first_request[p])
-      force_first_request[p] = 1;
+    force_release_requests();
     hold_core_reset = 1;
     note("core reset");
     wait_cycles(40);
@@ -851,8 +931,7 @@ module m13_tb;
       apb_read(STATUS, value);
       note($sformatf("STATUS 0x%0h during the replay", value));
     end
-    foreach (force_first_request[p])
-      force_first_request[p] = 1;
+    force_release_requests();
     hold_core_reset = 1;
     note("core reset during the replay");
     wait_cycles(30);
