@@ -5,6 +5,17 @@ if {[info exists ::env(FLOW_OVERRIDES)]} {
   source $::env(FLOW_OVERRIDES)
 }
 
+# Options that only the router in use takes come from its hook file, by
+# command.
+set tool_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc tool_options {command} {
+  expr {[dict exists $::tool_options $command] ? [dict get $::tool_options $command] : {}}
+}
+
 # Liberty files of every corner named are read, the first corner's first.
 proc read_kit {{corners slow}} {
   global tech_lef cell_lef sram_dir macro_cells threads

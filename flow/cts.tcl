@@ -25,7 +25,7 @@ puts "[llength $macro_clock_pins] SRAM clock pins off the tree"
 # CLOCK TREE
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew -apply_ndr root_only
+  -apply_ndr root_only {*}[tool_options clock_tree_synthesis]
 
 # TREE EDITS
 proc term_location {term} {

@@ -2,7 +2,7 @@ include tools/flow_tools.mk
 
 OPENROAD ?= openroad
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/flow_tools.mk
+FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/flow_tools.mk $(FLOW_HOOKS)
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(firstword $(SDC_FILES)) \
            FLOW_THREADS=$(TOOL_THREADS)
 

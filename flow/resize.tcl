@@ -2,6 +2,11 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 5_stitch
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that its load and drive
+# are those of one known cell. Clock ports are left to the tree.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 # scan_en and scan_mode are held by case analysis in func, and still get
