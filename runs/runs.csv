@@ -3,3 +3,7 @@ synth_first,synthesis,,,,,,,20367a2,"47,689 cells, 10,616 registers; first full 
 synth_lane_cut,synthesis,,,,,,,c4324fb,"38,019 cells, 10,247 registers; lane pointers behind clock gates"
 place_first,6_resize,-1.156,-2.29,,,,,fb9bde7,"only the two lockup links fail; functional worst +0.90 ns"
 place_lockup,6_resize,1.01,0.00,,,,,1f9c0e9,"lockup latches at the flops they feed; shift worst +19.1 ns"
+cts_first,7_cts,0.975,0.00,0.100,,,,b82a2b5,"estimated wires, all four scenes; SRAM clock lead 0.64 to 0.83 ns; 755 hold buffers, 0.58% of cell area"
+grt_margins_40,8_grt,-1.778,-56.55,-0.084,1312,,,b82a2b5,"40 um outer margins, 30% kept back on every layer; overflow beside the accumulator row"
+grt_first,8_grt,0.785,0.00,0.100,61,,1548757,b82a2b5,"60 um outer margins; central channel 20.5% Metal2, 30.1% Metal4, 2 tracks over"
+route_first,9_route,0.872,0.00,0.053,,0,1548790,3f2a795,"extracted, all four scenes; 65% utilization"
