@@ -7,3 +7,6 @@ cts_first,7_cts,0.975,0.00,0.100,,,,b82a2b5,"estimated wires, all four scenes; S
 grt_margins_40,8_grt,-1.778,-56.55,-0.084,1312,,,b82a2b5,"40 um outer margins, 30% kept back on every layer; overflow beside the accumulator row"
 grt_first,8_grt,0.785,0.00,0.100,61,,1548757,b82a2b5,"60 um outer margins; central channel 20.5% Metal2, 30.1% Metal4, 2 tracks over"
 route_first,9_route,0.872,0.00,0.053,,0,1548790,3f2a795,"extracted, all four scenes; 65% utilization"
+cts_port_buffers,7_cts,0.981,0.00,0.100,,,,9549d66,"buffer on every port; 855 hold buffers, 0.64% of cell area"
+grt_port_buffers,8_grt,0.807,0.00,0.100,67,,1547596,9549d66,"central channel 0 tracks over"
+route_port_buffers,9_route,0.784,0.00,0.027,,0,1547601,9549d66,"sign-off slack, electrical and clocks pass: setup +0.571 ns, hold +0.092 ns; 1,145 hold buffers, 0.86% of cell area"
