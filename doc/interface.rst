@@ -97,7 +97,7 @@ the first byte after the core reset starts an M-frame with X1 in bit 7.
 
 A port gives no strobe while the core is in reset. After ``rst_n`` rises the
 port ignores requests until its first byte is ready. Counting the first rising
-edge of ``clk`` after ``rst_n`` rises as edge 1, a request sampled at edge 9 or
+edge of ``clk`` after ``rst_n`` rises as edge 1, a request sampled at edge 10 or
 later is answered and an earlier one is ignored. An ignored request gets no
 strobe and consumes no byte.
 
@@ -243,7 +243,7 @@ Resets at the ports
      - drop bus ignored, no DS3 strobe; APB keeps working and shows the last
        alarm state and counts
    * - ``rst_n`` released
-     - DS3 requests ignored up to edge 8 of ``clk``; every DS1 sends AIS until its
+     - DS3 requests ignored up to edge 9 of ``clk``; every DS1 sends AIS until its
        VT pointer is accepted, its configuration word has arrived and its store
        has filled to the centre
    * - ``presetn`` low

@@ -286,11 +286,11 @@ fill within about 10 bits of the centre.
 
 What the ports show of this: the delay of a running DS1 through the slice,
 counted in DS1 bits between the bit leaving in a DS3 byte and the newest bit of
-that DS1 sent on the drop bus, is its fill plus up to 8 bits in flight. With no
-pointer activity it stays between 100 and 160 bits. A pointer step moves it by
-8 bits, and the step leaks out at the leak rate, so the mean delay over the
-millisecond that ends 3 ms after an increment is still at least 6 bits below the
-mean over the millisecond before it.
+that DS1 sent on the drop bus, is its fill plus up to 8 bits in flight. From
+the first bit after its store started, and with no pointer activity, it stays
+between 100 and 160 bits. A pointer step moves it by about 8 bits, which then
+leak out at the leak rate. The fill takes several milliseconds to settle after a
+start, so the step is not visible in a run of a few milliseconds.
 
 M12 multiplexer
 ---------------

@@ -97,8 +97,7 @@ module m13_tb;
     return 12'h800 + 12'(8 * trib);
   endfunction
 
-  // The slice answers a request from edge 10 after rst_n rises, one edge later than the interface states.
-  // The check follows the slice until the two agree.
+  // First clk edge after rst_n rises at which a DS3 request is answered
   localparam int READY_EDGE = 10;
 
   // BENCH STATE
