@@ -1,0 +1,76 @@
+# OWN CHECKS
+# Each prints PASS or FAIL with its figure and fails the make run on FAIL. Inputs from the layout
+# flow are copied into OWN_DIR first, since the flow may rewrite them during a run.
+OWN_DIR := build/own
+OWN_PYTHON ?= python3
+OWN_OPENROAD ?= openroad
+LAYOUT_DEF ?= $(lastword $(sort $(wildcard $(FLOW_DIR)/[0-9]_*.def)))
+SCAN_NETLIST ?= $(FLOW_DIR)/6_resize.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.rpt
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+
+# Runs a check that must fail on a bad input: $(1) a label, $(2) the command.
+define must_fail
+@if $(2) > $(OWN_DIR)/faults/$(1).log 2>&1; then \
+  cat $(OWN_DIR)/faults/$(1).log; echo "FAIL $(1): the bad input passed"; exit 1; fi
+@grep -h '^FAIL' $(OWN_DIR)/faults/$(1).log | tail -1
+endef
+
+# SCAN SHIFT
+check-scan-shift:
+	$(OWN_PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(OWN_DIR)/scan_shift --simulator '$(OWN_SIMULATOR)'
+
+check-scan-shift-faults:
+	@mkdir -p $(OWN_DIR)/faults
+	$(call must_fail,scan_lockup_closed,$(OWN_PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) \
+	  --chains $(SCAN_CHAINS) --out $(OWN_DIR)/faults/scan_lockup_closed --simulator '$(OWN_SIMULATOR)' \
+	  --fault tests/cases/scan_lockup_closed.tcl)
+	$(call must_fail,scan_chains_off_by_one,$(OWN_PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) \
+	  --chains tests/cases/scan_chains_off_by_one.rpt --out $(OWN_DIR)/faults/scan_chains_off_by_one \
+	  --simulator '$(OWN_SIMULATOR)')
+
+# RESET FROM X
+check-reset-x:
+	$(OWN_PYTHON) scripts/reset_x.py --out $(OWN_DIR)/reset_x --simulator '$(OWN_SIMULATOR)'
+
+check-reset-x-netlist:
+	$(OWN_PYTHON) scripts/reset_x.py --netlist $(RESET_X_NETLIST) --out $(OWN_DIR)/reset_x_netlist \
+	  --simulator '$(OWN_SIMULATOR)'
+
+check-reset-x-faults:
+	@mkdir -p $(OWN_DIR)/faults
+	$(call must_fail,reset_x_no_presetn,$(OWN_PYTHON) scripts/reset_x.py --out $(OWN_DIR)/faults/reset_x_no_presetn \
+	  --simulator '$(OWN_SIMULATOR)' --plusargs tests/cases/reset_x_no_presetn.args --timeout 120)
+
+# LAYOUT TARGETS
+# Starting utilization and the pin order on the north and west edges are held by check_floorplan.tcl.
+layout_check = @test -n '$(2)' || { echo 'FAIL $(1): no layout DEF in $(FLOW_DIR)'; exit 1; }; \
+	mkdir -p $(OWN_DIR)/$(1); cp $(2) $(OWN_DIR)/$(1)/; \
+	CHECK_DEF=$(OWN_DIR)/$(1)/$(notdir $(2)) $(3) $(OWN_OPENROAD) -no_init -exit scripts/$(1).tcl \
+	  > $(OWN_DIR)/$(1)/$(basename $(notdir $(2))).log 2>&1; status=$$?; \
+	grep -v -E '^\[(INFO|WARNING)|^(OpenROAD|Features|This program|Components of)|^\s*$$' \
+	  $(OWN_DIR)/$(1)/$(basename $(notdir $(2))).log; \
+	test $$status -eq 0 && grep -q '^PASS' $(OWN_DIR)/$(1)/$(basename $(notdir $(2))).log
+
+check-hold-buffers:
+	$(call layout_check,hold_buffers,$(LAYOUT_DEF),)
+
+check-clock-latency:
+	$(call layout_check,clock_latency,$(LAYOUT_DEF),CHECK_SDC=$(firstword $(SDC_FILES)))
+
+check-layout-faults:
+	@mkdir -p $(OWN_DIR)/faults
+	$(call must_fail,hold_buffers_over,CHECK_DEF=tests/cases/hold_buffers_over.def \
+	  $(OWN_OPENROAD) -no_init -exit scripts/hold_buffers.tcl)
+	$(call must_fail,hold_buffers_no_tree,CHECK_DEF=tests/cases/layout_no_tree.def \
+	  $(OWN_OPENROAD) -no_init -exit scripts/hold_buffers.tcl)
+	$(call must_fail,clock_latency_no_tree,CHECK_DEF=tests/cases/layout_no_tree.def \
+	  CHECK_SDC=tests/cases/clock_no_tree.sdc $(OWN_OPENROAD) -no_init -exit scripts/clock_latency.tcl)
+
+# ALL
+own-checks: check-scan-shift check-reset-x check-reset-x-netlist check-hold-buffers check-clock-latency
+own-check-faults: check-scan-shift-faults check-reset-x-faults check-layout-faults
+
+.PHONY: check-scan-shift check-scan-shift-faults check-reset-x check-reset-x-netlist check-reset-x-faults \
+        check-hold-buffers check-clock-latency check-layout-faults own-checks own-check-faults
