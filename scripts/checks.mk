@@ -4,8 +4,9 @@
 OWN_DIR := build/own
 OWN_PYTHON ?= python3
 OWN_OPENROAD ?= openroad
-LAYOUT_DEF ?= $(lastword $(sort $(wildcard $(FLOW_DIR)/[0-9]_*.def)))
-SCAN_NETLIST ?= $(FLOW_DIR)/6_resize.v
+# The last stage of the flow, by its number
+LAYOUT_DEF ?= $(lastword $(shell ls -v $(FLOW_DIR)/[0-9]*_*.def 2>/dev/null))
+SCAN_NETLIST ?= $(lastword $(shell ls -v $(FLOW_DIR)/[0-9]*_*.v 2>/dev/null))
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.rpt
 RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 
@@ -18,6 +19,7 @@ endef
 
 # SCAN SHIFT
 check-scan-shift:
+	@test -n '$(SCAN_NETLIST)' || { echo 'FAIL scan shift: no netlist in $(FLOW_DIR)'; exit 1; }
 	$(OWN_PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --out $(OWN_DIR)/scan_shift --simulator '$(OWN_SIMULATOR)'
 
