@@ -49,10 +49,18 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT)
 
-all: synth eqcheck $(FLOW_TARGETS)
+all: synth eqcheck $(FLOW_TARGETS) layout
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR)
+
+# SIGN-OFF
+# The whole sign-off run on the routed layout, then the project's own checks of what it doesn't measure.
+SIGNOFF_CORES ?= 8
+
+signoff: synth eqcheck layout
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
+	$(MAKE) own-checks
 
 # README PICTURE
 # doc/layout.png is generated here, as a reduced copy of the flow's picture of its last stage.
@@ -74,4 +82,4 @@ ci:
 	$(MAKE) eqcheck
 	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/ci_early
 
-.PHONY: all synth eqcheck early clean ci picture
+.PHONY: all synth eqcheck early clean ci picture signoff
