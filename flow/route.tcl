@@ -53,6 +53,9 @@ puts $report [format "hold buffers %d, %.0f um2, %.2f%% of %.0f um2 of cells (li
   $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area [expr {100 * $hold_limit}]]
 close $report
 puts [read [open $build_dir/route_hold_buffers.rpt]]
+if {$hold_area > $hold_limit * $cell_area} {
+  error "hold buffers take [format %.1f [expr {100 * $hold_area / $cell_area}]]% of the cell area"
+}
 
 set clock_report_stage 9_route
 source [file join [file dirname [info script]] clock_report.tcl]

@@ -123,11 +123,11 @@ set clock_ports {clk pclk}
 set cts_cluster_size 8                  ;# the kit's fanout limit holds in the tree too
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
-set timing_modes {func shift}            ;# timed together from the tree on
+set timing_modes {func shift}           ;# timed together from the tree on
 set clock_balance_port pclk
 set clock_balance_reference clk
 set clock_balance_buffer sg13g2_buf_4
-set clock_balance_step 0.12              ;# ns that one buffer adds at the slow corner
+set clock_balance_step 0.12             ;# ns that one buffer adds at the slow corner
 set clock_balance_rounds 4
 
 # The SRAMs sample their inputs about 1 ns after the clock pin, so their clock
