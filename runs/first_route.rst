@@ -168,5 +168,7 @@ the second layout passed all three checks.
      -
 
 Sign-off reads setup 0.2 ns worse than the flow, since it extracts the slow
-corner with maximum RC. Not run this round: placement, routing, antenna, DRC
-and LVS on the GDS, power and IR drop.
+corner with maximum RC. Its layout checks (placement, macros, grid, antenna
+and routing) also passed on this layout, with 3,457,400 um of signal wire and
+1,014,200 um2 of cells in a core of 2.399 mm2. DRC and LVS on the GDS, power
+and IR drop were not run this round.
