@@ -50,7 +50,7 @@ proc mean_latency {port} {
 proc add_buffer {master name input x y} {
   global block
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $output
