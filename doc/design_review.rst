@@ -75,8 +75,10 @@ has its failing case, the fix now in the specification, and the bench run
      - serious
      - A lockup latch at every clock change in both directions; crossing
        exceptions in ``func`` only; shift timed with related clocks.
-     - Shift-mode hold in the whole sign-off run, and the scan shift
-       simulation through every chain (first full pass, not run yet).
+     - The whole sign-off run times hold in ``shift`` at every corner on the
+       routed layout, and the scan shift simulation passes a stream through
+       all eight chains, across both lockup links of chain 0 (first full
+       pass).
    * - 7
      - An event reads VT 12's counter (41), software clears it in the next
        cycle, and the write-back restores 42.
@@ -93,8 +95,10 @@ has its failing case, the fix now in the specification, and the bench run
      - Pin channels hold only the logic on the macro pins. Bit buffers and M12s
        go to the central channel and the wider west channels, and the demapper
        spreads over the north band.
-     - Region density report at the first global placement and the central
-       channel's demand at the first global route (run records).
+     - Region density report at the first global placement (49.5% worst at
+       synthesis) and the central channel's demand at the first global route
+       (Metal2 20.2%, Metal3 17.7%, Metal4 29.8%, Metal5 19.0%, no overflow),
+       in the run records.
    * - 9
      - DIN hold is 1.0 ns at the slow corner and 0.38 ns at the fast against
        about 0.3 ns of clock-to-output, so 550 to 800 macro inputs need delay
@@ -103,15 +107,18 @@ has its failing case, the fix now in the specification, and the bench run
      - The macro clock pins run about 0.8 ns ahead of their registers at the
        slow corner. Remaining pads are counted and their room kept along the pin
        edges.
-     - Macro-pin setup and hold at the first clock-tree run, and the hold
-       buffer area script (first full pass, not run yet).
+     - First clock tree: the macro clock pins lead their registers by 0.73 to
+       0.81 ns at the slow corner, macro input hold +0.027 ns at worst and
+       input setup at least 4.3 ns. The hold-buffer script counts 1,145
+       buffers, 0.86% of cell area, on the routed layout.
    * - 10
      - Setting the bit-buffer depth to 24 only to reach 30,000 cells adds flops
        for size.
      - minor
      - None needed: the depth is chosen within 8 to 24 from the first synthesis
        and reported with the measured count.
-     - First synthesis (run record).
+     - First synthesis run record: depth 16, the smallest that holds the
+       refill latency, with 38,019 cells.
    * - 11
      - Each macro has ``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4, and the
        64x64 macro's ``VDDARRAY!`` band is only 19 um tall, so coarse Metal5
@@ -120,4 +127,4 @@ has its failing case, the fix now in the specification, and the bench run
      - ``VDD!`` and ``VDDARRAY!`` join ``VDD``, ``VSS!`` joins ``VSS``, and a
        Metal5 ``VDD`` strap crosses each band in either orientation.
      - The flow's supply-connection check at the floorplan, and sign-off's grid
-       and macro checks (first full pass).
+       and macro checks, which pass on the routed layout.
