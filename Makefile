@@ -70,10 +70,10 @@ picture: $(LAYOUT_PICTURE)
 	convert $(LAYOUT_PICTURE) -resize 640x -strip -colors 32 PNG8:doc/layout.png
 
 # CONTINUOUS INTEGRATION
-# Function and bench on the RTL, the flow through placement with its floorplan and scan check, the
+# Function, bench, mutants and coverage on the RTL, the flow through placement with its floorplan and scan check, the
 # early sign-off check of the constraints on the placed layout, and the equivalence of the placed netlist.
 SIGNOFF_OUT := build/signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CORES ?= 8
 
 ci:
