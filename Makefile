@@ -30,6 +30,7 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include tools/own_checks.mk
+-include eco/eco.mk
 
 # Stages that the layout flow adds, and the netlists it hands to the equivalence check.
 FLOW_TARGETS ?=
