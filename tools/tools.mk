@@ -101,7 +101,7 @@ $(EQ_DIR)/%/pass: $(EQ_DIR)/%/inputs.sha256
 # A netlist with one inverted output must fail the check.
 EQ_FAULT_CASE := tests/cases/netlist_inverted_output.tcl
 
-eqcheck-fault: $(SYNTH_NETLIST) $(EQ_DIR)/ref/ref.v
+equivalence-fault: $(SYNTH_NETLIST) $(EQ_DIR)/ref/ref.v
 	rm -rf $(EQ_DIR)/fault
 	mkdir -p $(EQ_DIR)/fault
 	$(TCLSH) $(EQ_FAULT_CASE) $(SYNTH_NETLIST) $(EQ_DIR)/fault/faulty.v
@@ -109,4 +109,4 @@ eqcheck-fault: $(SYNTH_NETLIST) $(EQ_DIR)/ref/ref.v
 	  echo "the faulty netlist passed"; exit 1; fi
 	@echo "the faulty netlist failed, as it must"
 
-.PHONY: eqcheck-fault
+.PHONY: equivalence-fault
