@@ -12,7 +12,7 @@ CONFIG := signoff/$(DESIGN_TOP).toml
 
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
-EQ_DIR := build/eqcheck
+EQ_DIR := build/equivalence
 FLOW_DIR := build/flow
 
 # CONTENT STAMPS
@@ -39,9 +39,9 @@ FLOW_NETLISTS ?=
 # TARGETS
 synth: $(SYNTH_NETLIST)
 
-eqcheck: $(EQ_DIR)/synth/pass $(foreach stage,$(FLOW_NETLISTS),$(EQ_DIR)/$(stage)/pass)
+equivalence: $(EQ_DIR)/synth/pass $(foreach stage,$(FLOW_NETLISTS),$(EQ_DIR)/$(stage)/pass)
 
-eqcheck-%: $(EQ_DIR)/%/pass
+equivalence-%: $(EQ_DIR)/%/pass
 	@true
 
 # The early sign-off check of the constraints, on the last placed layout or else on the netlist.
@@ -50,7 +50,7 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT)
 
-all: synth eqcheck $(FLOW_TARGETS) layout
+all: synth equivalence $(FLOW_TARGETS) layout
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR)
@@ -59,7 +59,7 @@ clean:
 # The whole sign-off run on the routed layout, then the project's own checks of what it doesn't measure.
 SIGNOFF_CORES ?= 8
 
-signoff: synth eqcheck layout
+signoff: synth equivalence layout
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
 	$(MAKE) own-checks
 
@@ -80,7 +80,7 @@ CI_CORES ?= 8
 ci:
 	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/ci_early
 
-.PHONY: all synth eqcheck early clean ci picture signoff
+.PHONY: all synth equivalence early clean ci picture signoff

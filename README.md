@@ -69,7 +69,7 @@ kit in `$PDK_ROOT`.
 | `make ci` | sign-off's lock, design, bench and mutant checks; the flow through placement with the floorplan and scan check; equivalence of the placed netlist; the early sign-off check of the constraints on the placed layout |
 | `make synth` | synthesis at the slow corner, with a cell report by unit |
 | `make flow` | floorplan, scan flops, power grid, placement, scan stitching, first repair |
-| `make eqcheck` | equivalence of the synthesized netlist with the RTL and of each layout netlist with the synthesized one |
+| `make equivalence` | equivalence of the synthesized netlist with the RTL and of each layout netlist with the synthesized one |
 | `make early` | sign-off's early check of the constraints |
 | `make picture` | the layout picture above |
 
