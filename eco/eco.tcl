@@ -113,13 +113,23 @@ proc lock_frozen {status} {
 lock_frozen LOCKED
 detailed_placement
 lock_frozen PLACED
+
+# The new nets have no global route until the incremental session ends, and
+# the estimates would give them no wire, so the session is closed and opened
+# again here.
+global_route -end_incremental
+global_route -start_incremental
 estimate_parasitics -global_routing
 timing_summary "cells replaced, global route"
 
 # REPAIR
 # Delay cells are gone from the kit, so hold is mended with buffers only.
+# Sign-off read the frozen layout 0.2 ns worse than the flow's extraction, and
+# the replaced gates load wires that the estimates see only in part, so setup
+# is repaired to a margin.
+set eco_setup_margin 0.4
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 lock_frozen LOCKED
 detailed_placement
