@@ -9,6 +9,7 @@ set fast_libs [lreplace $fast_libs 0 0 $kit_dir/sg13g2_stdcell_fast_1p32V_m40C.l
 set layer_rc_script $kit_dir/setRC.tcl
 set rcx_rules $kit_dir/IHP_rcx_patterns.rules
 set withdrawn {sg13g2_dlygate* sg13g2_xor2_* sg13g2_xnor2_* sg13g2_and4_* sg13g2_nand4_* sg13g2_nor4_*}
+# The delay cells are gone from the updated Liberty, so their pattern would match nothing.
 set dont_use_cells [lsearch -all -inline -not $dont_use_cells sg13g2_dlygate*]
 
 set ::clock_tree_built 1

@@ -135,7 +135,7 @@ tree with no change. Its figures for the second round are 5,820 cells added,
 2,858 removed, 517 resized, 218 moved and 16,003 nets rerouted. Electrical
 passed 19 of 19 items and slack 42 of 42.
 
-On four threads the ECO script takes about a minute (the router 14 s), and
+On four threads the ECO script takes about a minute (the router 11 to 14 s), and
 each sign-off run of the three groups took 3.3 to 3.8 minutes.
 
 Not run
