@@ -65,7 +65,7 @@ signoff: synth equivalence layout
 
 # README PICTURE
 # doc/layout.png is generated here, as a reduced copy of the flow's picture of its last stage.
-LAYOUT_PICTURE ?= $(FLOW_DIR)/6_resize.png
+LAYOUT_PICTURE ?= $(FLOW_DIR)/9_route.png
 
 picture: $(LAYOUT_PICTURE)
 	convert $(LAYOUT_PICTURE) -resize 640x -strip -colors 32 PNG8:doc/layout.png
