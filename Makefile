@@ -56,12 +56,14 @@ clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR)
 
 # SIGN-OFF
-# The whole sign-off run on the routed layout, then the project's own checks of what it doesn't measure.
+# The whole sign-off run on the routed layout, the project's own checks of what it doesn't measure, and
+# the whole sign-off run of the ECO layout on the updated kit.
 SIGNOFF_CORES ?= 8
 
 signoff: synth equivalence layout
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
 
 # README PICTURE
 # doc/layout.png is generated here, as a reduced copy of the flow's picture of its last stage.
