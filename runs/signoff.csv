@@ -1,0 +1,16 @@
+name,figure,value
+m13_slice,bench_cycles,220969
+m13_slice,bench_request_latency_max,2
+m13_slice,bench_tributaries_clean,84
+m13_slice,cell_area_um2,1.01415e+06
+m13_slice,core_area_um2,2.39908e+06
+m13_slice,die_area_um2,2.46865e+06
+m13_slice,excepted_endpoints,306
+m13_slice,exceptions,14
+m13_slice,hold_slack_ns,0.047433
+m13_slice,max_delays_ns,5
+m13_slice,period_ns,7.348
+m13_slice,power_mw,40.8846
+m13_slice,setup_slack_ns,0.571487
+m13_slice,synth_cells,37906
+m13_slice,timed_endpoints,56142
