@@ -62,3 +62,8 @@ Notes the run printed, with what we make of them:
 - LVS takes the three SRAM macros as black boxes and compares their pins.
 - The surviving mutants sit in the desynchronizer's leak and pending-event
   logic, which shows at the ports only through slow changes of a DS1's delay.
+
+The figures that ``record`` compares were then written by
+``signoff run signoff/m13_slice.toml --record`` with every check but the long
+ones (DRC, LVS, gate simulation, mutants) into ``runs/signoff.csv``, which the
+sign-off command generates and we commit as written.
