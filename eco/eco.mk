@@ -47,7 +47,16 @@ $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def flow/gds.py
 
 eco: $(ECO_DIR)/eco.gds
 
-eco-signoff: $(ECO_DIR)/eco.gds
+# SYNTHESIS ON THE UPDATED KIT
+# The frozen netlist holds cells that the updated Liberty no longer has, so the
+# ECO's sign-off takes the same RTL synthesized without them as its reference.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+eco-synth: $(ECO_KIT)/layer_caps.tcl
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) KIT_UPDATE_CELLS=1 \
+	  CELL_LIB=$(ECO_KIT)/sg13g2_stdcell_slow_1p08V_125C.lib TECH_LEF=$(ECO_KIT)/sg13g2_tech.lef
+
+eco-signoff: $(ECO_DIR)/eco.gds eco-synth
 	signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) --out $(ECO_DIR)/signoff
 
-.PHONY: kit-update kit-check-fault eco eco-signoff
+.PHONY: kit-update kit-check-fault eco eco-synth eco-signoff

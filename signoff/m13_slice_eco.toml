@@ -1,10 +1,10 @@
 include = "signoff/m13_slice.limits.toml"
 design = "design.json"
 
-# The ECO layout on the updated kit. The function is unchanged, so the frozen
-# synthesized netlist stays the reference.
+# The ECO layout on the updated kit. The function is unchanged; the reference
+# netlist is the RTL synthesized without the withdrawn cells.
 [files]
-synth = "build/synth/m13_slice.v"
+synth = "build/eco/synth/m13_slice.v"
 def = "build/eco/eco.def"
 gds = "build/eco/eco.gds"
 
