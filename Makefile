@@ -31,6 +31,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tools/own_checks.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 
 # Stages that the layout flow adds, and the netlists it hands to the equivalence check.
 FLOW_TARGETS ?=
