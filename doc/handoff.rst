@@ -1,0 +1,151 @@
+Hand-off views of the slice
+===========================
+
+The slice is handed to chip integration as one hardened block, ``m13_slice``,
+1979.04 um wide and 1247.4 um tall, with the seven SRAMs inside it. We hand off
+two layouts. The frozen one is the routed layout of ``make layout`` on the
+installed kit. The ECO one is the same layout after the withdrawn cells were
+replaced, routed and timed on the updated kit. Chip integration should take the
+ECO views once its sign-off has passed, and the frozen views until then.
+
+Views
+-----
+
+``make handoff`` writes both sets, and ``make handoff-frozen`` or
+``make handoff-eco`` writes one. The views go to ``build/handoff/frozen/`` and
+``build/handoff/eco/`` under the same file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Source
+   * - Layout
+     - ``m13_slice.gds``
+     - copy of the routed GDS
+   * - Abstract
+     - ``m13_slice.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - Netlist
+     - ``m13_slice.v``
+     - copy of the routed netlist, with fill, decap and antenna cells
+   * - Timing models
+     - ``m13_slice_slow.lib``, ``m13_slice_typ.lib``, ``m13_slice_fast.lib``
+     - ``write_timing_model``, func mode, one corner a session
+   * - Parasitics
+     - ``m13_slice_slow.spef``, ``m13_slice_typ.spef``, ``m13_slice_fast.spef``
+     - ``extract_parasitics`` with the kit's extraction rules
+   * - Constraints
+     - ``m13_slice_func.sdc``, ``m13_slice_shift.sdc``
+     - ``write_sdc`` of each mode as read on the routed layout
+
+The ECO views are timed with the updated kit's cell Liberty and extracted with
+its rules (``build/eco/kit``). The SRAM views are the installed ones in both
+sets. The extraction rules hold a single process corner, so the three SPEF
+files of a set carry the same wires, apart from rounding in the last digit.
+
+The targets take the routed databases as they stand and never rebuild them.
+A set is written again only when the content of its database, netlist, GDS,
+constraints, kit copy or scripts changes. Each session runs on two threads and
+takes about 20 s, and both sets take about 2.5 minutes.
+
+Supplies and pins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``drop_*``, ``ds3_*`` (42)
+     - north
+     - Metal2
+   * - ``clk``, ``rst_n``, ``scan_*``, ``pclk``, ``presetn`` and the APB ports (104)
+     - west
+     - Metal3
+   * - ``VDD``, ``VSS``
+     - over the core
+     - TopMetal1
+
+``VDD`` and ``VSS`` are the block's only supplies, at 1.2 V nominal. Their pins
+are the vertical TopMetal1 straps, 4 um wide on a 60 um pitch, with ``VSS``
+offset 30 um from ``VDD``. The SRAM array supply (``VDDARRAY!``) is joined to
+``VDD`` inside the block. The top should reach the straps from TopMetal2 with
+``add_pdn_connect``.
+
+The abstract blocks Metal1 to TopMetal1 over the whole outline, so the top can
+route across the block only on TopMetal2. The signal pins carry the block's
+antenna values.
+
+Clock latency
+-------------
+
+The port delays of the constraints are counted from a register whose clock
+arrives at the mean latency of its clock (``at_mean_arrival``). The sign-off
+run measured these means at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at the registers (ns)
+   * - ``clk``
+     - 1.854
+   * - ``pclk``
+     - 1.920
+
+The models carry the block's own tree as its clock tree path. The top's tree
+must allow for this latency, so it reaches the block's clock pins that much
+earlier than its own registers. The SRAM clock pins lead the block's registers
+by about 0.8 ns at the slow corner by design.
+
+The models are written from a copy of the constraints in which ``clk`` and
+``pclk`` have no driving cell, because ``write_timing_model`` would add the
+driver's delay to every arc. The top must give the clock ports its own driver.
+The data inputs keep the ``sg13g2_buf_4`` driver of the constraints. Each corner
+is written in a session of its own, since with several corners loaded every
+model takes the slow clock-to-output. At the smallest slew and load, the
+fast model gives 1.03 ns from ``pclk`` to ``pready`` and the slow one 2.40 ns.
+
+What the ECO changed
+--------------------
+
+The updated kit withdraws the delay cells, XOR2, XNOR2 and the four-input AND,
+NAND and NOR, and raises wire capacitance by 15% on Metal1 to Metal5 and by 8%
+on TopMetal1 and TopMetal2. The ECO replaced each withdrawn instance in place
+by two allowed cells and repaired timing with the unchanged cells locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Withdrawn cell
+     - Instances
+   * - XOR2
+     - 692
+   * - XNOR2
+     - 700
+   * - NAND4
+     - 988
+   * - NOR4
+     - 295
+   * - AND4
+     - 181
+   * - Total
+     - 2,856
+
+Outline, pins, pin order and the clock tree are unchanged, and 99.54% of the
+kept cells did not move. On the updated kit, sign-off reads +0.439 ns of setup
+slack and +0.072 ns of hold slack. The two abstracts differ only in the antenna
+values of ``scan_mode``. The run record is ``runs/eco_first.rst``.
+
+Caveats
+-------
+
+- ``write_timing_model`` leaves out path exceptions with ``-through`` or
+  ``-to``, so the models can be tighter than the block.
+- The models cover func mode only. Shift is timed at the top from the netlist,
+  SPEF and ``m13_slice_shift.sdc``.
+- DRC, LVS and the whole sign-off of the ECO layout had not finished when these
+  views were written.
