@@ -2,7 +2,7 @@
 ECO_DIR := build/eco
 ECO_KIT := $(ECO_DIR)/kit
 ECO_CONFIG := signoff/$(DESIGN_TOP)_eco.toml
-ECO_LEFS := $(ECO_KIT)/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+ECO_LEFS := $(abspath $(ECO_KIT))/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(foreach cell,$(MACRO_CELLS),$(KIT_DIR)/sg13g2_sram/lef/$(cell).lef)
 
 # KIT COPY
