@@ -13,3 +13,4 @@ route_port_buffers,9_route,0.784,0.00,0.027,,0,1547601,9549d66,"sign-off slack, 
 eco_first,eco,0.412,0.00,0.071,,0,1563532,18348e9,"updated kit; 2,856 withdrawn cells replaced, 99.86% of kept cells unmoved; sign-off setup +0.034 ns, hold +0.073 ns"
 eco_margin,eco,0.717,0.00,0.070,,0,1564720,c4a0cb8,"setup repaired to a 0.4 ns margin; 99.54% unmoved; sign-off slack, electrical and frozen pass: setup +0.439 ns, hold +0.072 ns"
 signoff_first,9_route,0.571,0.00,0.047,,0,1014153,25f244b,"whole sign-off: 29 checks pass, record has no row yet; IR 0.036%, power 40.9 mW"
+signoff_second,9_route,0.571,0.00,0.047,,0,1014153,25f244b,"whole sign-off: 29 checks pass; record lacked wire_length_um, then recorded"
