@@ -14,6 +14,7 @@ m13_slice,power_mw,40.8846
 m13_slice,setup_slack_ns,0.571487
 m13_slice,synth_cells,37906
 m13_slice,timed_endpoints,56142
+m13_slice,wire_length_um,3.45738e+06
 m13_slice_eco,bench_cycles,220969
 m13_slice_eco,bench_request_latency_max,2
 m13_slice_eco,bench_tributaries_clean,84
@@ -29,3 +30,4 @@ m13_slice_eco,power_mw,41.5261
 m13_slice_eco,setup_slack_ns,0.438956
 m13_slice_eco,synth_cells,40110
 m13_slice_eco,timed_endpoints,56142
+m13_slice_eco,wire_length_um,3.49208e+06
