@@ -29,10 +29,10 @@ both from its inputs rather than from the layout:
   named by a relative path, was not found and every wire was dropped. It is now
   named by its full path, and LVS passes (12 of 12).
 
-In the second whole run of the ECO layout, 27 checks had passed when this record
+In the second whole run of the ECO layout, 28 checks had passed when this record
 was written (equivalence with the new reference, frozen, slack, LVS, gate
-simulation, routing, IR and power among them); DRC and the mutants were still
-running.
+simulation, routing, IR, power and the mutants among them); DRC was still
+running, and ``record`` will miss the wire length as the frozen run did.
 
 .. list-table::
    :header-rows: 1

@@ -69,9 +69,9 @@ kept cells in place.
 Open:
 
 - The verdict of a whole sign-off run with the recorded figures, for the frozen
-  layout and for the ECO layout. The ECO layout's second whole run had passed 27
-  checks, LVS and equivalence among them, with DRC and the mutants still running
-  when this state was committed.
+  layout and for the ECO layout. The ECO layout's second whole run had passed 28
+  checks, LVS, equivalence and mutants among them, with DRC still running when
+  this state was committed.
 - Weaknesses of the testbench: the stuffing-corner cover runs only 1.6 ms of
   DS1 time, the desynchronizer's leak shows at the ports only over several
   milliseconds, so two of its mutants survive, and the pointer run relies on
