@@ -73,6 +73,13 @@ modes = ["shift"]
 output_ns = [0.0, 8.0]
 load_ff = 20
 
+# POWER
+# Four slices share the chip's STS-12 path, whose budget gives each slice 30.0 mW on the workload at the
+# typical corner.
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
 # MACROS
 
 [[macro]]

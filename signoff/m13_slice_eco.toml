@@ -47,6 +47,13 @@ reason = "withdrawn XOR2, XNOR2 and four-input cells are rebuilt from two-level 
 figure = "cells_moved"
 max = 4601
 
+# POWER
+# Four slices share the chip's STS-12 path, whose budget gives each slice 30.0 mW on the workload at the
+# typical corner.
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
 # MODES
 
 [[mode]]

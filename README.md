@@ -100,12 +100,16 @@ Open:
 Open items of the sign-off run stand in [signoff/pending](signoff/pending),
 which is empty.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. It holds the frozen database signed off on the
-installed kit and the ECO database signed off on the updated kit, with the
-hand-off views of both ([doc/handoff.rst](doc/handoff.rst)). The release runs
-are described in [runs/release_1_0.rst](runs/release_1_0.rst):
+| Release | Commit | Verdicts | Setup / hold (ns) | Cells | Power (mW) | Record |
+|---|---|---|---|---|---|---|
+| 1.0 | 02d9cfb | SIGNOFF PASS m13_slice and m13_slice_eco, whole and `--release` | +0.767 / +0.091 frozen, +0.722 / +0.095 ECO | 37,056 | 42.6 frozen, 43.4 ECO | [runs/release_1_0.rst](runs/release_1_0.rst) |
+
+A release is named by its commit; the repository holds no release tag.
+Release 1.0 holds the frozen database signed off on the installed kit and the
+ECO database signed off on the updated kit, with the hand-off views of both
+([doc/handoff.rst](doc/handoff.rst)). Its release runs:
 
 - `signoff run --release`: SIGNOFF PASS m13_slice (30 passed) and SIGNOFF PASS
   m13_slice_eco (31 passed), every other item not applicable with its reason.
@@ -113,10 +117,8 @@ are described in [runs/release_1_0.rst](runs/release_1_0.rst):
   for both, every figure within the recorded ones, the same routed databases
   byte for byte, all own checks and 21 bench runs passing; the hand-off views
   and their timing model check pass.
-- The figures above come from the whole runs at a708629; the release runs
-  rebuilt the same databases and matched every recorded figure.
-
-The open items of the release are those under Status.
+- Its figures come from the whole runs at a708629; the release runs rebuilt the
+  same databases and matched every recorded figure.
 
 ## Building
 
