@@ -104,12 +104,27 @@ check-reset-domains-faults:
 	  CHECK_SDC=tests/cases/reset_domains_bad.sdc CHECK_TOP=reset_domains_bad \
 	  $(OWN_OPENROAD) -no_init -exit scripts/reset_domains.tcl)
 
+# POWER BREAKDOWN
+# Power of a sign-off run by kind, unit, clock gate, macro and clock tree level, from its own power table,
+# activity and netlist.
+POWER_RUN ?= $(SIGNOFF_OUT)/$(DESIGN_TOP)
+POWER_RUN_NAME = $(notdir $(patsubst %/,%,$(POWER_RUN)))
+
+power-breakdown:
+	@mkdir -p $(OWN_DIR)
+	$(OWN_PYTHON) scripts/power_breakdown.py $(POWER_RUN) --out $(OWN_DIR)/power_breakdown_$(POWER_RUN_NAME).rst
+
+power-breakdown-fault:
+	@mkdir -p $(OWN_DIR)/faults
+	$(call must_fail,power_instances_malformed,$(OWN_PYTHON) scripts/power_breakdown.py \
+	  tests/cases/power_instances_malformed --out $(OWN_DIR)/faults/power_instances_malformed.rst)
+
 # ALL
 own-checks: check-scan-shift check-reset-x check-reset-x-netlist check-hold-buffers check-clock-latency \
             check-macro-lead check-reset-domains
 own-check-faults: check-scan-shift-faults check-reset-x-faults check-layout-faults check-reset-domains-faults \
-  model-headroom-fault
+  model-headroom-fault power-breakdown-fault
 
 .PHONY: check-scan-shift check-scan-shift-faults check-reset-x check-reset-x-netlist check-reset-x-faults \
         check-hold-buffers check-clock-latency check-macro-lead check-layout-faults check-reset-domains \
-        check-reset-domains-faults own-checks own-check-faults
+        check-reset-domains-faults power-breakdown power-breakdown-fault own-checks own-check-faults
