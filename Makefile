@@ -61,7 +61,7 @@ clean:
 # SIGN-OFF
 # The whole sign-off runs of the routed layout and of the ECO layout on the updated kit, side by side since
 # each spends most of its time in one DRC thread, then the project's own checks of what they don't measure,
-# and the hand-off views with their timing model check.
+# and the hand-off views with their timing model and scan chain checks.
 SIGNOFF_CORES ?= 6
 
 signoff: synth equivalence layout eco eco-synth
@@ -70,6 +70,7 @@ signoff: synth equivalence layout eco eco-synth
 	$(MAKE) bench-depths
 	$(MAKE) model-headroom
 	$(MAKE) check-timing-model
+	$(MAKE) check-scan-description
 
 signoff-frozen:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)

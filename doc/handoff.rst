@@ -2,8 +2,8 @@ Hand-off views of the slice
 ===========================
 
 The slice is handed to chip integration as one hardened block, ``m13_slice``,
-1990.08 um wide and 1254.96 um tall, with the seven SRAMs inside it. We hand off
-two layouts. The frozen one is the routed layout of ``make layout`` on the
+1990.08 um wide and 1254.96 um tall, with the seven SRAMs inside it. It is handed
+off in two layouts. The frozen one is the routed layout of ``make layout`` on the
 installed kit. The ECO one is the same layout after the withdrawn cells were
 replaced, routed and timed on the updated kit. Chip integration should take the
 ECO views once its sign-off has passed, and the frozen views until then.
@@ -39,6 +39,9 @@ Views
    * - Constraints
      - ``m13_slice_func.sdc``, ``m13_slice_shift.sdc``
      - ``write_sdc`` of each mode as read on the routed layout
+   * - Scan chains
+     - ``m13_slice_scan.txt``
+     - traced in the routed database, see `Scan chains`_
 
 The ECO views are timed with the updated kit's cell Liberty and extracted with
 its rules (``build/eco/kit``). The SRAM views are the installed ones in both
@@ -49,6 +52,93 @@ The targets take the routed databases as they stand and never rebuild them.
 A set is written again only when the content of its database, netlist, GDS,
 constraints, kit copy or scripts changes. Each session runs on two threads and
 takes about 20 s, and both sets take about 2.5 minutes.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has eight scan chains. ``m13_slice_scan.txt`` describes them as
+traced in the routed database, from each ``scan_in`` port through buffers and
+the inverter pairs of repair to the scan data pin (``SCD``) of each flop and the
+data pin of each lockup latch, up to the ``scan_out`` port of the same index.
+It is plain text with one record a line and fields separated by spaces. Lines
+that begin with ``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+     - Meaning
+   * - ``block``
+     - name
+     - the block, ``m13_slice``
+   * - ``constant``
+     - port, value
+     - a port held at that value during shift
+   * - ``clock``
+     - port
+     - a shift clock
+   * - ``chain``
+     - number, ``in`` port, ``out`` port, ``length`` flops, ``lockups`` latches, ``segments`` list
+     - the header of a chain, followed by its elements
+   * - ``flop``
+     - position, clock, instance
+     - a scan flop
+   * - ``lockup``
+     - position, clock, instance
+     - a lockup latch behind the flop at that position
+
+During shift ``scan_mode``, ``scan_en``, ``rst_n`` and ``presetn`` are held at
+1, and the tester pulses ``clk`` and ``pclk`` in phase. Every flop shifts on the
+rising edge of its clock, and no link inverts the data.
+
+The elements of a chain follow its header in shift order. The flop at position
+0 takes ``scan_in`` and the flop at position ``length - 1`` drives ``scan_out``,
+so a bit applied at ``scan_in`` reaches position p after p + 1 rising edges and
+appears at ``scan_out`` after ``length`` edges. The segment list gives each run
+of flops on one clock as clock and count (``clk:148,pclk:428,clk:639``). A
+lockup latch sits at every change of clock. Its clock is that of the segment
+before it, and the latch is open while that clock is low, so it takes no shift
+cycle. Instance names are those of the netlist view without the Verilog escape.
+Around the first lockup latch of chain 0 the frozen set reads::
+
+    chain 0 in scan_in[0] out scan_out[0] length 1215 lockups 2 segments clk:148,pclk:428,clk:639
+    flop 0 clk g_m12[16].u_m12.frame_count[2]$_DFFE_PP0P_
+    ...
+    flop 147 clk u_event_fifo.mem[0][6]$_DFFE_PP_
+    lockup 147 clk scan_lockup_0_0
+    flop 148 pclk u_regs.u_rf.read_data[32]$_DFF_P_
+
+``make handoff`` traced the same chains in both sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length
+     - Lockup latches
+     - Segments
+   * - 0
+     - 1,215
+     - 2
+     - ``clk`` 148, ``pclk`` 428, ``clk`` 639
+   * - 1 to 5
+     - 1,215
+     - 0
+     - ``clk``
+   * - 6 and 7
+     - 1,214
+     - 0
+     - ``clk``
+
+``make check-scan-description`` holds each set's description against a shift
+simulation of its netlist view. Every chain must carry a pseudo-random stream
+from ``scan_in`` to ``scan_out`` after exactly its described length, and every
+described flop and lockup latch must hold the bit of its position over the last
+16 shift cycles. Both sets pass, with all 9,720 elements in place.
+``make check-scan-description-fault`` must see the check fail on two edited
+descriptions of the frozen set, one with two neighbouring flops of chain 3
+traded and one with the last flop of chain 1 moved to the head of chain 2.
 
 Supplies and pins
 -----------------
@@ -134,7 +224,7 @@ times every drop-bus and request input. Against the slack that the set's
 sign-off run reads on the block, the frozen model differs by -0.005 to -0.109 ns
 and the ECO model by +0.024 to -0.093 ns, within the check's 0.147 ns (2% of the
 period). The model reads less slack on all but two inputs, and most on the
-request inputs. We have not traced the difference further than the model's
+request inputs. The difference has not been traced further than the model's
 single clock tree path for all registers.
 
 Corners and SRAM models
@@ -163,7 +253,7 @@ fast corner pairs the two temperatures:
 
 Every fast-corner hold figure of a path that starts or ends at an SRAM pin rests
 on the -55 C model, whose clock-to-output and setup and hold windows belong to a
-corner 15 C colder than the cells'. We have no -40 C view of the macros to
+corner 15 C colder than the cells'. The kit has no -40 C view of the macros to
 compare against. Chip integration should read the
 fast-corner hold slack at the macro pins in that light.
 

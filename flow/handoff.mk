@@ -30,23 +30,29 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v: $(HANDOFF_DIR)/$(1)/inputs.sha256
 
 $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.spef: \
     $(HANDOFF_DIR)/$(1)/inputs.sha256 $(HANDOFF_MODEL_SDC)
-	@start=$$(date +%s); \
+	@start=$$$$(date +%s); \
 	HANDOFF_STEP=corner HANDOFF_CORNER=$$* HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_KIT=$(5) \
 	FLOW_SDC=$(HANDOFF_MODEL_SDC) FLOW_THREADS=$(HANDOFF_THREADS) \
 	  $$(call layout_run,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)/corner_$$*.log) \
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/corner_$$*.log; exit 1; }; \
-	echo "$(1) $$* $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_DIR)/$(1)/corner_$$*.time
+	echo "$(1) $$* $$$$(( $$$$(date +%s) - start )) s" | tee $(HANDOFF_DIR)/$(1)/corner_$$*.time
 
 $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(mode).sdc) &: \
     $(HANDOFF_DIR)/$(1)/inputs.sha256 $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_slow.spef
-	@start=$$(date +%s); \
+	@start=$$$$(date +%s); \
 	HANDOFF_STEP=block HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_KIT=$(5) \
 	FLOW_SDC=$(firstword $(SDC_FILES)) FLOW_THREADS=$(HANDOFF_THREADS) \
 	  $$(call layout_run,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)/block.log) \
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/block.log; exit 1; }; \
-	echo "$(1) block $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_DIR)/$(1)/block.time
+	echo "$(1) block $$$$(( $$$$(date +%s) - start )) s" | tee $(HANDOFF_DIR)/$(1)/block.time
 
-handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP),.gds .v .lef \
+$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_scan.txt: $(HANDOFF_DIR)/$(1)/inputs.sha256
+	@HANDOFF_STEP=scan HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_KIT=$(5) FLOW_THREADS=$(HANDOFF_THREADS) \
+	  $$(call layout_run,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)/scan.log) \
+	  || { rm -f $$@; tail -20 $(HANDOFF_DIR)/$(1)/scan.log; exit 1; }
+	@grep -E '^(chain|described) ' $(HANDOFF_DIR)/$(1)/scan.log
+
+handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP),.gds .v .lef _scan.txt \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 	@cd $(HANDOFF_DIR)/$(1) && ls -l $$(notdir $$^)
 endef
@@ -87,5 +93,31 @@ check-timing-model-fault: handoff-frozen
 	@grep '^FAIL' $(HANDOFF_DIR)/model_check_fault.log
 
 .PHONY: check-timing-model check-timing-model-fault
+
+# SCAN CHAIN CHECK
+# Each set's description against a shift simulation of the set's netlist. Every chain must carry the
+# stream after exactly its described length, and every described flop and lockup latch must hold the
+# bit of its position over the last 16 shift cycles.
+scan_description_check = $(OWN_PYTHON) scripts/scan_shift.py --netlist $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v \
+	--description $(2) --out $(3) --simulator '$(OWN_SIMULATOR)'
+
+check-scan-description: $(foreach set,frozen eco,$(addprefix $(HANDOFF_DIR)/$(set)/$(DESIGN_TOP),.v _scan.txt))
+	$(call scan_description_check,frozen,$(HANDOFF_DIR)/frozen/$(DESIGN_TOP)_scan.txt,$(HANDOFF_DIR)/frozen/scan_check)
+	$(call scan_description_check,eco,$(HANDOFF_DIR)/eco/$(DESIGN_TOP)_scan.txt,$(HANDOFF_DIR)/eco/scan_check)
+
+# Two neighbouring flops traded, and a flop moved into the next chain, must each fail in the simulation.
+SCAN_DESCRIPTION_FAULTS := swapped length
+
+check-scan-description-fault: $(addprefix $(HANDOFF_DIR)/frozen/$(DESIGN_TOP),.v _scan.txt)
+	@mkdir -p $(HANDOFF_DIR)/scan_check_fault
+	@for fault in $(SCAN_DESCRIPTION_FAULTS); do \
+	  out=$(HANDOFF_DIR)/scan_check_fault/$$fault; \
+	  $(TCLSH) tests/cases/scan_description_$$fault.tcl $(HANDOFF_DIR)/frozen/$(DESIGN_TOP)_scan.txt $$out.txt || exit 1; \
+	  if $(call scan_description_check,frozen,$$out.txt,$$out) > $$out.log 2>&1; then \
+	    cat $$out.log; echo "FAIL scan description fault: the $$fault description passed"; exit 1; fi; \
+	  grep -E '^FAIL scan shift: [0-9]+ of [0-9]+ chains wrong' $$out.log || { cat $$out.log; exit 1; }; \
+	done
+
+.PHONY: check-scan-description check-scan-description-fault
 
 .PHONY: handoff handoff-frozen handoff-eco

@@ -7,6 +7,7 @@ module scan_shift_tb;
   localparam int TAIL = 512;                // bits compared behind the longest chain
   localparam int MAX_LENGTH = 4096;
   localparam int MAX_CYCLES = MAX_LENGTH + TAIL;
+  localparam int WINDOW = 16;               // cycles over which every described element is compared
 
   // DUT PORTS
   logic clock = 1'b0;
@@ -49,9 +50,13 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) clock = ~clock;
 
+  // Flops and lockup latches of a chain description, in its order
+  scan_order order ();
+
   int expected [CHAINS];
   logic sent [CHAINS][MAX_CYCLES];
   logic seen [CHAINS][MAX_CYCLES];
+  bit misplaced [];
 
   // STREAMS
   // A 16-bit LFSR for each chain, seeded apart, so no shift of one stream matches itself
@@ -62,6 +67,16 @@ module scan_shift_tb;
       sent[chain][t] = state[0];
       state = {state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]};
     end
+  endfunction
+
+  // ORDER
+  // Before the edge of cycle t the flop at position p holds the bit sent in cycle t - 1 - p, and the
+  // lockup latch behind it, open while its clock is low, the same bit. The 16-bit streams repeat no
+  // window of 16 bits, so an element at another position is found.
+  function automatic void compare_order(int cycle);
+    for (int element = 0; element < order.ELEMENTS; element++)
+      if (order.probe[element] !== sent[order.CHAIN[element]][cycle - 1 - order.POSITION[element]])
+        misplaced[element] = 1'b1;
   endfunction
 
   // The smallest delay at which every bit behind it arrives as sent
@@ -79,6 +94,7 @@ module scan_shift_tb;
   initial begin
     int cycles = 0;
     int failed = 0;
+    int out_of_place = 0;
     int longest = 0;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -93,6 +109,7 @@ module scan_shift_tb;
       longest = expected[chain] > longest ? expected[chain] : longest;
     end
     cycles = longest + TAIL;
+    misplaced = new[order.ELEMENTS];
     for (int chain = 0; chain < CHAINS; chain++)
       make_stream(chain, cycles);
 
@@ -100,6 +117,8 @@ module scan_shift_tb;
     // Each bit is driven and each output sampled 5 ns before a rising edge.
     #(PERIOD / 2 - 5);
     for (int t = 0; t < cycles; t++) begin
+      if (t >= cycles - WINDOW)
+        compare_order(t);
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen[chain][t] = scan_out[chain];
         scan_in[chain] = sent[chain][t];
@@ -119,12 +138,26 @@ module scan_shift_tb;
         $display("chain %0d: %0d flops, %0d expected", chain, length, expected[chain]);
       failed += length != expected[chain];
     end
-    if (failed) begin
-      $display("FAIL scan shift: %0d of %0d chains wrong after %0d cycles", failed, CHAINS, cycles);
+    for (int element = 0; element < order.ELEMENTS; element++)
+      if (misplaced[element]) begin
+        if (out_of_place < 10)
+          $display("element %0d out of place", element);
+        out_of_place++;
+      end
+    if (failed || out_of_place) begin
+      if (order.ELEMENTS)
+        $display("FAIL scan shift: %0d of %0d chains wrong after %0d cycles, %0d of %0d elements out of place",
+                 failed, CHAINS, cycles, out_of_place, order.ELEMENTS);
+      else
+        $display("FAIL scan shift: %0d of %0d chains wrong after %0d cycles", failed, CHAINS, cycles);
       $fatal(1);
     end
-    $display("PASS scan shift: %0d chains, every bit intact after its chain length, %0d cycles",
-             CHAINS, cycles);
+    if (order.ELEMENTS)
+      $display("PASS scan shift: %0d chains, every bit intact after its chain length, %0d cycles, %0d elements in place",
+               CHAINS, cycles, order.ELEMENTS);
+    else
+      $display("PASS scan shift: %0d chains, every bit intact after its chain length, %0d cycles",
+               CHAINS, cycles);
     $finish;
   end
 endmodule
