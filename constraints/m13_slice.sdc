@@ -134,7 +134,7 @@ if {$mode eq "func"} {
     # An event FIFO word is read on pclk only after the write pointer that covers it has passed its
     # synchronizer and one more register, three pclk cycles after the write, so the bound leaves ample
     # margin.
-    set fifo_words [get_cells u_event_fifo${sep}mem*]
+    set fifo_words [get_cells u_event_fifo${sep}g_word*]
     set_max_delay 5.0 -ignore_clock_latency -from $fifo_words -to [get_clocks pclk]
     set_false_path -hold -from $fifo_words -to [get_clocks pclk]
 

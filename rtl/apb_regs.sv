@@ -4,6 +4,7 @@ module apb_regs
 (
   input  logic                     pclk,
   input  logic                     rst_apb_n,
+  input  logic                     scan_en,
   input  logic                     psel,
   input  logic                     penable,
   input  logic                     pwrite,
@@ -62,6 +63,8 @@ module apb_regs
 
   sram_1p_256x64 u_rf (
     .clk        (pclk),
+    .rst_n      (rst_apb_n),
+    .scan_en    (scan_en),
     .enable     (rf_enable),
     .write      (rf_write),
     .addr       (rf_addr),
@@ -76,6 +79,7 @@ module apb_regs
   logic        apb_write;
   logic [8:0]  apb_wdata;       // no register holds more than nine bits
   logic        apb_done;
+  logic        request_clk;
 
   always_ff @(posedge pclk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
@@ -87,12 +91,17 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (psel & penable & ~apb_busy & ~pready) begin
-      apb_addr <= paddr[11:2];
-      apb_write <= pwrite;
-      apb_wdata <= pwdata[8:0];
-    end
+  clock_gate u_request_gate (
+    .clk     (pclk),
+    .enable  (psel & penable & ~apb_busy & ~pready),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    apb_addr <= paddr[11:2];
+    apb_write <= pwrite;
+    apb_wdata <= pwdata[8:0];
   end
 
   // ADDRESS DECODE
@@ -145,6 +154,8 @@ module apb_regs
   logic [CFG_WORDS-1:0] others_dirty;
   logic [127:0]         dirty_table;    // zeros past the last word
   logic                 send_dirty;
+  logic                 dirty_clk;
+  logic                 send_ptr_clk;
 
   assign dirty_table = 128'(dirty);
   assign send_dirty = dirty_table[send_ptr];
@@ -161,34 +172,55 @@ module apb_regs
   always_ff @(posedge pclk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       unloaded_prev <= 1'b0;
-      dirty <= '1;
       replay_active <= 1'b1;
-      send_ptr <= '0;
     end else begin
       unloaded_prev <= shadow_unloaded_sync;
-
-      if (replay_restart) begin
-        dirty <= '1;
-      end else begin
-        if (send_start) begin
-          dirty[send_ptr] <= 1'b0;
-        end
-        if (cfg_write_issue) begin
-          dirty[apb_word[6:0]] <= 1'b1;
-        end
-      end
 
       if (replay_restart) begin
         replay_active <= 1'b1;
       end else if (send_start & send_ends_replay) begin
         replay_active <= 1'b0;
       end
+    end
+  end
 
-      if (replay_restart) begin
-        send_ptr <= '0;
-      end else if (send_start | (~send_dirty & (dirty != '0))) begin
-        send_ptr <= (send_ptr == 7'(CFG_WORDS - 1)) ? '0 : send_ptr + 1'b1;
+  clock_gate u_dirty_gate (
+    .clk     (pclk),
+    .enable  (replay_restart | send_start | cfg_write_issue),
+    .scan_en (scan_en),
+    .gclk    (dirty_clk)
+  );
+
+  always_ff @(posedge dirty_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      dirty <= '1;
+    end else if (replay_restart) begin
+      dirty <= '1;
+    end else begin
+      if (send_start) begin
+        dirty[send_ptr] <= 1'b0;
       end
+      if (cfg_write_issue) begin
+        dirty[apb_word[6:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // The pointer stands still once no word is dirty
+  clock_gate u_send_ptr_gate (
+    .clk     (pclk),
+    .enable  (replay_restart | send_start | (~send_dirty & (dirty != '0))),
+    .scan_en (scan_en),
+    .gclk    (send_ptr_clk)
+  );
+
+  always_ff @(posedge send_ptr_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      send_ptr <= '0;
+    end else if (replay_restart) begin
+      send_ptr <= '0;
+    end else begin
+      send_ptr <= (send_ptr == 7'(CFG_WORDS - 1)) ? '0 : send_ptr + 1'b1;
     end
   end
 
@@ -218,11 +250,18 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (seq_state == SEQ_DATA && op == OP_SEND) begin
-      send_addr <= rf_addr[6:0];
-      send_data <= rf_read_data[CFG_DATA_BITS-1:0];
-    end
+  logic send_word_clk;
+
+  clock_gate u_send_word_gate (
+    .clk     (pclk),
+    .enable  (seq_state == SEQ_DATA && op == OP_SEND),
+    .scan_en (scan_en),
+    .gclk    (send_word_clk)
+  );
+
+  always_ff @(posedge send_word_clk) begin
+    send_addr <= rf_addr[6:0];
+    send_data <= rf_read_data[CFG_DATA_BITS-1:0];
   end
 
   // MACRO SEQUENCER
@@ -269,7 +308,6 @@ module apb_regs
       seq_state <= SEQ_SWEEP;
       seq_wait <= 1'b0;
       op <= OP_APB_READ;
-      sweep_addr <= '0;
       rf_enable <= 1'b0;
       rf_write <= 1'b0;
     end else begin
@@ -280,7 +318,6 @@ module apb_regs
         SEQ_SWEEP: begin
           rf_enable <= 1'b1;
           rf_write <= 1'b1;
-          sweep_addr <= sweep_addr + 1'b1;
           if (sweep_addr == 8'(WORDS - 1)) begin
             seq_state <= SEQ_IDLE;
           end
@@ -323,10 +360,55 @@ module apb_regs
     end
   end
 
+  logic sweep_clk;
+
+  clock_gate u_sweep_gate (
+    .clk     (pclk),
+    .enable  (seq_state == SEQ_SWEEP),
+    .scan_en (scan_en),
+    .gclk    (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      sweep_addr <= '0;
+    end else begin
+      sweep_addr <= sweep_addr + 1'b1;
+    end
+  end
+
   // Address and write data of the macro; rf_addr keeps the read address for the write-back.
-  always_ff @(posedge pclk) begin
+  logic rf_addr_clk;
+  logic rf_data_clk;
+
+  clock_gate u_rf_addr_gate (
+    .clk     (pclk),
+    .enable  ((seq_state == SEQ_SWEEP) | apb_macro_start | event_start | send_start),
+    .scan_en (scan_en),
+    .gclk    (rf_addr_clk)
+  );
+
+  always_ff @(posedge rf_addr_clk) begin
     if (seq_state == SEQ_SWEEP) begin
       rf_addr <= sweep_addr;
+    end else if (apb_macro_start) begin
+      rf_addr <= apb_word;
+    end else if (event_start) begin
+      rf_addr <= 8'(STAT_BASE) | {1'b0, event_word.vt};
+    end else begin
+      rf_addr <= {1'b0, send_ptr};
+    end
+  end
+
+  clock_gate u_rf_data_gate (
+    .clk     (pclk),
+    .enable  ((seq_state == SEQ_SWEEP) | apb_macro_start | (seq_state == SEQ_DATA)),
+    .scan_en (scan_en),
+    .gclk    (rf_data_clk)
+  );
+
+  always_ff @(posedge rf_data_clk) begin
+    if (seq_state == SEQ_SWEEP) begin
       if (sweep_addr < 8'(CFG_LANE_BASE)) begin
         rf_write_data <= 64'(CFG_VT_RESET);
       end else if (sweep_addr < 8'(CFG_WORDS)) begin
@@ -335,13 +417,8 @@ module apb_regs
         rf_write_data <= '0;
       end
     end else if (apb_macro_start) begin
-      rf_addr <= apb_word;
       rf_write_data <= sel_lane_cfg ? 64'(apb_wdata) : 64'(apb_wdata[0]);
-    end else if (event_start) begin
-      rf_addr <= 8'(STAT_BASE) | {1'b0, event_word.vt};
-    end else if (send_start) begin
-      rf_addr <= {1'b0, send_ptr};
-    end else if (seq_state == SEQ_DATA) begin
+    end else begin
       rf_write_data <= (op == OP_EVENT) ? status_update : {62'h0, rf_read_data[1:0]};
     end
   end
@@ -354,17 +431,23 @@ module apb_regs
   logic event_report;
   logic event_lop;
   logic event_ais;
+  logic event_clk;
 
-  always_ff @(posedge pclk) begin
-    if (event_start) begin
-      event_inc <= event_word.ptr_inc;
-      event_dec <= event_word.ptr_dec;
-      event_ndf <= event_word.ndf;
-      event_slip <= event_word.slip;
-      event_report <= event_word.alarm_report;
-      event_lop <= event_word.lop;
-      event_ais <= event_word.ais;
-    end
+  clock_gate u_event_gate (
+    .clk     (pclk),
+    .enable  (event_start),
+    .scan_en (scan_en),
+    .gclk    (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_inc <= event_word.ptr_inc;
+    event_dec <= event_word.ptr_dec;
+    event_ndf <= event_word.ndf;
+    event_slip <= event_word.slip;
+    event_report <= event_word.alarm_report;
+    event_lop <= event_word.lop;
+    event_ais <= event_word.ais;
   end
 
   // STATUS WORD UPDATE
@@ -397,6 +480,7 @@ module apb_regs
   logic        parity_event;
   logic        local_done;
   logic        local_write;
+  logic        parity_clk;
 
   assign parity_event = event_start & (event_word.vt == EVENT_VT_GLOBAL);
 
@@ -418,15 +502,28 @@ module apb_regs
     if (!rst_apb_n) begin
       irq_status <= '0;
       irq_enable <= '0;
-      parity_count <= '0;
       irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
       if (local_write & sel_irq_enable) begin
         irq_enable <= apb_wdata[3:0];
       end
-      parity_count <= parity_sum[16] ? '1 : parity_sum[15:0];
       irq <= (irq_status & irq_enable) != '0;
+    end
+  end
+
+  clock_gate u_parity_gate (
+    .clk     (pclk),
+    .enable  (parity_event | (local_write & sel_parity)),
+    .scan_en (scan_en),
+    .gclk    (parity_clk)
+  );
+
+  always_ff @(posedge parity_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      parity_count <= '0;
+    end else begin
+      parity_count <= parity_sum[16] ? '1 : parity_sum[15:0];
     end
   end
 
@@ -434,6 +531,7 @@ module apb_regs
   logic        macro_done;
   logic [31:0] local_data;
   logic [31:0] macro_data;
+  logic        prdata_clk;
 
   assign local_done = apb_busy & ~sel_macro & (seq_state != SEQ_SWEEP);
   assign local_write = local_done & apb_write & ~apb_error;
@@ -463,13 +561,24 @@ module apb_regs
     if (!rst_apb_n) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
-      prdata <= '0;
     end else begin
       pready <= apb_done;
       pslverr <= local_done & apb_error;
-      if (apb_done) begin
-        prdata <= apb_write ? '0 : macro_done ? macro_data : local_data;
-      end
+    end
+  end
+
+  clock_gate u_prdata_gate (
+    .clk     (pclk),
+    .enable  (apb_done),
+    .scan_en (scan_en),
+    .gclk    (prdata_clk)
+  );
+
+  always_ff @(posedge prdata_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      prdata <= '0;
+    end else begin
+      prdata <= apb_write ? '0 : macro_done ? macro_data : local_data;
     end
   end
 

@@ -28,6 +28,7 @@ module bitbuf #(
   logic                       started;   // first nibble loaded since the last flush
   logic                       shift;
   logic                       gclk;
+  logic                       position_clk;
 
   // HEAD
   // The oldest bit is bits_held - 1 places from the newest. An empty buffer sends all ones. The select
@@ -40,7 +41,15 @@ module bitbuf #(
   assign slot_free = (32'(bits_held) <= BITBUF_DEPTH - 4);
 
   // POSITION
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A DS1 held in flush keeps its gate closed once cleared. The count is never above zero unless started.
+  clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  (flush ? started : (load | shift)),
+    .scan_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       bits_held <= '0;
       started   <= 1'b0;

@@ -58,12 +58,19 @@ module cdc_config
   end
 
   // Held from the request toggle until the acknowledge returns, so they need no reset.
-  always_ff @(posedge pclk) begin
-    if (send_take) begin
-      hold_addr <= send_addr;
-      hold_data <= send_data;
-      hold_last <= send_last;
-    end
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk     (pclk),
+    .enable  (send_take),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_addr <= send_addr;
+    hold_data <= send_data;
+    hold_last <= send_last;
   end
 
   sync_2ff u_ack_sync (

@@ -4,6 +4,7 @@ module cdc_event_fifo
 (
   input  logic   clk,
   input  logic   rst_cross_core_n,
+  input  logic   scan_en,
   input  logic   wr_valid,
   input  event_t wr_word,
   output logic   wr_ready,
@@ -36,6 +37,7 @@ module cdc_event_fifo
   logic [PTR_BITS-1:0] wr_gray_sync;
   logic [PTR_BITS-1:0] wr_gray_seen;
   logic                rd_fetch;
+  logic                rd_clk;
 
   // WRITE SIDE
 
@@ -77,10 +79,23 @@ module cdc_event_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_push) begin
-      mem[wr_bin[PTR_BITS-2:0]] <= wr_word;
+  // Each word is clocked only when it is written
+  for (genvar w = 0; w < DEPTH; w++) begin : g_word
+    logic   word_clk;
+    event_t word;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (wr_push && wr_bin[PTR_BITS-2:0] == (PTR_BITS-1)'(w)),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= wr_word;
     end
+
+    assign mem[w] = word;
   end
 
   // READ SIDE
@@ -120,10 +135,15 @@ module cdc_event_fifo
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (rd_fetch) begin
-      rd_word <= mem[rd_bin[PTR_BITS-2:0]];
-    end
+  clock_gate u_rd_gate (
+    .clk     (pclk),
+    .enable  (rd_fetch),
+    .scan_en (scan_en),
+    .gclk    (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_word <= mem[rd_bin[PTR_BITS-2:0]];
   end
 
 endmodule

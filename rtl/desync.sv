@@ -4,6 +4,7 @@ module desync
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  event_valid,
   input  logic [4:0]            event_ds1,
   input  logic                  event_inc,
@@ -35,25 +36,41 @@ module desync
   logic [2:0] slot_cycle;
   logic       sweeping;     // first pass after reset writes zeros and reads nothing
   logic       last_ds1;
+  logic       slot_end;
+  logic       slot_clk;
 
   assign last_ds1 = (update_ds1 == 5'(VT_PER_STS - 1));
   assign fill_sample = (slot_cycle >= 3'(SLOT_CYCLES - 2));
+  assign slot_end = (slot_cycle == 3'(SLOT_CYCLES - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_cycle <= '0;
+    end else if (slot_end) begin
+      slot_cycle <= '0;
+    end else begin
+      slot_cycle <= slot_cycle + 1'b1;
+    end
+  end
+
+  clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (slot_end),
+    .scan_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       update_ds1 <= '0;
       fill_ds1   <= 5'd1;
       sweeping   <= 1'b1;
-    end else if (slot_cycle == 3'(SLOT_CYCLES - 1)) begin
-      slot_cycle <= '0;
+    end else begin
       update_ds1 <= fill_ds1;
       fill_ds1   <= (fill_ds1 == 5'(VT_PER_STS - 1)) ? '0 : fill_ds1 + 1'b1;
       if (last_ds1) begin
         sweeping <= 1'b0;
       end
-    end else begin
-      slot_cycle <= slot_cycle + 1'b1;
     end
   end
 
@@ -72,7 +89,7 @@ module desync
     end else begin
       acc_enable <= 1'b0;
       acc_write  <= 1'b0;
-      if (slot_cycle == 3'(SLOT_CYCLES - 1)) begin
+      if (slot_end) begin
         acc_enable <= ~sweep_next;
       end
       if (slot_cycle == 3'd3) begin
@@ -82,10 +99,8 @@ module desync
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_cycle == 3'(SLOT_CYCLES - 1)) begin
-      acc_addr <= {1'b0, fill_ds1};
-    end
+  always_ff @(posedge slot_clk) begin
+    acc_addr <= {1'b0, fill_ds1};
   end
 
   assign acc_write_data = {6'b0, write_smooth, 8'b0, write_leak};
@@ -99,12 +114,25 @@ module desync
   logic                  capture;
   logic                  take_inc;
   logic                  take_dec;
+  logic                  pending_change;
+  logic                  pending_clk;
 
   assign capture = (slot_cycle == 3'd1);
   assign inc_table = 32'(inc_pending);
   assign dec_table = 32'(dec_pending);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Opened for a pointer event, or for the capture of a DS1 with a flag to clear
+  assign pending_change = (event_valid && (event_inc || event_dec))
+                       || (capture && (inc_table[update_ds1] || dec_table[update_ds1]));
+
+  clock_gate u_pending_gate (
+    .clk     (clk),
+    .enable  (pending_change),
+    .scan_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       inc_pending <= '0;
       dec_pending <= '0;
@@ -129,14 +157,20 @@ module desync
   // FILL SAMPLE
   logic [8:0] fill_q;
   logic       running_q;
+  logic       capture_clk;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      take_inc  <= inc_table[update_ds1];
-      take_dec  <= dec_table[update_ds1];
-      fill_q    <= fill;
-      running_q <= running;
-    end
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (capture),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    take_inc  <= inc_table[update_ds1];
+    take_dec  <= dec_table[update_ds1];
+    fill_q    <= fill;
+    running_q <= running;
   end
 
   // LEAK ACCUMULATOR, CYCLE 2
@@ -181,13 +215,19 @@ module desync
   // cycle has one subtraction and one addition left.
   logic signed [SMOOTH_BITS-1:0] old_smooth;
   logic signed [SMOOTH_BITS-1:0] fill_error;
+  logic                          leak_clk;
 
-  always_ff @(posedge clk) begin
-    if (slot_cycle == 3'd2) begin
-      write_leak <= (sweeping || !running_q) ? '0 : leak_next;
-      old_smooth <= read_smooth;
-      fill_error <= fill_fixed - read_smooth;
-    end
+  clock_gate u_leak_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd2),
+    .scan_en (scan_en),
+    .gclk    (leak_clk)
+  );
+
+  always_ff @(posedge leak_clk) begin
+    write_leak <= (sweeping || !running_q) ? '0 : leak_next;
+    old_smooth <= read_smooth;
+    fill_error <= fill_fixed - read_smooth;
   end
 
   // SMOOTHED PHASE, CYCLE 3
@@ -197,29 +237,44 @@ module desync
   logic signed [SMOOTH_BITS-1:0] leak_high;
   logic                          borrow;
   logic signed [SMOOTH_BITS-1:0] smooth_next;
+  logic                          smooth_clk;
 
   assign error_high = fill_error >>> FILTER_SHIFT;
   assign leak_high = SMOOTH_BITS'(write_leak >>> FILTER_SHIFT);
   assign borrow = (fill_error[FILTER_SHIFT-1:0] < write_leak[FILTER_SHIFT-1:0]);
   assign smooth_next = old_smooth + error_high - leak_high - SMOOTH_BITS'(borrow);
 
-  always_ff @(posedge clk) begin
-    if (slot_cycle == 3'd3) begin
-      if (sweeping) begin
-        write_smooth <= '0;
-      end else if (!running_q) begin
-        write_smooth <= fill_fixed;
-      end else begin
-        write_smooth <= smooth_next;
-      end
+  clock_gate u_smooth_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd3),
+    .scan_en (scan_en),
+    .gclk    (smooth_clk)
+  );
+
+  always_ff @(posedge smooth_clk) begin
+    if (sweeping) begin
+      write_smooth <= '0;
+    end else if (!running_q) begin
+      write_smooth <= fill_fixed;
+    end else begin
+      write_smooth <= smooth_next;
     end
   end
 
   // STUFF REQUESTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stuff_clk;
+
+  clock_gate u_stuff_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd4),
+    .scan_en (scan_en),
+    .gclk    (stuff_clk)
+  );
+
+  always_ff @(posedge stuff_clk or negedge rst_n) begin
     if (!rst_n) begin
       stuff_req <= '0;
-    end else if (slot_cycle == 3'd4) begin
+    end else begin
       stuff_req[update_ds1] <= running_q & ~sweeping & (write_smooth < CENTRE);
     end
   end

@@ -4,6 +4,7 @@ module drop_rx
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic [7:0] drop_data,
   input  logic       drop_par,
   input  logic       drop_spe,
@@ -87,6 +88,7 @@ module drop_rx
   logic       select_j1_seen;
   logic       select_v1_seen;
   logic       select_last_unmarked;
+  logic       select_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,7 +100,15 @@ module drop_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Only valid bytes are selected
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (pin_valid),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     select_sts     <= sts;
     select_marker  <= pin_marker;
     select_data    <= pin_data;
@@ -173,24 +183,46 @@ module drop_rx
   assign new_j1_seen = select_j1_seen | is_j1;
   assign new_v1_seen = select_v1_seen | is_v1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < STS_COUNT; s++) begin
-        column[s] <= 7'd1;
-        row[s]    <= 4'd1;
-        frame[s]  <= 2'd0;
+  for (genvar s = 0; s < STS_COUNT; s++) begin : g_position
+    logic       position_clk;
+    logic [6:0] sts_column;
+    logic [3:0] sts_row;
+    logic [1:0] sts_frame;
+    logic       sts_j1_seen;
+    logic       sts_v1_seen;
+    logic       sts_last_unmarked;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (select_spe && select_sts == 2'(s)),
+      .scan_en (scan_en),
+      .gclk    (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sts_column        <= 7'd1;
+        sts_row           <= 4'd1;
+        sts_frame         <= 2'd0;
+        sts_j1_seen       <= 1'b0;
+        sts_v1_seen       <= 1'b0;
+        sts_last_unmarked <= 1'b0;
+      end else begin
+        sts_column        <= new_column;
+        sts_row           <= new_row;
+        sts_frame         <= new_frame;
+        sts_j1_seen       <= new_j1_seen;
+        sts_v1_seen       <= new_v1_seen;
+        sts_last_unmarked <= ~select_marker;
       end
-      j1_seen       <= '0;
-      v1_seen       <= '0;
-      last_unmarked <= '0;
-    end else if (select_spe) begin
-      column[select_sts]        <= new_column;
-      row[select_sts]           <= new_row;
-      frame[select_sts]         <= new_frame;
-      j1_seen[select_sts]       <= new_j1_seen;
-      v1_seen[select_sts]       <= new_v1_seen;
-      last_unmarked[select_sts] <= ~select_marker;
     end
+
+    assign column[s]        = sts_column;
+    assign row[s]           = sts_row;
+    assign frame[s]         = sts_frame;
+    assign j1_seen[s]       = sts_j1_seen;
+    assign v1_seen[s]       = sts_v1_seen;
+    assign last_unmarked[s] = sts_last_unmarked;
   end
 
   // BYTE REGISTERS
@@ -202,6 +234,7 @@ module drop_rx
   logic [6:0] byte_column;
   logic [3:0] byte_row;
   logic [1:0] byte_frame;
+  logic       byte_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,7 +244,14 @@ module drop_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_byte_gate (
+    .clk     (clk),
+    .enable  (select_valid),
+    .scan_en (scan_en),
+    .gclk    (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk) begin
     byte_data    <= select_data;
     byte_par_err <= select_par_err;
     byte_sts     <= select_sts;
@@ -280,14 +320,21 @@ module drop_rx
   end
 
   // Held between bytes so that the demapper pipeline only toggles once a slot.
-  always_ff @(posedge clk) begin
-    if (byte_valid) begin
-      rx_data    <= byte_data;
-      rx_sts     <= byte_sts;
-      rx_vt_byte <= byte_live & vt_column;
-      rx_vt      <= vt;
-      rx_pos     <= position;
-    end
+  logic rx_clk;
+
+  clock_gate u_rx_gate (
+    .clk     (clk),
+    .enable  (byte_valid),
+    .scan_en (scan_en),
+    .gclk    (rx_clk)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    rx_data    <= byte_data;
+    rx_sts     <= byte_sts;
+    rx_vt_byte <= byte_live & vt_column;
+    rx_vt      <= vt;
+    rx_pos     <= position;
   end
 
 endmodule

@@ -48,6 +48,8 @@ module es_lane
   logic       commit_valid;
   logic       commit_start;
   logic       overflow_valid;
+  logic       fetch_valid;
+  logic       refill_valid;
   logic [4:0] result_ds1;   // DS1 of the commit or overflow
   logic [8:0] commit_ptr;
   logic [6:0] fetch_next;
@@ -94,32 +96,60 @@ module es_lane
     assign read_ptr[ds1] = read_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate per flag vector, opened only when a flag changes
+  logic restart_change;
+  logic reading_change;
+  logic in_flight_change;
+  logic restart_clk;
+  logic reading_clk;
+  logic in_flight_clk;
+
+  assign restart_change   = ((empty & ~restart) | (commit & restart)) != '0;
+  assign reading_change   = ((empty & reading) != '0) || (commit_start && (commit & ~reading) != '0);
+  assign in_flight_change = ((empty & in_flight) != '0) || fetch_valid || refill_valid;
+
+  clock_gate u_restart_gate (
+    .clk     (clk),
+    .enable  (restart_change),
+    .scan_en (scan_en),
+    .gclk    (restart_clk)
+  );
+
+  clock_gate u_reading_gate (
+    .clk     (clk),
+    .enable  (reading_change),
+    .scan_en (scan_en),
+    .gclk    (reading_clk)
+  );
+
+  clock_gate u_in_flight_gate (
+    .clk     (clk),
+    .enable  (in_flight_change),
+    .scan_en (scan_en),
+    .gclk    (in_flight_clk)
+  );
+
+  always_ff @(posedge restart_clk or negedge rst_n) begin
     if (!rst_n) begin
-      restart   <= '0;
-      reading   <= '0;
+      restart <= '0;
+    end else begin
+      restart <= empty | (restart & ~commit);
+    end
+  end
+
+  always_ff @(posedge reading_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= '0;
+    end else begin
+      reading <= ~empty & (reading | (commit & {VT_PER_STS{commit_start}}));
+    end
+  end
+
+  always_ff @(posedge in_flight_clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_flight <= '0;
     end else begin
-      for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
-        if (empty[ds1]) begin
-          restart[ds1]   <= 1'b1;
-          reading[ds1]   <= 1'b0;
-          in_flight[ds1] <= 1'b0;
-        end else begin
-          if (commit[ds1]) begin
-            restart[ds1] <= 1'b0;
-          end
-          if (commit[ds1] && commit_start) begin
-            reading[ds1] <= 1'b1;
-          end
-          if (fetch[ds1]) begin
-            in_flight[ds1] <= 1'b1;
-          end
-          if (load[ds1]) begin
-            in_flight[ds1] <= 1'b0;
-          end
-        end
-      end
+      in_flight <= ~empty & ~load & (in_flight | fetch);
     end
   end
 
@@ -133,6 +163,7 @@ module es_lane
   logic       chunk_inc;
   logic       chunk_dec;
   logic       chunk_here;
+  logic       chunk_clk;
 
   assign chunk_here = dm_valid && (dm_lane == 2'(LANE));
 
@@ -144,14 +175,19 @@ module es_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chunk_here) begin
-      chunk_ds1   <= dm_ds1;
-      chunk_bits  <= dm_bits;
-      chunk_count <= dm_count;
-      chunk_inc   <= dm_inc;
-      chunk_dec   <= dm_dec;
-    end
+  clock_gate u_chunk_gate (
+    .clk     (clk),
+    .enable  (chunk_here),
+    .scan_en (scan_en),
+    .gclk    (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    chunk_ds1   <= dm_ds1;
+    chunk_bits  <= dm_bits;
+    chunk_count <= dm_count;
+    chunk_inc   <= dm_inc;
+    chunk_dec   <= dm_dec;
   end
 
   // STATE LOOKUP
@@ -225,6 +261,7 @@ module es_lane
   logic [8:0] lookup_fill;
   logic [8:0] chunk_ptr;
   logic [6:0] chunk_nibbles;
+  logic       lookup_clk;
 
   assign chunk_ptr = pick_restart ? {pick_read_ptr, 2'b0} : pick_write_ptr;
   assign chunk_nibbles = chunk_ptr[8:2] - pick_read_ptr;
@@ -237,14 +274,19 @@ module es_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chunk_valid) begin
-      lookup_ds1   <= chunk_ds1;
-      lookup_bits  <= chunk_bits;
-      lookup_count <= chunk_count;
-      lookup_ptr   <= chunk_ptr;
-      lookup_fill  <= {chunk_nibbles, chunk_ptr[1:0]};
-    end
+  clock_gate u_lookup_gate (
+    .clk     (clk),
+    .enable  (chunk_valid),
+    .scan_en (scan_en),
+    .gclk    (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_ds1   <= chunk_ds1;
+    lookup_bits  <= chunk_bits;
+    lookup_count <= chunk_count;
+    lookup_ptr   <= chunk_ptr;
+    lookup_fill  <= {chunk_nibbles, chunk_ptr[1:0]};
   end
 
   // WRITE ALIGN
@@ -276,6 +318,8 @@ module es_lane
   logic        spill_pending;
   logic [2:0]  spill_stop;
   logic [7:0]  spill_addr;
+  logic        word_clk;
+  logic        commit_clk;
 
   assign spill_addr = {es_write_addr[7:3], es_write_addr[2:0] + 1'b1};
 
@@ -293,24 +337,36 @@ module es_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (lookup_valid | spill_pending),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (lookup_valid) begin
       es_write_addr <= {lookup_ds1, lookup_ptr[7:5]};
-      es_write_byte <= rotated;
       es_write_mask <= (32'hFFFF_FFFF >> start) & ~(32'hFFFF_FFFF >> stop);
-    end else if (spill_pending) begin
+    end else begin
       es_write_addr <= spill_addr;
       es_write_mask <= {~(8'hFF >> spill_stop), 24'h0};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      spill_stop   <= stop[2:0];
-      result_ds1   <= lookup_ds1;
-      commit_ptr   <= lookup_ptr + 9'(lookup_count);
-      commit_start <= (new_fill >= 10'(ES_CENTRE));
-    end
+  clock_gate u_commit_gate (
+    .clk     (clk),
+    .enable  (lookup_valid),
+    .scan_en (scan_en),
+    .gclk    (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    es_write_byte <= rotated;
+    spill_stop    <= stop[2:0];
+    result_ds1    <= lookup_ds1;
+    commit_ptr    <= lookup_ptr + 9'(lookup_count);
+    commit_start  <= (new_fill >= 10'(ES_CENTRE));
   end
 
   // The write pointer moves on with the first word's write. The spilled bits land one cycle later,
@@ -326,8 +382,8 @@ module es_lane
   logic [VT_PER_STS-1:0] candidates;
   logic [VT_PER_STS-1:0] grant;
   logic [4:0]            grant_ds1;
-  logic                  fetch_valid;
   logic                  fetch_hold;
+  logic                  grant_clk;
 
   always_comb begin
     for (int ds1 = 0; ds1 < VT_PER_STS; ds1++) begin
@@ -362,16 +418,28 @@ module es_lane
     end
   end
 
+  // Opened for any eligible DS1, with the hold left in the data path
+  clock_gate u_grant_gate (
+    .clk     (clk),
+    .enable  (eligible != '0),
+    .scan_en (scan_en),
+    .gclk    (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_grant <= '0;
+      fetch_ds1  <= '0;
+    end else if (!fetch_hold) begin
+      last_grant <= grant;
+      fetch_ds1  <= grant_ds1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_grant  <= '0;
       fetch_valid <= 1'b0;
-      fetch_ds1   <= '0;
     end else begin
-      if (!fetch_hold && grant != '0) begin
-        last_grant <= grant;
-        fetch_ds1  <= grant_ds1;
-      end
       fetch_valid <= (grant != '0) | fetch_hold;
     end
   end
@@ -401,6 +469,7 @@ module es_lane
   logic       es_read_en;
   logic [7:0] es_read_addr;
   logic [2:0] read_nibble;
+  logic       read_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -410,7 +479,15 @@ module es_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Opened for every pending fetch, with fetch_go left in the data path
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (fetch_valid),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (fetch_go) begin
       es_read_addr <= fetch_addr;
       read_nibble  <= pick_read_ptr[2:0];
@@ -422,6 +499,8 @@ module es_lane
 
   sram_2p_256x32 u_es (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .write_en   (es_write_en),
     .write_addr (es_write_addr),
     .write_data ({4{es_write_byte}}),
@@ -433,11 +512,14 @@ module es_lane
 
   // READ RETURN
   logic [1:0] return_valid;
-  logic [4:0] return_ds1 [2];
-  logic [2:0] return_nibble [2];
-  logic       refill_valid;
+  logic [4:0] issued_ds1;
+  logic [2:0] issued_nibble;
+  logic [4:0] return_ds1;
+  logic [2:0] return_nibble;
   logic [4:0] refill_ds1;
   logic [3:0] refill_nibble;
+  logic [1:0] return_clk;
+  logic       refill_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -449,13 +531,41 @@ module es_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    return_ds1[0]    <= es_read_addr[7:3];
-    return_nibble[0] <= read_nibble;
-    return_ds1[1]    <= return_ds1[0];
-    return_nibble[1] <= return_nibble[0];
-    refill_ds1       <= return_ds1[1];
-    refill_nibble    <= es_read_data[31 - 4*return_nibble[1] -: 4];
+  // Each stage moves only with its read
+  clock_gate u_return0_gate (
+    .clk     (clk),
+    .enable  (es_read_en),
+    .scan_en (scan_en),
+    .gclk    (return_clk[0])
+  );
+
+  clock_gate u_return1_gate (
+    .clk     (clk),
+    .enable  (return_valid[0]),
+    .scan_en (scan_en),
+    .gclk    (return_clk[1])
+  );
+
+  clock_gate u_refill_gate (
+    .clk     (clk),
+    .enable  (return_valid[1]),
+    .scan_en (scan_en),
+    .gclk    (refill_clk)
+  );
+
+  always_ff @(posedge return_clk[0]) begin
+    issued_ds1    <= es_read_addr[7:3];
+    issued_nibble <= read_nibble;
+  end
+
+  always_ff @(posedge return_clk[1]) begin
+    return_ds1    <= issued_ds1;
+    return_nibble <= issued_nibble;
+  end
+
+  always_ff @(posedge refill_clk) begin
+    refill_ds1    <= return_ds1;
+    refill_nibble <= es_read_data[31 - 4*return_nibble -: 4];
   end
 
   // A refill of a DS1 flushed since its fetch is dropped.
@@ -489,6 +599,8 @@ module es_lane
   logic [VT_PER_STS-1:0] slip_pending;
   logic [VT_PER_STS-1:0] slip_first;
   logic [4:0]            slip_first_ds1;
+  logic                  slip_busy;
+  logic                  slip_clk;
 
   always_comb begin
     logic lower;
@@ -501,7 +613,16 @@ module es_lane
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign slip_busy = (slip_pending != '0) || (underflow != '0) || overflow_valid || slip_valid;
+
+  clock_gate u_slip_gate (
+    .clk     (clk),
+    .enable  (slip_busy),
+    .scan_en (scan_en),
+    .gclk    (slip_clk)
+  );
+
+  always_ff @(posedge slip_clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_pending <= '0;
       slip_valid   <= 1'b0;
@@ -530,16 +651,22 @@ module es_lane
   logic [8:0]       sample_store;
   logic [8:0]       sample_buffer;
   logic [8:0]       update_fill;
+  logic             sample_clk;
 
-  always_ff @(posedge clk) begin
-    if (sample_now) begin
-      sample_ptr       <= pick_write_ptr;
-      sample_read_ptr  <= pick_read_ptr;
-      sample_restart   <= pick_restart;
-      sample_in_flight <= pick_in_flight;
-      sample_held      <= pick_held;
-      sample_reading   <= pick_reading;
-    end
+  clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (sample_now),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_ptr       <= pick_write_ptr;
+    sample_read_ptr  <= pick_read_ptr;
+    sample_restart   <= pick_restart;
+    sample_in_flight <= pick_in_flight;
+    sample_held      <= pick_held;
+    sample_reading   <= pick_reading;
   end
 
   assign sample_buffer = 9'(sample_held) + {6'b0, sample_in_flight, 2'b0};
@@ -557,6 +684,7 @@ module es_lane
   desync u_desync (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .event_valid    (chunk_valid),
     .event_ds1      (chunk_ds1),
     .event_inc      (chunk_inc),
@@ -575,6 +703,8 @@ module es_lane
 
   sram_1p_64x64 u_acc (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (acc_enable),
     .write      (acc_write),
     .addr       (acc_addr),

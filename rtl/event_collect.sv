@@ -5,6 +5,7 @@ module event_collect
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 rst_cross_core_n,
+  input  logic                 scan_en,
   input  logic                 dm_valid,
   input  logic [1:0]           dm_lane,
   input  logic [4:0]           dm_ds1,
@@ -43,6 +44,8 @@ module event_collect
   logic [STS_COUNT-1:0] slip_valid_q;
   logic [4:0]           slip_ds1_q [STS_COUNT];
   logic                 par_err_q;
+  logic                 dm_clk;
+  logic                 slip_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,9 +65,27 @@ module event_collect
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The lane and DS1 are only read with a pointer event or alarm, and the slip DS1s with a slip.
+  clock_gate u_dm_gate (
+    .clk     (clk),
+    .enable  (dm_valid & (dm_inc | dm_dec | dm_ndf | dm_alarm)),
+    .scan_en (scan_en),
+    .gclk    (dm_clk)
+  );
+
+  always_ff @(posedge dm_clk) begin
     dm_lane_q <= dm_lane;
     dm_ds1_q <= dm_ds1;
+  end
+
+  clock_gate u_slip_gate (
+    .clk     (clk),
+    .enable  (slip_valid != '0),
+    .scan_en (scan_en),
+    .gclk    (slip_clk)
+  );
+
+  always_ff @(posedge slip_clk) begin
     slip_ds1_q <= slip_ds1;
   end
 
@@ -133,31 +154,67 @@ module event_collect
     end
   end
 
+  // RESET CLOCKING
+  // The crossing reset can start low in simulation without a falling edge, so the flag and parity gates
+  // also open while it is applied. The flags would otherwise never load their reset value.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_cross_core_n) begin
+    if (!rst_cross_core_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
   // PENDING FLAGS
   // The scanner moves a VT's flags into the capture register, which always reaches the FIFO. An event
   // in the same cycle stays pending. The alarm flags come out of reset set, so the register file learns
   // every VT's alarm state.
   for (genvar t = 0; t < VT_COUNT; t++) begin : g_pending
-    always_ff @(posedge clk or negedge rst_cross_core_n) begin
+    logic             slot_here;
+    logic             pending_clk;
+    logic [KINDS-1:0] flags;
+
+    assign slot_here = capture && scan_slot == 7'(t);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (in_reset | slot_here | (set_kinds[t] != '0)),
+      .scan_en (scan_en),
+      .gclk    (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_cross_core_n) begin
       if (!rst_cross_core_n) begin
-        pending[t] <= KINDS'(1 << KIND_ALARM);
-      end else if (capture && scan_slot == 7'(t)) begin
-        pending[t] <= set_kinds[t];
+        flags <= KINDS'(1 << KIND_ALARM);
       end else begin
-        pending[t] <= pending[t] | set_kinds[t];
+        flags <= slot_here ? set_kinds[t] : flags | set_kinds[t];
       end
     end
+
+    assign pending[t] = flags;
   end
 
   // PARITY COUNT
   logic [COUNT_BITS:0] parity_sum;
+  logic                parity_slot;
+  logic                parity_clk;
 
   assign parity_sum = {1'b0, parity_pending} + par_err_q;
+  assign parity_slot = capture && scan_slot == 7'(PARITY_SLOT);
 
-  always_ff @(posedge clk or negedge rst_cross_core_n) begin
+  clock_gate u_parity_gate (
+    .clk     (clk),
+    .enable  (in_reset | parity_slot | par_err_q),
+    .scan_en (scan_en),
+    .gclk    (parity_clk)
+  );
+
+  always_ff @(posedge parity_clk or negedge rst_cross_core_n) begin
     if (!rst_cross_core_n) begin
       parity_pending <= '0;
-    end else if (capture && scan_slot == 7'(PARITY_SLOT)) begin
+    end else if (parity_slot) begin
       parity_pending <= COUNT_BITS'(par_err_q);
     end else begin
       parity_pending <= parity_sum[COUNT_BITS] ? '1 : parity_sum[COUNT_BITS-1:0];

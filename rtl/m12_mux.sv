@@ -2,6 +2,7 @@
 module m12_mux (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic [3:0] ds1_bit,
   output logic [3:0] ds1_take,
   input  logic [3:0] stuff_req,
@@ -19,6 +20,9 @@ module m12_mux (
   logic       stuff_sample;  // request of DS1 #subframe, held for the subframe
   logic [5:0] frame_count;   // M-frames since reset, modulo 41
   logic       idle_stuff;
+  logic       frame_end;     // last bit of the M-frame built
+  logic       build_clk;
+  logic       frame_clk;
 
   logic overhead;
   logic stuff_slot;
@@ -51,11 +55,19 @@ module m12_mux (
   // 3 in 41 M-frames, which keeps it within 2 ppm of 1.544 Mb/s, since the desynchronizer's request
   // has no fill to follow.
   assign idle_stuff = (frame_count == 6'd0) || (frame_count == 6'd14) || (frame_count == 6'd27);
+  assign frame_end = load && block_end && block == 3'd5 && subframe == 2'd3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (frame_end),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
-    end else if (load && block_end && block == 3'd5 && subframe == 2'd3) begin
+    end else begin
       frame_count <= (frame_count == 6'd40) ? '0 : frame_count + 6'd1;
     end
   end
@@ -74,34 +86,46 @@ module m12_mux (
   // is valid from reset on while the request of DS1 #1 is sampled in that first load.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load         <= 1'b1;
+      load <= 1'b1;
+    end else begin
+      load <= ds2_take;
+    end
+  end
+
+  // The bit and the position counters move only on builds
+  clock_gate u_build_gate (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (build_clk)
+  );
+
+  always_ff @(posedge build_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ds2_bit      <= 1'b0;
       stuff_sample <= 1'b0;
     end else begin
-      load <= ds2_take;
-      if (load) begin
-        if (overhead) begin
-          ds2_bit <= overhead_value;
-        end else if (stuff_slot) begin
-          ds2_bit <= 1'b0;
-        end else begin
-          ds2_bit <= data_value;
-        end
-        if (overhead && block == 3'd0) begin
-          stuff_sample <= running[subframe] ? stuff_req[subframe] : idle_stuff;
-        end
+      if (overhead) begin
+        ds2_bit <= overhead_value;
+      end else if (stuff_slot) begin
+        ds2_bit <= 1'b0;
+      end else begin
+        ds2_bit <= data_value;
+      end
+      if (overhead && block == 3'd0) begin
+        stuff_sample <= running[subframe] ? stuff_req[subframe] : idle_stuff;
       end
     end
   end
 
   // POSITION COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge build_clk or negedge rst_n) begin
     if (!rst_n) begin
       subframe  <= '0;
       block     <= '0;
       block_bit <= '0;
       tributary <= '0;
-    end else if (load) begin
+    end else begin
       if (!overhead) begin
         tributary <= tributary + 2'd1;
       end

@@ -105,6 +105,7 @@ module m13_slice
   drop_rx u_drop (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .drop_data   (drop_data),
     .drop_par    (drop_par),
     .drop_spe    (drop_spe),
@@ -269,6 +270,7 @@ module m13_slice
     m12_mux u_m12 (
       .clk       (clk),
       .rst_n     (rst_core_n),
+      .scan_en   (scan_en),
       .ds1_bit   (ds1_bit[4*n +: 4]),
       .ds1_take  (ds1_take[4*n +: 4]),
       .stuff_req (stuff_req[4*n +: 4]),
@@ -281,6 +283,7 @@ module m13_slice
   m23_mux u_m23_1 (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .ds2_bit        (ds2_bit[0 +: M12_PER_LANE]),
     .ds2_take       (ds2_take[0 +: M12_PER_LANE]),
     .cfg_x          (cfg_lane[0][0]),
@@ -295,6 +298,7 @@ module m13_slice
   m23_mux u_m23_2 (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .ds2_bit        (ds2_bit[7 +: M12_PER_LANE]),
     .ds2_take       (ds2_take[7 +: M12_PER_LANE]),
     .cfg_x          (cfg_lane[1][0]),
@@ -309,6 +313,7 @@ module m13_slice
   m23_mux u_m23_3 (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .ds2_bit        (ds2_bit[14 +: M12_PER_LANE]),
     .ds2_take       (ds2_take[14 +: M12_PER_LANE]),
     .cfg_x          (cfg_lane[2][0]),
@@ -332,6 +337,7 @@ module m13_slice
     .clk              (clk),
     .rst_n            (rst_core_n),
     .rst_cross_core_n (rst_cross_core_n),
+    .scan_en          (scan_en),
     .dm_valid         (dm_valid),
     .dm_lane          (dm_lane),
     .dm_ds1           (dm_ds1),
@@ -352,6 +358,7 @@ module m13_slice
   cdc_event_fifo u_event_fifo (
     .clk              (clk),
     .rst_cross_core_n (rst_cross_core_n),
+    .scan_en          (scan_en),
     .wr_valid         (event_wr_valid),
     .wr_word          (event_wr_word),
     .wr_ready         (event_wr_ready),
@@ -366,6 +373,7 @@ module m13_slice
   apb_regs u_regs (
     .pclk                 (pclk),
     .rst_apb_n            (rst_apb_n),
+    .scan_en              (scan_en),
     .psel                 (psel),
     .penable              (penable),
     .pwrite               (pwrite),

@@ -2,6 +2,7 @@
 module m23_mux (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic [6:0] ds2_bit,
   output logic [6:0] ds2_take,
   input  logic       cfg_x,
@@ -45,6 +46,8 @@ module m23_mux (
   logic push;
   logic feac_pattern;
   logic feac_bit;
+  logic step_clk;
+  logic data_clk;
 
   // ENGINE CONTROL
   // The engine only stops when both entries hold complete bytes, because the worst case of
@@ -110,13 +113,21 @@ module m23_mux (
   end
 
   // POSITION COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The engine's counters, parity and byte count move only on steps
+  clock_gate u_step_gate (
+    .clk     (clk),
+    .enable  (step),
+    .scan_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       subframe  <= '0;
       block     <= '0;
       block_bit <= '0;
       tributary <= '0;
-    end else if (step) begin
+    end else begin
       if (!overhead) begin
         if (tributary == 3'd6) begin
           tributary <= '0;
@@ -159,12 +170,12 @@ module m23_mux (
   assign feac_bit = !cfg_feac_en || feac_pattern;
 
   // PARITY AND FRAME COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_run  <= 1'b0;
       parity_bit  <= 1'b0;
       frame_index <= '0;
-    end else if (step) begin
+    end else begin
       if (frame_end) begin
         parity_run  <= 1'b0;
         parity_bit  <= parity_run ^ line_bit;
@@ -177,9 +188,29 @@ module m23_mux (
 
   // BYTE QUEUE
   // Bits shift in at bit 0, so the first bit of a byte ends in bit 7.
-  always_ff @(posedge clk) begin
-    if (step) begin
-      queue_entry[write_entry] <= {queue_entry[write_entry][6:0], line_bit};
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic       entry_clk;
+    logic [7:0] bits;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (step && write_entry == 1'(entry)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bits <= {bits[6:0], line_bit};
+    end
+
+    assign queue_entry[entry] = bits;
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count + 3'd1;
     end
   end
 
@@ -187,12 +218,8 @@ module m23_mux (
     if (!rst_n) begin
       write_entry <= 1'b0;
       read_entry  <= 1'b0;
-      write_count <= '0;
       queued      <= '0;
     end else begin
-      if (step) begin
-        write_count <= write_count + 3'd1;
-      end
       if (push) begin
         write_entry <= !write_entry;
       end
@@ -216,13 +243,24 @@ module m23_mux (
     if (!rst_n) begin
       request    <= 1'b0;
       ds3_strobe <= 1'b0;
-      ds3_data   <= '0;
     end else begin
       request    <= ds3_req;
       ds3_strobe <= accept;
-      if (accept) begin
-        ds3_data <= queue_entry[read_entry];
-      end
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ds3_data <= '0;
+    end else begin
+      ds3_data <= queue_entry[read_entry];
     end
   end
 

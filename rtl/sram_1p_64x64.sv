@@ -1,6 +1,8 @@
 // Desynchronizer accumulator store: single-port 64x64 SRAM with whole-word writes.
 module sram_1p_64x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  addr,
@@ -9,6 +11,8 @@ module sram_1p_64x64 (
 );
 
   logic [63:0] macro_dout;
+  logic        read_out;        // macro output holds a word read in the last cycle
+  logic        read_clk;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -30,8 +34,23 @@ module sram_1p_64x64 (
     .A_BIST_BM   (64'h0)
   );
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_out <= 1'b0;
+    end else begin
+      read_out <= enable & ~write;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_out),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   // Read data is captured right at the macro, since it leaves the macro late in the cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     read_data <= macro_dout;
   end
 

@@ -1,6 +1,8 @@
 // Elastic-store bank: write-only port A with a bit mask, read-only port B, both on one clock.
 module sram_2p_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_en,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
@@ -12,6 +14,8 @@ module sram_2p_256x32 (
 
   logic [31:0] macro_dout;
   logic [31:0] unused_a_dout;
+  logic        read_out;        // macro output holds a word read in the last cycle
+  logic        read_clk;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -50,8 +54,23 @@ module sram_2p_256x32 (
     .B_BIST_BM   (32'h0)
   );
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_out <= 1'b0;
+    end else begin
+      read_out <= read_en;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_out),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   // Read data is captured right at the macro, since it leaves the macro late in the cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     read_data <= macro_dout;
   end
 

@@ -73,16 +73,28 @@ module vt_demap
   logic [7:0]          s0_data;
   logic [6:0]          s0_pos;
   logic [VT_COUNT-1:0] s0_select;     // one-hot entry to read
+  logic                s0_load;
+  logic                s0_clk;
+
+  assign s0_load = rx_valid & rx_vt_byte;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
     end else begin
-      s0_valid <= rx_valid & rx_vt_byte;
+      s0_valid <= s0_load;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage registers are read only behind their valid flag, so each stage is clocked for valid bytes alone.
+  clock_gate u_s0_gate (
+    .clk     (clk),
+    .enable  (s0_load),
+    .scan_en (scan_en),
+    .gclk    (s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
     s0_lane <= rx_sts;
     s0_ds1  <= rx_vt;
     s0_data <= rx_data;
@@ -104,6 +116,7 @@ module vt_demap
   logic       s1_v3;
   logic       s1_after_v3;
   logic       s1_v4;
+  logic       s1_clk;
 
   logic [6:0] q;
 
@@ -128,7 +141,14 @@ module vt_demap
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_s1_gate (
+    .clk     (clk),
+    .enable  (s0_valid),
+    .scan_en (scan_en),
+    .gclk    (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_lane     <= s0_lane;
     s1_ds1      <= s0_ds1;
     s1_data     <= s0_data;
@@ -185,7 +205,7 @@ module vt_demap
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s1_clk) begin
     s1_lane_state <= lane_read;
   end
 
@@ -202,6 +222,7 @@ module vt_demap
   logic       s2_v3;
   logic       s2_after_v3;
   logic       s2_v4;
+  logic       s2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,7 +232,14 @@ module vt_demap
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_s2_gate (
+    .clk     (clk),
+    .enable  (s1_valid),
+    .scan_en (scan_en),
+    .gclk    (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_state    <= s1_lane_state[0] | s1_lane_state[1] | s1_lane_state[2];
     s2_lane     <= s1_lane;
     s2_ds1      <= s1_ds1;
@@ -296,6 +324,7 @@ module vt_demap
   logic       s3_increment;
   logic       s3_decrement;
   logic       s3_same_candidate;
+  logic       s3_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -305,7 +334,14 @@ module vt_demap
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_s3_gate (
+    .clk     (clk),
+    .enable  (s2_valid),
+    .scan_en (scan_en),
+    .gclk    (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
     s3_state          <= s2_state;
     s3_lane           <= s2_lane;
     s3_ds1            <= s2_ds1;
@@ -504,27 +540,9 @@ module vt_demap
     end
   end
 
-  // The write-back word resets to the reset state, because the entries are still clocked on the
-  // first edge after the reset is released.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s4_state <= STATE_RESET;
-    end else begin
-      s4_state <= next_state;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    dm_lane  <= s3_lane;
-    dm_ds1   <= s3_ds1;
-    dm_bits  <= (carries_data && in_norm) ? extract_bits : 8'd0;
-    dm_count <= (carries_data && in_norm) ? extract_count : 4'd0;
-  end
-
-  assign dm_valid = s4_valid;
-
-  // Every entry is also clocked while the reset is applied. A simulation that starts in reset sees
-  // no falling edge on rst_n, and the gated entries would otherwise never load their LOP state.
+  // Every entry and the write-back word are also clocked while the reset is applied. A simulation that
+  // starts in reset sees no falling edge on rst_n, and the gated entries would otherwise never load their
+  // LOP state.
   logic in_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -534,6 +552,34 @@ module vt_demap
       in_reset <= 1'b0;
     end
   end
+
+  // The write-back word resets to the reset state, because the entries are still clocked on the
+  // first edge after the reset is released.
+  logic s4_clk;
+
+  clock_gate u_s4_gate (
+    .clk     (clk),
+    .enable  (s3_valid | in_reset),
+    .scan_en (scan_en),
+    .gclk    (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_state <= STATE_RESET;
+    end else begin
+      s4_state <= next_state;
+    end
+  end
+
+  always_ff @(posedge s4_clk) begin
+    dm_lane  <= s3_lane;
+    dm_ds1   <= s3_ds1;
+    dm_bits  <= (carries_data && in_norm) ? extract_bits : 8'd0;
+    dm_count <= (carries_data && in_norm) ? extract_count : 4'd0;
+  end
+
+  assign dm_valid = s4_valid;
 
   for (genvar t = 0; t < VT_COUNT; t++) begin : g_write
     assign entry_write[t] = in_reset || (s4_valid && dm_lane == 2'(t / VT_PER_STS) && dm_ds1 == 5'(t % VT_PER_STS));

@@ -155,7 +155,7 @@ reason = "request and acknowledge toggles, the shadow-unloaded level, the Gray-c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_event_fifo.mem*"]
+from = ["u_event_fifo.g_word*"]
 reason = "a FIFO word is read on pclk only once the synchronized write pointer shows it written"
 
 [[crossing]]
