@@ -1,7 +1,9 @@
 # Routing demand by region, from the global routes: wire length on each layer
 # against the length of the tracks that the region holds, and the overflow
-# that the router reported inside it.
+# that the router reported inside it. The margins and the band run out to
+# the die edge, whose strip outside the core carries routes too.
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set columns {}
 foreach side {west east} {
   set boxes [lmap entry [set macro_$side] {[$block findInst [lindex $entry 0]] getBBox}]
@@ -13,10 +15,10 @@ lassign [dict get $columns east] east_x0 east_x1 east_y1
 set band_y0 [expr {max($west_y1, $east_y1)}]
 set regions [list \
   "central channel" [list $west_x1 [$core yMin] $east_x0 $band_y0] \
-  "west margin" [list [$core xMin] [$core yMin] $west_x0 $band_y0] \
-  "east margin" [list $east_x1 [$core yMin] [$core xMax] $band_y0] \
-  "north band" [list [$core xMin] $band_y0 [$core xMax] [$core yMax]] \
-  "whole core" [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+  "west margin" [list [$die xMin] [$core yMin] $west_x0 $band_y0] \
+  "east margin" [list $east_x1 [$core yMin] [$die xMax] $band_y0] \
+  "north band" [list [$die xMin] $band_y0 [$die xMax] [$die yMax]] \
+  "whole die" [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
 
 # Track pitch across each routing layer, from the track grids.
 set tech [[ord::get_db] getTech]
@@ -56,12 +58,18 @@ while {[gets $segments line] >= 0} {
 close $segments
 
 # Overflow markers of the congestion report, by the region their centre is in.
+# The router writes no report when no gcell edge overflows.
 set overflow 0
 set region_overflow [dict create]
 if {[file exists $build_dir/grt_congestion.rpt]} {
   set text [read [open $build_dir/grt_congestion.rpt]]
-  foreach {match tracks x0 y0 x1 y1} [regexp -all -inline \
-      {congestion:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+  set markers [regexp -all -inline \
+    {congestion:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text]
+  set entries [regexp -all {violation type:} $text]
+  if {$entries != [llength $markers] / 6} {
+    error "read [expr {[llength $markers] / 6}] of $entries entries of $build_dir/grt_congestion.rpt"
+  }
+  foreach {match tracks x0 y0 x1 y1} $markers {
     incr overflow $tracks
     set x [expr {($x0 + $x1) / 2 * $dbu}]
     set y [expr {($y0 + $y1) / 2 * $dbu}]

@@ -170,16 +170,36 @@ foreach inst [macro_insts] {
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 
-# The outer margin beside each macro is kept free of cells. Metal1 to Metal4
-# are blocked over the macros and Metal5 runs east to west, so the margin is
-# the only vertical passage past a macro row, and lane control placed there
-# overflowed it beside the accumulator row.
+# The outer margin beside each macro, and one halo above and below it, is
+# kept free of cells. Metal1 to Metal4 are blocked over the macros and Metal5
+# runs east to west, so the margin is the only vertical passage past a macro
+# row, and lane control placed there or at its mouths overflowed it beside
+# the accumulator row.
+set margins {}
 foreach inst [macro_insts] {
   set box [$inst getBBox]
+  set y0 [expr {max([$core yMin], [$box yMin] - $halo)}]
+  set y1 [expr {min([$core yMax], [$box yMax] + $halo)}]
   if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
-    odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]
+    set margin [list [$core xMin] $y0 [$box xMin] $y1]
   } else {
-    odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]
+    set margin [list [$box xMax] $y0 [$core xMax] $y1]
+  }
+  odb::dbBlockage_create $block {*}$margin
+  lappend margins $margin
+}
+
+# A row that reaches into a margin blockage can hold no cell there, but its
+# rail would take a via stack at every strap that crosses it, and those stacks
+# close the vertical tracks under the strap on Metal2 to Metal4.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach margin $margins {
+    lassign $margin x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbRow_destroy $row
+      break
+    }
   }
 }
 

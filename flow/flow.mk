@@ -119,6 +119,18 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
 	  $(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/image_$*.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/image_$*.log; exit 1; }
 
+# CONGESTION PICTURE
+# A global route of the global-route stage's DEF in OpenROAD, drawn as its congestion heat map, with the
+# gcells over capacity in the flow's own route as markers.
+$(FLOW_DIR)/8_grt_congestion.png: $(FLOW_DIR)/8_grt.def flow/congestion_image.tcl
+	IMAGE_DEF=$(FLOW_DIR)/8_grt.def IMAGE_CSV=$(FLOW_DIR)/8_grt_congestion.csv \
+	IMAGE_MARKERS=$(FLOW_DIR)/grt_congestion.rpt IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/congestion_image.tcl > $(FLOW_DIR)/congestion_image.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/congestion_image.log; exit 1; }
+
+congestion-picture: $(FLOW_DIR)/8_grt_congestion.png
+	convert $< -strip -colors 64 PNG8:doc/congestion_after.png
+
 # TARGETS
 floorplan: $(FLOW_DIR)/3_pdn.db
 place: $(FLOW_DIR)/5_stitch.db
@@ -139,4 +151,4 @@ FLOW_TARGETS := flow
 FLOW_NETLISTS := 6_resize
 EARLY_INPUT := $(FLOW_DIR)/6_resize.def
 
-.PHONY: floorplan place resize cts grt route layout flow-check flow-image flow-modes flow check-floorplan-fault flow-faults
+.PHONY: floorplan place resize cts grt route layout flow-check flow-image flow-modes flow check-floorplan-fault flow-faults congestion-picture

@@ -11,6 +11,9 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 
 # GLOBAL ROUTE
+# The router writes its congestion report only when gcell edges overflow, so
+# the report of an earlier route is removed before each one.
+file delete $build_dir/grt_congestion.rpt
 global_route -congestion_iterations $grt_congestion_iterations -allow_congestion \
   -congestion_report_file $build_dir/grt_congestion.rpt
 
@@ -27,6 +30,7 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
+file delete $build_dir/grt_congestion.rpt
 global_route -end_incremental
 estimate_parasitics -global_routing
 timing_summary "global route, after repair"

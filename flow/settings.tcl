@@ -47,7 +47,9 @@ set core_margin 10.0                    ;# die edge to core, room for pin escape
 set die_width 1990.08
 set die_height 1254.96
 set north_band 320.0                    ;# macro-free band under the north pins
-set outer_margin 60.0                   ;# core edge to the macro columns, a vertical routing passage
+# Each outer margin carries about 300 lane nets past the accumulator row on
+# its side, which filled a 60 um margin, so the central channel gives it room.
+set outer_margin 90.0                   ;# core edge to the macro columns, a vertical routing passage
 set halo_pinless 20.0
 set halo_pin 5.0                        ;# keeps the first row clear of the SRAM pin shapes
 set macro_orients {R0 MX}
@@ -126,8 +128,13 @@ set report_slack 1.5                    ;# endpoints under this slack go into th
 
 # CLOCK TREE
 set clock_ports {clk pclk}
-set cts_cluster_size 8                  ;# the kit's fanout limit holds in the tree too
-set cts_cluster_diameter 60.0
+# Leaves drive as many sinks as the kit's fanout limit allows, which sign-off
+# holds on clock nets too. Under a diameter of 60 um they drove 3.3 on average.
+# The slew aim keeps the clock pins under sign-off's 150 ps at the typical
+# corner, about 0.67 times the slow one.
+set cts_cluster_size 8
+set cts_cluster_diameter 200.0
+set cts_max_slew 0.16                   ;# ns at the slow corner
 set cts_max_skew 0.15
 set timing_modes {func shift}           ;# timed together from the tree on
 set clock_balance_port pclk
@@ -153,10 +160,10 @@ set hold_limit 0.08                     ;# hold buffer area over cell area
 # Metal4 only the outer margins and the central channel to cross it.
 set grt_layer_adjustments {Metal1 0.3 Metal2 0.15 Metal3 0.3 Metal4 0.05 Metal5 0.1}
 set grt_congestion_iterations 50
-# Gcell edges over the adjusted capacity still have free tracks, and the
-# detailed router has finished 186 such tracks, most of them in the outer
-# margins, with no violation. The stage stops above this many.
-set grt_overflow_limit 250
+# The route leaves a few single tracks over the adjusted capacity at the
+# mouths of the margins, which move with the placement. The stage stops
+# above this many.
+set grt_overflow_limit 10
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30                   ;# percent below the allowed ratio
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance that
