@@ -63,6 +63,7 @@ clean:
 # each spends most of its time in one DRC thread, then the project's own checks of what they don't measure,
 # and the hand-off views with their timing model and scan chain checks.
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=                         # --record writes the runs' figures to runs/signoff.csv
 
 signoff: synth equivalence layout eco eco-synth
 	$(MAKE) -j 2 signoff-frozen eco-signoff
@@ -71,9 +72,11 @@ signoff: synth equivalence layout eco eco-synth
 	$(MAKE) model-headroom
 	$(MAKE) check-timing-model
 	$(MAKE) check-scan-description
+	$(MAKE) power-breakdown
+	$(MAKE) power-breakdown POWER_RUN=$(ECO_DIR)/signoff
 
 signoff-frozen:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
 
 # README PICTURE
 # doc/layout.png is generated here, as a reduced copy of the flow's picture of its last stage.

@@ -707,9 +707,15 @@ Modes, clocks and scan
      - 1, 1
      - both 40 ns from the tester, in phase
 
-- ``clk`` has one tree from its pin. Clock gates (``sg13g2_slgcp_1`` behind
-  ``clock_gate``) sit ahead of the bit buffers, the VT state entries and the
-  shadow configuration. ``scan_en`` drives their test enable.
+- ``clk`` and ``pclk`` each have one tree from their pin. Every register bank
+  that loads on fewer than half the cycles sits behind a clock gate
+  (``sg13g2_slgcp_1`` behind ``clock_gate``), whose enable is the bank's own
+  load condition, so the bank loads on every edge of its gated clock.
+  ``scan_en`` drives the test enable and opens every gate in shift. Resets stay
+  asynchronous and act with the gate closed. The banks left on the free clock
+  load on most cycles (valid flags, the slot counter of each desynchronizer,
+  the event scanner), sample a port every cycle (drop bus, DS3 requests), or
+  belong to a synchronizer or a reset synchronizer.
 - The macro clock pins run about 0.8 ns ahead of the registers that drive and
   capture them at the slow corner. The clock tree balances the registers alone,
   and each macro's clock pins hang on a branch of their own, built to that lead

@@ -57,6 +57,6 @@ eco-synth: $(ECO_KIT)/layer_caps.tcl
 	  CELL_LIB=$(ECO_KIT)/sg13g2_stdcell_slow_1p08V_125C.lib TECH_LEF=$(ECO_KIT)/sg13g2_tech.lef
 
 eco-signoff: $(ECO_DIR)/eco.gds eco-synth
-	signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) --out $(ECO_DIR)/signoff
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(ECO_DIR)/signoff
 
 .PHONY: kit-update kit-check-fault eco eco-synth eco-signoff

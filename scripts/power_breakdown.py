@@ -83,7 +83,8 @@ def is_buffer(cell):
     inputs = [name for name, pin in cell["pins"].items() if pin["direction"] == "input"]
     outputs = [pin for pin in cell["pins"].values() if pin["direction"] == "output"]
     return (len(inputs) == 1 and len(outputs) == 1 and not cell["kind"]
-            and outputs[0]["function"] in (inputs[0], "!" + inputs[0], inputs[0] + "'"))
+            and outputs[0]["function"].replace(" ", "") in (inputs[0], f"({inputs[0]})", "!" + inputs[0],
+                                                            f"!({inputs[0]})", inputs[0] + "'"))
 
 
 # NETLIST
