@@ -294,9 +294,9 @@ No delay cell was in the frozen layout, so none was replaced. The repair added 1
 and load and 3 hold buffers, and sign-off counts 934 resized cells and 16,919
 rerouted nets. Outline, pins, pin order and the clock tree are unchanged.
 
-The ECO keeps 46,018 of the frozen instances (every instance of the frozen
-layout but its fill cells and the 3,015 withdrawn ones). At least 90% of them must stay where they
-were placed, so at most 4,601 may move, which the ECO configuration holds as
+The ECO keeps 44,076 of the frozen instances (every instance of the frozen
+layout but its fill cells and the 3,231 withdrawn ones). At least 90% of them must stay where they
+were placed, so at most 4,407 may move, which the ECO configuration holds as
 its goal on ``cells_moved``. The ECO moved 469, and 98.98% stayed in place.
 
 On the updated kit, sign-off reads +0.722 ns of setup slack and +0.095 ns of

@@ -125,7 +125,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
 $(FLOW_DIR)/8_grt_congestion.png: $(FLOW_DIR)/8_grt.def flow/congestion_image.tcl
 	IMAGE_DEF=$(FLOW_DIR)/8_grt.def IMAGE_CSV=$(FLOW_DIR)/8_grt_congestion.csv \
 	IMAGE_MARKERS=$(FLOW_DIR)/grt_congestion.rpt IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/congestion_image.tcl > $(FLOW_DIR)/congestion_image.log 2>&1 \
+	  $(OPENROAD) -gui -no_init -exit flow/congestion_image.tcl > $(FLOW_DIR)/congestion_image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/congestion_image.log; exit 1; }
 
 congestion-picture: $(FLOW_DIR)/8_grt_congestion.png

@@ -221,6 +221,10 @@ if {$step eq "corner"} {
   }
   timing_summary "$corner, func"
   write_timing_model -library_name ${top}_$corner -cell_name $top $out_dir/${top}_$corner.lib
+
+  # Leakage at this corner, for the chip's power budget. The dynamic power of
+  # the workload comes from sign-off, so the rest of this report is not used.
+  report_power > $out_dir/${top}_${corner}_power.rpt
   exit
 }
 
