@@ -370,3 +370,61 @@ requirements and that section. Its findings are entries 20 to 22.
        fast-corner hold figures through the macros as resting on the -55 C
        model.
      - Not covered by a run: the kit has no -40 C view of the macros.
+
+Release 1.0 review
+------------------
+
+A review of release 1.0 (commit 02d9cfb) found the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The README called release 1.0 tagged, but a fresh clone of the
+       repository shows no tag.
+     - minor
+     - The README gives a release table with each release's commit, verdicts
+       and main figures, and claims no tag.
+     - Not a run: the table names 02d9cfb for release 1.0.
+   * - 31
+     - Global route passed with 186 tracks over the adjusted capacity because
+       its stage limit had been raised from 100 to 250. Of those tracks, 154
+       were in the outer margins beside the macro columns.
+     - major
+     - Every overflowing edge was vertical beside the two accumulator macros.
+       Each 60 um margin carried about 250 lane nets past that row and lost
+       half its tracks to the via stacks of the rows left in it. The margins
+       are now 90 um wide, their blockage reaches one halo past each macro,
+       and the rows inside it are removed. The stage limit is back down to
+       10 tracks.
+     - The global-route stage of every layout run: 2 tracks on the 1.0
+       netlist, 4 on the gated one. ``make congestion-picture`` draws the
+       congestion map.
+   * - 32
+     - The hand-off note gave chip integration no power figure.
+     - minor
+     - The hand-off note gives the power of both databases by kind on the
+       workload at the typical corner, from sign-off, and the leakage at each
+       corner.
+     - ``make handoff`` (leakage) and the whole sign-off runs (workload
+       power).
+   * - 33
+     - Chip-level test had no description of the scan chains.
+     - minor
+     - ``make handoff`` writes each database's scan chain description: ports,
+       length, ordered flops, lockup latches and the clock of each segment.
+     - ``make check-scan-description`` shifts a pattern through every chain
+       of the routed netlist and checks each element's place against the
+       description. A description with two flops swapped, and one with a
+       flop moved between chains, both fail it.
+   * - 34
+     - The hand-off note spoke as "we" where it should speak of the block.
+     - minor
+     - Reworded.
+     - Not a run.

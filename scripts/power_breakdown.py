@@ -445,7 +445,9 @@ def main():
         if power[name][0] != cell:
             raise Failure(f"{where(netlist_path, number)}: {name} is {cell}, and {power[name][0]} in {instances_path}")
     for name, (cell, internal, switching, leakage, total) in power.items():
-        if name not in instances and total != 0:
+        # Fill and decap cells have no signal pins, and the netlist may leave them out.
+        physical = cell in cells and not cells[cell]["pins"]
+        if name not in instances and total != 0 and not physical:
             raise Failure(f"{instances_path}: {name} draws power and is not a cell with pins in {netlist_path}")
 
     tree, sinks, other = trace_clocks(clocks, ports, instances, cells, netlist_path)
