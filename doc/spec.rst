@@ -816,6 +816,13 @@ reads 37,056 at depth 8. Depth 12 gives 37,991 cells and depth 20 gives 40,110. 
 moves about 2,200 cells, not the 1,700 the plan expected. We ship
 ``BITBUF_DEPTH = 8``, which comes nearest the planned size.
 
+The table is that of the RTL of release 1.0. With the clock gates of every
+rarely loaded bank (584 at every depth), ``make synth-depths`` at commit
+b06da44 gives 35,425, 36,319, 37,617, 38,855 and 39,819 cells at depths 8, 12,
+16, 20 and 24, and sign-off reads 35,418 at depth 8. A gated bank needs no
+multiplexer to hold its value, so the count fell by 1,638 at depth 8 although
+331 gates were added.
+
 Two parts came out larger than planned:
 
 - The lanes. The plan counted the 28 pairs of pointers and little else. Each
