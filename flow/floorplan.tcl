@@ -242,20 +242,8 @@ proc place_pin_group {names edge from to layer} {
 }
 
 # Drop bus over the west column, DS3 ports over thirds of the east column.
-proc column_span {column} {
-  global block dbu
-  set x0 {}
-  set x1 {}
-  foreach entry $column {
-    set box [[$block findInst [lindex $entry 0]] getBBox]
-    lappend x0 [expr {double([$box xMin]) / $dbu}]
-    lappend x1 [expr {double([$box xMax]) / $dbu}]
-  }
-  list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::max {*}$x1]
-}
-
-lassign [column_span $macro_west] west_x0 west_x1
-lassign [column_span $macro_east] east_x0 east_x1
+lassign $pin_span_west west_x0 west_x1
+lassign $pin_span_east east_x0 east_x1
 place_pin_group [lindex $north_groups 0] north $west_x0 $west_x1 $pin_layer_north
 set third [expr {($east_x1 - $east_x0) / 3.0}]
 foreach group [lrange $north_groups 1 3] {

@@ -72,6 +72,10 @@ set macro_east {
 set pin_layer_north Metal2
 set pin_layer_west Metal3
 set pin_pitch_max 10.0
+# The north pins keep their release 1.0 places over the macro columns as they
+# stood with 60 um outer margins, so chip integration sees the same pins.
+set pin_span_west {70.16 854.98}        ;# drop bus
+set pin_span_east {1135.62 1920.19}     ;# DS3 ports, a third each
 set north_groups {
   {drop_data[7] drop_data[6] drop_data[5] drop_data[4] drop_data[3] drop_data[2] drop_data[1] drop_data[0]
    drop_par drop_spe drop_c1j1v1 drop_valid}
