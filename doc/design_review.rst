@@ -404,7 +404,7 @@ A review of release 1.0 (commit 02d9cfb) found the items below.
        and the rows inside it are removed. The stage limit is back down to
        10 tracks.
      - The global-route stage of every layout run: 2 tracks on the 1.0
-       netlist, 4 on the gated one. ``make congestion-picture`` draws the
+       netlist, 8 on the gated one. ``make congestion-picture`` draws the
        congestion map.
    * - 32
      - The hand-off note gave chip integration no power figure.
