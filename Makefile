@@ -70,10 +70,10 @@ signoff: synth equivalence layout eco eco-synth
 	$(MAKE) own-checks
 	$(MAKE) bench-depths
 	$(MAKE) model-headroom
-	$(MAKE) check-timing-model
 	$(MAKE) check-scan-description
 	$(MAKE) power-breakdown
 	$(MAKE) power-breakdown POWER_RUN=$(ECO_DIR)/signoff
+	$(MAKE) check-timing-model
 
 signoff-frozen:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)

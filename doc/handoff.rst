@@ -96,18 +96,18 @@ The elements of a chain follow its header in shift order. The flop at position
 0 takes ``scan_in`` and the flop at position ``length - 1`` drives ``scan_out``,
 so a bit applied at ``scan_in`` reaches position p after p + 1 rising edges and
 appears at ``scan_out`` after ``length`` edges. The segment list gives each run
-of flops on one clock as clock and count (``clk:148,pclk:428,clk:639``). A
+of flops on one clock as clock and count (``clk:201,pclk:429,clk:586``). A
 lockup latch sits at every change of clock. Its clock is that of the segment
 before it, and the latch is open while that clock is low, so it takes no shift
 cycle. Instance names are those of the netlist view without the Verilog escape.
 Around the first lockup latch of chain 0 the frozen set reads::
 
-    chain 0 in scan_in[0] out scan_out[0] length 1215 lockups 2 segments clk:148,pclk:428,clk:639
-    flop 0 clk g_m12[16].u_m12.frame_count[2]$_DFFE_PP0P_
+    chain 0 in scan_in[0] out scan_out[0] length 1216 lockups 2 segments clk:201,pclk:429,clk:586
+    flop 0 clk g_m12[18].u_m12.frame_count[3]$_DFF_PP0_
     ...
-    flop 147 clk u_event_fifo.mem[0][6]$_DFFE_PP_
-    lockup 147 clk scan_lockup_0_0
-    flop 148 pclk u_regs.u_rf.read_data[32]$_DFF_P_
+    flop 200 clk u_event_fifo.u_rd_gray_sync.stage2[4]$_DFF_PP0_
+    lockup 200 clk scan_lockup_0_0
+    flop 201 pclk u_regs.event_dec$_DFF_P_
 
 ``make handoff`` traced the same chains in both sets:
 
@@ -119,15 +119,15 @@ Around the first lockup latch of chain 0 the frozen set reads::
      - Lockup latches
      - Segments
    * - 0
-     - 1,215
+     - 1,216
      - 2
-     - ``clk`` 148, ``pclk`` 428, ``clk`` 639
+     - ``clk`` 201, ``pclk`` 429, ``clk`` 586
    * - 1 to 5
-     - 1,215
+     - 1,216
      - 0
      - ``clk``
    * - 6 and 7
-     - 1,214
+     - 1,215
      - 0
      - ``clk``
 
@@ -135,7 +135,7 @@ Around the first lockup latch of chain 0 the frozen set reads::
 simulation of its netlist view. Every chain must carry a pseudo-random stream
 from ``scan_in`` to ``scan_out`` after exactly its described length, and every
 described flop and lockup latch must hold the bit of its position over the last
-16 shift cycles. Both sets pass, with all 9,720 elements in place.
+16 shift cycles. Both sets pass, with all 9,728 elements in place.
 ``make check-scan-description-fault`` must see the check fail on two edited
 descriptions of the frozen set, one with two neighbouring flops of chain 3
 traded and one with the last flop of chain 1 moved to the head of chain 2.
@@ -179,6 +179,12 @@ offset 30 um from ``VDD``. The SRAM array supply (``VDDARRAY!``) is joined to
 ``VDD`` inside the block. The top should reach the straps from TopMetal2 with
 ``add_pdn_connect``.
 
+The signal pins of release 1.1 are those of release 1.0, in place and order.
+Its ``VDD`` and ``VSS`` pins are release 1.0's full-height straps. Release 1.0
+also had seven short ``VDD`` segments on the straps at x = 17.88 and 1,958.16 um,
+over rows in the outer margins that the floorplan now removes, and three ``VSS``
+straps of release 1.1 start 0.41 um higher.
+
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so the top can
 route across the block only on TopMetal2. The signal pins carry the block's
 antenna values.
@@ -188,7 +194,8 @@ Clock latency
 
 The port delays of the constraints are counted from a register whose clock
 arrives at the mean latency of its clock (``at_mean_arrival``). The whole
-sign-off runs of commit a708629 measured these means at the slow corner:
+sign-off runs of release 1.1 (``make signoff`` at commit f34b1eb) measured
+these means at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -197,16 +204,16 @@ sign-off runs of commit a708629 measured these means at the slow corner:
      - Frozen (ns)
      - ECO (ns)
    * - ``clk``
-     - 1.809
-     - 1.898
+     - 1.844
+     - 1.952
    * - ``pclk``
-     - 1.692
-     - 1.723
+     - 1.758
+     - 1.807
 
 The models carry the block's own tree as its clock tree path. The top's tree
 must allow for this latency, so it reaches the block's clock pins that much
 earlier than its own registers. The SRAM clock pins lead the block's registers
-by design, by 0.745 to 0.838 ns at the slow corner on the frozen layout
+by design, by 0.750 to 0.868 ns at the slow corner on the frozen layout
 (``make check-macro-lead`` on the extracted routed layout).
 
 The models are written from a copy of the constraints in which ``clk`` and
@@ -215,17 +222,19 @@ driver's delay to every arc. The top must give the clock ports its own driver.
 The data inputs keep the ``sg13g2_buf_4`` driver of the constraints. Each corner
 is written in a session of its own, since with several corners loaded every
 model takes the slow clock-to-output. At the smallest slew and load, the
-fast ECO model gives 0.98 ns from ``pclk`` to ``pready`` and the slow one 2.31 ns.
+fast ECO model gives 0.99 ns from ``pclk`` to ``pready`` and the slow one 2.34 ns.
 
 The clock tree path of the models counts only when the top propagates its
 clocks. ``make check-timing-model`` puts each set's slow model in a top of its
 own, with the port budget counted from the block's mean clock arrival, and
 times every drop-bus and request input. Against the slack that the set's
-sign-off run reads on the block, the frozen model differs by -0.005 to -0.109 ns
-and the ECO model by +0.024 to -0.093 ns, within the check's 0.147 ns (2% of the
-period). The model reads less slack on all but two inputs, and most on the
-request inputs. The difference has not been traced further than the model's
-single clock tree path for all registers.
+sign-off run reads on the block, the frozen model differs by -0.190 to -0.204 ns
+and the ECO model by up to -0.206 ns in ``make signoff`` at commit f34b1eb, over
+the check's 0.147 ns (2% of the period), so the check fails. Release 1.0's
+models were within -0.109 ns. The models read less slack on every input, by
+about the same amount, so a top that meets them meets the block. The difference
+has not been traced further than the model's single clock tree path for all
+registers.
 
 Corners and SRAM models
 -----------------------
@@ -272,36 +281,93 @@ by two allowed cells and repaired timing with the unchanged cells locked.
      - Instances
      - Replaced by
    * - XOR2
-     - 678
+     - 662
      - NOR2 and A21OI
    * - XNOR2
-     - 848
+     - 796
      - NAND2 and O21AI
    * - NAND4
-     - 945
+     - 1,200
      - AND3 and NAND2
    * - NOR4
-     - 384
+     - 374
      - OR3 and NOR2
    * - AND4
-     - 160
+     - 199
      - AND3 and AND2
    * - Total
-     - 3,015
+     - 3,231
      -
 
-No delay cell was in the frozen layout, so none was replaced. The repair added 104 buffers for slew
-and load and 3 hold buffers, and sign-off counts 934 resized cells and 16,919
+No delay cell was in the frozen layout, so none was replaced. The repair added
+87 buffers for slew and load, inserted 810 and removed 175 buffers for setup,
+and added 2 hold buffers. Sign-off counts 1,004 resized cells and 19,804
 rerouted nets. Outline, pins, pin order and the clock tree are unchanged.
 
-The ECO keeps 44,076 of the frozen instances (every instance of the frozen
+The ECO keeps 43,382 of the frozen instances (every instance of the frozen
 layout but its fill cells and the 3,231 withdrawn ones). At least 90% of them must stay where they
-were placed, so at most 4,407 may move, which the ECO configuration holds as
-its goal on ``cells_moved``. The ECO moved 469, and 98.98% stayed in place.
+were placed, so at most 4,338 may move, which the ECO configuration holds as
+its goal on ``cells_moved``. The ECO moved 614, and 98.58% stayed in place.
 
-On the updated kit, sign-off reads +0.722 ns of setup slack and +0.095 ns of
-hold slack. The two abstracts are identical. The run records are
-``runs/eco_first.rst`` and ``runs/fourth_signoff.rst``.
+On the updated kit, sign-off reads +0.212 ns of setup slack and +0.065 ns of
+hold slack. The two abstracts differ only in the antenna figures of the ``scan_mode`` pin. The run records are ``runs/eco_first.rst`` and
+``runs/release_1_1.rst``.
+
+Power
+-----
+
+The block's power on the workload (the bench's ``workload`` run, all 84 DS1s
+at full STS-3 load, in ``func`` mode at the typical corner, 1.20 V and 25 C)
+comes from the whole sign-off runs of release 1.1, with the activity of a
+gate-level simulation and extracted parasitics. Glitch power is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - Frozen
+     - ECO
+   * - Registers
+     - 5.39
+     - 5.39
+   * - Clock tree and clock gates
+     - 6.66
+     - 6.95
+   * - Logic
+     - 1.55
+     - 1.79
+   * - SRAM macros
+     - 1.86
+     - 1.86
+   * - Total
+     - 15.46
+     - 16.00
+   * - Internal, switching
+     - 10.96, 4.48
+     - 10.99, 4.99
+
+Leakage is small at every corner. ``make handoff`` reports it for each corner
+from the views' own session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leakage (mW)
+     - Frozen
+     - ECO
+   * - slow, 1.08 V, 125 C
+     - 0.058
+     - 0.060
+   * - typical, 1.20 V, 25 C
+     - 0.013
+     - 0.013
+   * - fast, 1.32 V, -40 C
+     - 0.028
+     - 0.029
+
+The chip budgets 30.0 mW for the slice on this workload. Both supplies enter
+on the TopMetal1 pins, and sign-off reads a static drop of 0.035% (frozen) and
+0.038% (ECO) at this power.
 
 Caveats
 -------
@@ -310,5 +376,5 @@ Caveats
   ``-to``, so the models can be tighter than the block.
 - The models cover func mode only. Shift is timed at the top from the netlist,
   SPEF and ``m13_slice_shift.sdc``.
-- The views were written from the layouts of commit a708629, whose whole
-  sign-off runs are recorded in ``runs/fourth_signoff.rst``.
+- The views were written by ``make signoff`` from a clean checkout of commit
+  f34b1eb, whose whole sign-off runs are recorded in ``runs/release_1_1.rst``.

@@ -30,5 +30,8 @@ signoff_eco_fifth,eco,0.722,0.00,0.095,,0,1000620,a708629,"whole ECO sign-off wi
 release_clean,9_route,0.767,0.00,0.091,186,0,978319,cd4e750,"make signoff from a clean checkout, 79 min: SIGNOFF PASS for both layouts, record 18 of 18 each, routed DEFs identical to a708629"
 release_bars,eco,0.722,0.00,0.095,,0,1000620,cd4e750,"signoff run --release: SIGNOFF PASS m13_slice (30) and m13_slice_eco (31)"
 power_trial,9_route,0.235,0.00,0.086,489,0,,,"trial layout of the gated RTL before its last two gates (uncommitted, ahead of d6fde04) with the rebuilt tree, 60 um margins: power 16.3 mW (signoff --only power); global route 489 tracks over, limit lifted for the trial"
-release_1_1_frozen,9_route,0.223,0.00,0.096,4,0,980502,299040f,"make signoff --record from a clean checkout: SIGNOFF PASS, 29 checks; power 16.0 mW; mutants 26/30 and 19/20"
-release_1_1_eco,eco,0.704,0.00,0.078,,0,1002710,299040f,"make signoff --record from a clean checkout: SIGNOFF PASS, 30 checks; power 16.5 mW; 3,231 withdrawn cells replaced, 614 of 44,076 kept cells moved"
+first_1_1_frozen,9_route,0.223,0.00,0.096,4,0,980502,299040f,"make signoff --record from a clean checkout: SIGNOFF PASS, 29 checks; power 16.0 mW; north pins found 30 um off their release 1.0 places, so rerun at f34b1eb"
+first_1_1_eco,eco,0.704,0.00,0.078,,0,1002710,299040f,"make signoff --record from a clean checkout: SIGNOFF PASS, 30 checks; power 16.5 mW; 3,231 withdrawn cells replaced, 614 of 44,076 kept cells moved"
+release_1_1_frozen,9_route,0.155,0.00,0.079,8,0,964882,f34b1eb,"make signoff --record from a clean checkout, 106 min: SIGNOFF PASS, 29 checks; power 15.5 mW; mutants 26/30 and 19/20; timing model check fails (-0.204 ns against 0.147)"
+release_1_1_eco,eco,0.212,0.00,0.065,,0,989686,f34b1eb,"make signoff --record from a clean checkout: SIGNOFF PASS, 30 checks; power 16.0 mW; 3,231 withdrawn cells replaced, 614 of 43,382 kept cells moved"
+release_1_1_bars,eco,0.212,0.00,0.065,,0,989686,fdb7418,"signoff run --release on the databases of f34b1eb: SIGNOFF PASS m13_slice (30) and m13_slice_eco (31), record 18 of 18 each"
