@@ -77,20 +77,29 @@ model_check = @test -f $(2) || { echo 'FAIL timing model: no sign-off timing rep
 	grep -E '^(PASS|FAIL)' $(HANDOFF_DIR)/$(1)/model_check.log; test $$status -eq 0
 
 SIGNOFF_TIMING_TSV = timing/func/slow_1p08V_125C/sta.tsv
+MODEL_CHECK_FROZEN_TSV ?= $(SIGNOFF_OUT)/$(DESIGN_TOP)/$(SIGNOFF_TIMING_TSV)
+MODEL_CHECK_ECO_TSV ?= $(ECO_DIR)/signoff/$(SIGNOFF_TIMING_TSV)
 
 check-timing-model: handoff
-	$(call model_check,frozen,$(SIGNOFF_OUT)/$(DESIGN_TOP)/$(SIGNOFF_TIMING_TSV),)
-	$(call model_check,eco,$(ECO_DIR)/signoff/$(SIGNOFF_TIMING_TSV),CHECK_CELL_LIB=$(ECO_KIT)/sg13g2_stdcell_slow_1p08V_125C.lib)
+	$(call model_check,frozen,$(MODEL_CHECK_FROZEN_TSV),)
+	$(call model_check,eco,$(MODEL_CHECK_ECO_TSV),CHECK_CELL_LIB=$(ECO_KIT)/sg13g2_stdcell_slow_1p08V_125C.lib)
 
-# The fast model judged against the slow sign-off figures must fail.
+# The fast model, and the slow one with its clock 0.20 ns early, judged against the slow sign-off
+# figures must fail.
 check-timing-model-fault: handoff-frozen
-	@test -f $(SIGNOFF_OUT)/$(DESIGN_TOP)/$(SIGNOFF_TIMING_TSV) || { echo 'FAIL timing model: no sign-off timing report'; exit 1; }
-	@if CHECK_LIB=$(HANDOFF_DIR)/frozen/$(DESIGN_TOP)_fast.lib CHECK_NETLIST=$(HANDOFF_DIR)/frozen/$(DESIGN_TOP).v \
-	  CHECK_BLOCK_TSV=$(SIGNOFF_OUT)/$(DESIGN_TOP)/$(SIGNOFF_TIMING_TSV) CHECK_OUT=$(HANDOFF_DIR)/model_check_fault \
-	  CHECK_TOLERANCE=$(MODEL_CHECK_TOLERANCE) CHECK_PERIOD=7.348 CHECK_INPUT_DELAY=3.0 \
-	  sta -no_init -exit scripts/handoff_model_check.tcl > $(HANDOFF_DIR)/model_check_fault.log 2>&1; then \
-	  echo "FAIL timing model fault: the fast model passed against slow figures"; exit 1; fi
-	@grep '^FAIL' $(HANDOFF_DIR)/model_check_fault.log
+	@test -f $(MODEL_CHECK_FROZEN_TSV) || { echo 'FAIL timing model: no sign-off timing report'; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/model_check_fault
+	$(TCLSH) tests/cases/timing_model_early_clock.tcl $(HANDOFF_DIR)/frozen/$(DESIGN_TOP)_slow.lib \
+	  $(HANDOFF_DIR)/model_check_fault/early_clock.lib
+	@for model in $(HANDOFF_DIR)/frozen/$(DESIGN_TOP)_fast.lib $(HANDOFF_DIR)/model_check_fault/early_clock.lib; do \
+	  log=$(HANDOFF_DIR)/model_check_fault/$$(basename $$model .lib).log; \
+	  if CHECK_LIB=$$model CHECK_NETLIST=$(HANDOFF_DIR)/frozen/$(DESIGN_TOP).v \
+	    CHECK_BLOCK_TSV=$(MODEL_CHECK_FROZEN_TSV) CHECK_OUT=$(HANDOFF_DIR)/model_check_fault \
+	    CHECK_TOLERANCE=$(MODEL_CHECK_TOLERANCE) CHECK_PERIOD=7.348 CHECK_INPUT_DELAY=3.0 \
+	    sta -no_init -exit scripts/handoff_model_check.tcl > $$log 2>&1; then \
+	    echo "FAIL timing model fault: $$(basename $$model) passed against the slow figures"; exit 1; fi; \
+	  grep '^FAIL' $$log || { cat $$log; exit 1; }; \
+	done
 
 .PHONY: check-timing-model check-timing-model-fault
 

@@ -23,15 +23,26 @@ foreach path [list $model_lib $::env(CHECK_NETLIST) $block_tsv] {
 file mkdir $out_dir
 
 # BLOCK FIGURES
-# The sign-off run's own worst setup slack from each drop-bus and request input, and its mean clock
-# arrival at the registers, which the port delays count from.
+# The sign-off run's own worst setup slack from each drop-bus and request input, its mean clock
+# arrival at the registers, which the port delays count from, and the cell that drives each port.
 set block_slack [dict create]
 set latency ""
+set drivers [dict create]
 set handle [open $block_tsv]
 foreach line [split [read $handle] \n] {
   set fields [split $line \t]
   if {[lindex $fields 0] eq "reference" && [lindex $fields 1] eq "clk"} {
     set latency [lindex $fields end]
+  }
+  if {[lrange $fields 0 1] eq {sdc set_driving_cell}} {
+    set options [dict create]
+    foreach {option value} [lrange $fields 2 end-1] {
+      dict set options $option $value
+    }
+    if {![regexp {^ports:(.+)$} [lindex $fields end] - port] || ![dict exists $options -lib_cell]} {
+      fail "unreadable driving cell line in [file tail $block_tsv]: [join $fields { }]"
+    }
+    dict set drivers $port [dict filter $options key -lib_cell -pin]
   }
   if {[lrange $fields 0 2] ne {slack max setup}} continue
   set start [lindex $fields 6]
@@ -76,13 +87,25 @@ read_liberty $model_lib
 read_verilog $out_dir/model_top.v
 link_design model_top
 
-# The model carries the block's own tree as the clock tree path of its clock pin, which counts only
-# with a propagated clock. The input budget counts from a register at the block's mean clock arrival.
+# CLOCK AND PORT BUDGETS
+# The model's setup arcs hold the block's tree from its clock pin, and the timer adds nothing for the
+# clock tree path arcs. Sign-off's mean arrival counts from the input of the cell that the constraints
+# put on clk, whose delay and slew move every register by about 0.16 ns at the slow corner. The top
+# therefore drives clk and the inputs with the cells of the sign-off run, so the budget and the
+# model's clock start from the same point.
 create_clock -name clk -period $::env(CHECK_PERIOD) [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_propagated_clock [get_clocks clk]
+foreach port [get_ports {clk drop_* ds3_*_req}] {
+  set name [get_full_name $port]
+  if {![dict exists $drivers $name]} {
+    fail "no driving cell of $name in [file tail $block_tsv]"
+  }
+  if {[catch {set_driving_cell {*}[dict get $drivers $name] $port} message]} {
+    fail "driving cell of $name: $message"
+  }
+}
 set inputs [get_ports {drop_* ds3_*_req}]
-set_driving_cell -lib_cell sg13g2_buf_4 $inputs
 set_input_delay -clock clk -max [expr {$::env(CHECK_INPUT_DELAY) + $latency}] $inputs
 
 # COMPARISON
