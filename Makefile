@@ -87,7 +87,7 @@ picture: $(LAYOUT_PICTURE)
 
 # CONTINUOUS INTEGRATION
 # Function, bench, mutants and coverage on the RTL at the shipped bit-buffer depth, the bench at depths 16 and 24,
-# the flow through placement with its floorplan and scan check, the
+# the fault cases that need no layout, the flow through placement with its floorplan and scan check, the
 # early sign-off check of the constraints on the placed layout, the equivalence of the placed netlist, and the reset
 # domains of the synthesized and placed netlists.
 SIGNOFF_OUT := build/signoff
@@ -97,6 +97,7 @@ CI_CORES ?= 8
 ci:
 	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) bench-depths BENCH_DEPTHS="16 24"
+	$(MAKE) channel-report-fault
 	$(MAKE) flow
 	$(MAKE) equivalence
 	$(MAKE) check-reset-domains

@@ -58,18 +58,47 @@ while {[gets $segments line] >= 0} {
 close $segments
 
 # Overflow markers of the congestion report, by the region their centre is in.
-# The router writes no report when no gcell edge overflows.
+# The router writes no report when no gcell edge overflows. Every line must
+# belong to an entry of four (type, nets, comment with the overflow, box),
+# and a line of any other form stops the stage, since a skipped entry would
+# hide its overflow from the limit.
 set overflow 0
 set region_overflow [dict create]
-if {[file exists $build_dir/grt_congestion.rpt]} {
-  set text [read [open $build_dir/grt_congestion.rpt]]
-  set markers [regexp -all -inline \
-    {congestion:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text]
-  set entries [regexp -all {violation type:} $text]
-  if {$entries != [llength $markers] / 6} {
-    error "read [expr {[llength $markers] / 6}] of $entries entries of $build_dir/grt_congestion.rpt"
+set congestion_file $build_dir/grt_congestion.rpt
+set markers {}
+if {[file exists $congestion_file]} {
+  set stream [open $congestion_file]
+  set number 0
+  set entry {}
+  while {true} {
+    set more [expr {[gets $stream line] >= 0}]
+    incr number
+    if {!$more || [regexp {^violation type: \S} $line]} {
+      if {[llength $entry]} {
+        if {![dict exists $entry tracks] || ![dict exists $entry box]} {
+          error "entry at line [dict get $entry line] of $congestion_file has no overflow or no box"
+        }
+        lappend markers [dict get $entry tracks] {*}[dict get $entry box]
+      }
+      if {!$more} break
+      set entry [dict create line $number]
+    } elseif {[string trim $line] eq ""} {
+      continue
+    } elseif {![llength $entry]} {
+      error "unreadable line $number of $congestion_file, outside an entry: $line"
+    } elseif {[regexp {^\s+srcs:} $line]} {
+      continue
+    } elseif {[regexp {^\s+comment: .*\mcongestion:(\d+)\s*$} $line -> tracks]} {
+      dict set entry tracks $tracks
+    } elseif {[regexp {^\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer \S+\s*$} $line \
+        -> x0 y0 x1 y1]} {
+      dict set entry box [list $x0 $y0 $x1 $y1]
+    } else {
+      error "unreadable line $number of $congestion_file: $line"
+    }
   }
-  foreach {match tracks x0 y0 x1 y1} $markers {
+  close $stream
+  foreach {tracks x0 y0 x1 y1} $markers {
     incr overflow $tracks
     set x [expr {($x0 + $x1) / 2 * $dbu}]
     set y [expr {($y0 + $y1) / 2 * $dbu}]

@@ -89,9 +89,22 @@ check-floorplan-fault:
 	@grep '^FAIL' $(FLOW_DIR)/check_fault.log
 	@echo "the faulty floorplan failed, as it must"
 
+# A congestion report with an entry cut short must stop the channel report,
+# which runs here on a block of the macros and track grids alone.
+channel-report-fault:
+	rm -rf $(FLOW_DIR)/fault_channels
+	mkdir -p $(FLOW_DIR)/fault_channels
+	cp tests/cases/grt_congestion_unreadable.rpt $(FLOW_DIR)/fault_channels/grt_congestion.rpt
+	touch $(FLOW_DIR)/fault_channels/grt_segments.txt
+	if FLOW_BUILD=$(FLOW_DIR)/fault_channels $(OPENROAD) -no_init -exit tests/cases/channel_report_block.tcl \
+	   > $(FLOW_DIR)/fault_channels/channel_report.log 2>&1; then \
+	  cat $(FLOW_DIR)/fault_channels/channel_report.log; echo "an unreadable congestion entry passed"; exit 1; fi
+	grep 'unreadable line 8 ' $(FLOW_DIR)/fault_channels/channel_report.log
+	@echo "the channel report stopped, as it must"
+
 # A constraint that matches nothing must stop the floorplan, and a macro
 # supply pin left off its net must stop the power grid.
-flow-faults: check-floorplan-fault $(SYNTH_NETLIST)
+flow-faults: check-floorplan-fault channel-report-fault $(SYNTH_NETLIST)
 	rm -rf $(FLOW_DIR)/fault_sdc $(FLOW_DIR)/fault_supply
 	mkdir -p $(FLOW_DIR)/fault_sdc $(FLOW_DIR)/fault_supply
 	if $(FLOW_ENV) FLOW_BUILD=$(FLOW_DIR)/fault_sdc FLOW_SDC=tests/cases/unmatched_constraint.sdc \
@@ -151,4 +164,5 @@ FLOW_TARGETS := flow
 FLOW_NETLISTS := 6_resize
 EARLY_INPUT := $(FLOW_DIR)/6_resize.def
 
-.PHONY: floorplan place resize cts grt route layout flow-check flow-image flow-modes flow check-floorplan-fault flow-faults congestion-picture
+.PHONY: floorplan place resize cts grt route layout flow-check flow-image flow-modes flow check-floorplan-fault flow-faults congestion-picture \
+        channel-report-fault
