@@ -97,7 +97,7 @@ CI_CORES ?= 8
 ci:
 	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) bench-depths BENCH_DEPTHS="16 24"
-	$(MAKE) channel-report-fault
+	$(MAKE) channel-report-fault check-spares-fault
 	$(MAKE) flow
 	$(MAKE) equivalence
 	$(MAKE) check-reset-domains

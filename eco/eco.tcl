@@ -99,14 +99,14 @@ dict for {cell count} $replaced {
 
 # LEGALIZE NEW CELLS
 # Every frozen cell whose size is unchanged is locked, so that only new and
-# resized cells move.
+# resized cells move. Macros and spare cells stay fixed throughout.
 proc lock_frozen {status} {
   global block frozen
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $frozen $name]} continue
     if {[lindex [dict get $frozen $name] 0] ne [$inst getMaster]} continue
-    if {[$inst getPlacementStatus] in {FIRM LOCKED PLACED}} {
+    if {[$inst getPlacementStatus] in {LOCKED PLACED}} {
       $inst setPlacementStatus $status
     }
   }
@@ -180,6 +180,22 @@ write_def $build_dir/eco.def
 write_verilog $build_dir/eco.v
 
 # ECO CHECKS
+# Spare cells must come through the kit update as they were built.
+set spares_frozen [llength [lsearch -all -glob [dict keys $frozen] spare_*]]
+set spares_kept 0
+set spares_changed 0
+foreach name [dict keys $frozen] {
+  if {![string match spare_* $name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  incr spares_kept
+  lassign [dict get $frozen $name] master x y orient
+  if {$master ne [$inst getMaster] || [list $x $y] ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr spares_changed
+  }
+}
+set spares_now [llength [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? 1 : [continue]}}]]
+
 set banned 0
 set kept 0
 set moved 0
@@ -203,6 +219,8 @@ set report [open $build_dir/eco_checks.rpt w]
 puts $report [format "withdrawn cells left %d" $banned]
 puts $report [format "frozen cells kept %d, moved %d, unmoved %.2f%% (at least 90%%)" $kept $moved [expr {100 * $unmoved}]]
 puts $report [format "router violations %d" $violations]
+puts $report [format "spare cells before %d, after %d, kept %d, replaced or moved %d" \
+  $spares_frozen $spares_now $spares_kept $spares_changed]
 close $report
 puts [read [open $build_dir/eco_checks.rpt]]
 
@@ -213,6 +231,9 @@ read_spef $build_dir/eco.spef
 timing_summary "ECO, extracted"
 report_design_area
 
+if {$spares_changed > 0 || $spares_kept != $spares_frozen || $spares_now != $spares_frozen} {
+  error "the ECO keeps $spares_kept of $spares_frozen spare cells in place, with $spares_now spares now"
+}
 if {$banned > 0 || $unmoved < 0.9 || $violations > 0} {
   error "the ECO leaves $banned withdrawn cells, [format %.1f [expr {100 * $unmoved}]]% of frozen cells unmoved and $violations router violations"
 }

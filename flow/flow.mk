@@ -132,6 +132,17 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
 	  $(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/image_$*.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/image_$*.log; exit 1; }
 
+# SPARE CELL PICTURE
+# The GUI drops the exit status, so the run is judged by its picture.
+$(FLOW_DIR)/%_spares.png: $(FLOW_DIR)/%.def flow/spare_image.tcl
+	rm -f $@
+	FLOW_BUILD=$(FLOW_DIR) FLOW_IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -exit flow/spare_image.tcl > $(FLOW_DIR)/spare_image_$*.log 2>&1; \
+	  test -s $@ || { tail -20 $(FLOW_DIR)/spare_image_$*.log; exit 1; }
+	@grep 'spare cells highlighted' $(FLOW_DIR)/spare_image_$*.log
+
+spare-picture: $(FLOW_DIR)/9_route_spares.png
+
 # CONGESTION PICTURE
 # A global route of the global-route stage's DEF in OpenROAD, drawn as its congestion heat map, with the
 # gcells over capacity in the flow's own route as markers.
@@ -165,4 +176,4 @@ FLOW_NETLISTS := 6_resize
 EARLY_INPUT := $(FLOW_DIR)/6_resize.def
 
 .PHONY: floorplan place resize cts grt route layout flow-check flow-image flow-modes flow check-floorplan-fault flow-faults congestion-picture \
-        channel-report-fault
+        channel-report-fault spare-picture

@@ -64,6 +64,21 @@ $(eval $(call handoff_views,eco,$(ECO_DIR)/eco.db,$(ECO_DIR)/eco.v,$(ECO_DIR)/ec
 
 handoff: handoff-frozen handoff-eco
 
+# SPARE CELLS
+# Every spare of each set with its place, for metal-only changes on that database.
+SPARE_LIST_DB_frozen = $(FLOW_DIR)/9_route.db
+SPARE_LIST_DB_eco = $(ECO_DIR)/eco.db
+
+$(HANDOFF_DIR)/%/$(DESIGN_TOP)_spares.csv: $(HANDOFF_DIR)/%/inputs.sha256 flow/spare_list.tcl
+	@HANDOFF_DB=$(SPARE_LIST_DB_$*) SPARE_LIST=$@ $(call layout_run,flow/spare_list.tcl,$(HANDOFF_DIR)/$*/spares.log) \
+	  || { rm -f $@; tail -20 $(HANDOFF_DIR)/$*/spares.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/$*/spares.log
+
+handoff-spares: $(foreach set,frozen eco,$(HANDOFF_DIR)/$(set)/$(DESIGN_TOP)_spares.csv)
+handoff: handoff-spares
+
+.PHONY: handoff-spares
+
 # TIMING MODEL CHECK
 # The slow model of each set, at a top of its own, must time every drop-bus and request input within
 # 2% of the period (a slack's tolerance in the sign-off record) of the slack that the set's sign-off

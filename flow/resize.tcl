@@ -23,6 +23,8 @@ check_placement -verbose
 estimate_parasitics -placement
 timing_summary "after repair_timing"
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # REPORTS
 report_design_area
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \

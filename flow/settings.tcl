@@ -130,6 +130,31 @@ set setup_margin 0.0
 set max_utilization 80
 set report_slack 1.5                    ;# endpoints under this slack go into the unit report
 
+# SPARE CELLS
+# Groups on a lattice over the row area carry what a metal-only change of a
+# few dozen gates needs, in kinds that the kit update keeps. On the updated
+# kit an XOR is four NAND2 or an AND-OR-invert with two inverters, which sets
+# the NAND2 and AOI shares for the parity and FEAC logic.
+set spare_kinds {
+  {inv   sg13g2_inv_2     2}
+  {nand2 sg13g2_nand2_2   4}
+  {nor2  sg13g2_nor2_2    2}
+  {and2  sg13g2_and2_2    1}
+  {or2   sg13g2_or2_2     1}
+  {aoi   sg13g2_a22oi_1   2}
+  {oai   sg13g2_o21ai_1   1}
+  {mux2  sg13g2_mux2_2    1}
+  {buf   sg13g2_buf_4     1}
+  {flop  sg13g2_sdfrbpq_1 1}
+}
+set spare_tie_cell {sg13g2_tielo L_LO}
+set spare_tie_fanout 8                  ;# the kit's fanout limit
+set spare_max_distance 150.0            ;# um, Manhattan, from any site to every kind
+set spare_area_share 0.02               ;# of the standard-cell area, a target that the distance overrides
+set spare_lattice_pitch 130.0           ;# um, the farthest a site lies from a lattice point
+set spare_group_width 25.0              ;# um, three rows
+set spare_sample_step 5.0               ;# um
+
 # CLOCK TREE
 set clock_ports {clk pclk}
 # Leaves drive as many sinks as the kit's fanout limit allows, which sign-off

@@ -56,9 +56,14 @@ if {$core_width < $core_height || abs($core_width / $core_height - $core_aspect)
 set macros {}
 set cells {}
 set used 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set used [expr {$used + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] ne "CORE_SPACER"} {
@@ -66,7 +71,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$used / $core_area}]
-puts [format "core %.1f x %.1f um, utilization %.1f%%" $core_width $core_height [expr {100 * $utilization}]]
+puts [format "core %.1f x %.1f um, utilization %.1f%% with spare cells, %.1f%% without" $core_width $core_height \
+  [expr {100 * $utilization}] [expr {100 * ($used - $spare_area) / $core_area}]]
 # The outline was sized at the starting utilization, so a netlist that fills the frozen core beyond
 # it needs the outline opened again.
 if {$stage eq "floorplan" && $utilization > $core_utilization + 0.005} {
@@ -228,11 +234,30 @@ proc next_link {net port} {
   return [list open ""]
 }
 
+# A spare flop has its clock tied off and belongs to no chain.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {$stage eq "placed"} {
   set scan_flops 0
+  set spare_flops 0
   foreach inst $cells {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-      incr scan_flops
+      if {[tied_clock $inst]} {
+        incr spare_flops
+      } else {
+        incr scan_flops
+      }
     }
   }
   set lengths {}
@@ -258,7 +283,7 @@ if {$stage eq "placed"} {
   }
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
-  puts "scan chain lengths: $lengths"
+  puts "scan chain lengths: $lengths, spare flops off the chains: $spare_flops"
   if {$longest - $shortest > 1} {
     fault "chain lengths differ by [expr {$longest - $shortest}] flops"
   }

@@ -84,6 +84,27 @@ check-layout-faults:
 	  CHECK_SDC=tests/cases/clock_no_tree.sdc CHECK_SETTINGS=tests/cases/macro_lead_balanced_settings.tcl \
 	  CHECK_REPORT=$(OWN_DIR)/faults/macro_lead_balanced.rpt $(OWN_OPENROAD) -no_init -exit scripts/macro_clock_lead.tcl)
 
+# SPARE CELLS
+# The frozen routed layout and the ECO layout, each with its spare groups.
+SPARE_DEFS = $(FLOW_DIR)/9_route.def $(ECO_DIR)/eco.def
+
+check-spares:
+	@for def in $(SPARE_DEFS); do \
+	  test -f $$def || { echo "FAIL spare cells: no layout $$def"; exit 1; }; done
+	$(call layout_check,spare_report,$(FLOW_DIR)/9_route.def,)
+	$(call layout_check,spare_report,$(ECO_DIR)/eco.def,)
+
+# One group in a narrow block, with a fault of every class, must fail in each class.
+SPARE_FAULT_CLASSES := name master fixed tie input clock scan output distance
+
+check-spares-fault:
+	@mkdir -p $(OWN_DIR)/faults
+	$(call must_fail,spare_faults,CHECK_DEF=tests/cases/spare_faults.def CHECK_REPORT=$(OWN_DIR)/faults/spare_faults.rpt \
+	  $(OWN_OPENROAD) -no_init -exit scripts/spare_report.tcl)
+	@for class in $(SPARE_FAULT_CLASSES); do \
+	  grep -q -E "^FAIL spare cells: [0-9]+ faults in .*[(, ]$$class [0-9]+" $(OWN_DIR)/faults/spare_faults.log \
+	    || { echo "FAIL spare_faults: no fault of class $$class reported"; exit 1; }; done
+
 # RESET DOMAINS
 # On the synthesized netlist and on the last one of the layout flow.
 check-reset-domains:
@@ -121,10 +142,11 @@ power-breakdown-fault:
 
 # ALL
 own-checks: check-scan-shift check-reset-x check-reset-x-netlist check-hold-buffers check-clock-latency \
-            check-macro-lead check-reset-domains
+            check-macro-lead check-reset-domains check-spares
 own-check-faults: check-scan-shift-faults check-reset-x-faults check-layout-faults check-reset-domains-faults \
-  model-headroom-fault power-breakdown-fault
+  model-headroom-fault power-breakdown-fault check-spares-fault
 
 .PHONY: check-scan-shift check-scan-shift-faults check-reset-x check-reset-x-netlist check-reset-x-faults \
         check-hold-buffers check-clock-latency check-macro-lead check-layout-faults check-reset-domains \
-        check-reset-domains-faults power-breakdown power-breakdown-fault own-checks own-check-faults
+        check-reset-domains-faults check-spares check-spares-fault power-breakdown power-breakdown-fault \
+        own-checks own-check-faults
