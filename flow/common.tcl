@@ -78,8 +78,36 @@ proc open_stage {name {corners slow} {modes {}}} {
     read_constraints
   }
   source $layer_rc_script
+  scale_estimates $corners $modes
   set_dont_use $dont_use_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Sign-off times each corner at a multiple of the extracted capacitance, so
+# the wire estimates of each scene are scaled alike. A session with one
+# corner and no modes has a single scene, which takes that corner's values.
+proc scale_estimates {corners modes} {
+  global layer_rc_script corner_cap_scale
+  set handle [open $layer_rc_script]
+  set lines [split [read $handle] \n]
+  close $handle
+  set targets {}
+  if {[llength $modes]} {
+    foreach mode $modes {
+      foreach corner $corners {
+        lappend targets [list -corner ${mode}_$corner] [dict get $corner_cap_scale $corner]
+      }
+    }
+  } elseif {[llength $corners] == 1} {
+    lappend targets {} [dict get $corner_cap_scale $corners]
+  }
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*-capacitance.*)$} $line -> command options]} continue
+    set index [expr {[lsearch -exact $options -capacitance] + 1}]
+    foreach {target factor} $targets {
+      $command {*}[lreplace $options $index $index [expr {[lindex $options $index] * $factor}]] {*}$target
+    }
+  }
 }
 
 # Scenes of the session, for reports.

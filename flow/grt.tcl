@@ -22,18 +22,24 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas
 
 # TIMING ON GLOBAL ROUTES
+# The reroute after a repair can lengthen nets that the repair did not touch,
+# so repair runs again on the new routes while the slow corner is short of
+# half its margin.
 estimate_parasitics -global_routing
 timing_summary "global route"
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-detailed_placement
-check_placement -verbose
-file delete $build_dir/grt_congestion.rpt
-global_route -end_incremental
-estimate_parasitics -global_routing
-timing_summary "global route, after repair"
+for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $max_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  detailed_placement
+  check_placement -verbose
+  file delete $build_dir/grt_congestion.rpt
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  timing_summary "global route, after repair round $round"
+  if {[sta::worst_slack -max] >= $grt_setup_margin / 2} break
+}
 
 # REPORTS
 write_global_route_segments $build_dir/grt_segments.txt

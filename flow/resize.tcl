@@ -1,6 +1,84 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage 5_stitch
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK GATE CLONES
+# A gate that feeds a widely spread bank sits early in the tree, with several
+# levels of buffers below it, and its gating check loses that depth from the
+# enable's cycle. Each gate is cloned so that one gate feeds at most one leaf
+# cluster of nearby registers, and every copy is placed at the centre of its
+# own registers. Clones share the enable and test enable of the gate.
+proc split_sinks {sinks limit reach} {
+  set count [llength $sinks]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $limit && $width + $height <= $reach} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set clusters [expr {max(2, ($count + $limit - 1) / $limit)}]
+  set first [expr {$count * ($clusters / 2) / $clusters}]
+  concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit $reach] \
+    [split_sinks [lrange $sorted $first end] $limit $reach]
+}
+
+proc centre {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
+set gate_master [$db findMaster $clock_gate_cell]
+set gates [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $gate_master ? $inst : [continue]}}]
+set clones 0
+foreach gate $gates {
+  set output [$gate findITerm $clock_gate_output]
+  set gated [$output getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {![llength $sinks]} continue
+  set index 0
+  foreach cluster [split_sinks $sinks $clock_gate_fanout [expr {int($clock_gate_reach * $dbu)}]] {
+    lassign [centre $cluster] x y
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+      $net setSigType [$gated getSigType]
+      [$copy findITerm $clock_gate_output] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "[llength $gates] clock gates, $clones clones, each with at most $clock_gate_fanout registers within $clock_gate_reach um"
+detailed_placement
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that its load and drive

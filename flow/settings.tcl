@@ -126,7 +126,14 @@ set scan_join_reach 100.0               ;# main flops this near the other clock'
 set scan_sync_first {stage1}            ;# first flop of sync_2ff and reset_sync
 
 # REPAIR
-set setup_margin 0.0
+# Sign-off times the slow corner at 1.12 and the fast at 0.88 times the
+# extracted capacitance, and the estimates are scaled to match.
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+set setup_margin 0.3
+# The global route estimate reads some long nets lighter than extraction
+# does, so repair there keeps more in hand than the target.
+set grt_setup_margin 0.6
+set grt_repair_rounds 3
 set max_utilization 80
 set report_slack 1.5                    ;# endpoints under this slack go into the unit report
 
@@ -165,6 +172,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter 200.0
 set cts_max_slew 0.16                   ;# ns at the slow corner
 set cts_max_skew 0.15
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_output GCLK
+set clock_gate_fanout 8                 ;# registers a gate, one leaf cluster
+set clock_gate_reach 200.0              ;# um, width plus height of a gate's registers, one leaf cluster
 set timing_modes {func shift}           ;# timed together from the tree on
 set clock_balance_port pclk
 set clock_balance_reference clk
