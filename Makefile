@@ -78,12 +78,15 @@ signoff: synth equivalence layout eco eco-synth
 signoff-frozen:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
 
-# README PICTURE
-# doc/layout.png is generated here, as a reduced copy of the flow's picture of its last stage.
+# README PICTURES
+# doc/layout.png and doc/spares.png are generated here, as reduced copies of the flow's pictures of its
+# last stage, the second with the spare cells marked.
 LAYOUT_PICTURE ?= $(FLOW_DIR)/9_route.png
+SPARE_PICTURE ?= $(FLOW_DIR)/9_route_spares.png
 
-picture: $(LAYOUT_PICTURE)
+picture: $(LAYOUT_PICTURE) $(SPARE_PICTURE)
 	convert $(LAYOUT_PICTURE) -resize 640x -strip -colors 32 PNG8:doc/layout.png
+	convert $(SPARE_PICTURE) -resize 640x -strip -colors 32 PNG8:doc/spares.png
 
 # CONTINUOUS INTEGRATION
 # Function, bench, mutants and coverage on the RTL at the shipped bit-buffer depth, the bench at depths 16 and 24,

@@ -87,6 +87,8 @@ check-floorplan-fault:
 	   $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_fault.log 2>&1; then \
 	  cat $(FLOW_DIR)/check_fault.log; echo "the faulty floorplan passed"; exit 1; fi
 	@grep '^FAIL' $(FLOW_DIR)/check_fault.log
+	@grep -q 'clock tied off but is no spare cell' $(FLOW_DIR)/check_fault.log
+	@grep -q 'has a clock that is not tied off' $(FLOW_DIR)/check_fault.log
 	@echo "the faulty floorplan failed, as it must"
 
 # A congestion report with an entry cut short must stop the channel report,

@@ -73,6 +73,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {$used / $core_area}]
 puts [format "core %.1f x %.1f um, utilization %.1f%% with spare cells, %.1f%% without" $core_width $core_height \
   [expr {100 * $utilization}] [expr {100 * ($used - $spare_area) / $core_area}]]
+puts [format "spare cells %.0f um2, %.2f%% of the core" $spare_area [expr {100 * $spare_area / $core_area}]]
 # The outline was sized at the starting utilization, so a netlist that fills the frozen core beyond
 # it needs the outline opened again.
 if {$stage eq "floorplan" && $utilization > $core_utilization + 0.005} {
@@ -253,9 +254,16 @@ if {$stage eq "placed"} {
   set spare_flops 0
   foreach inst $cells {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      set spare [string match spare_* [$inst getName]]
       if {[tied_clock $inst]} {
+        if {!$spare} {
+          fault "[$inst getName] has its clock tied off but is no spare cell"
+        }
         incr spare_flops
       } else {
+        if {$spare} {
+          fault "spare flop [$inst getName] has a clock that is not tied off"
+        }
         incr scan_flops
       }
     }
