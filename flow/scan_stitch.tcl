@@ -113,7 +113,8 @@ proc nearest {x y points} {
 # BLOCK OF THE OTHER CLOCK
 # The block goes between two neighbouring main flops next to it, entered at
 # its flop nearest the first and left at its flop nearest the second, so both
-# lockup links stay short. It must lie inside one chain.
+# lockup links stay short. It must lie inside one chain, and is never left from
+# a synchronizer's first stage, which would then feed the lockup latch.
 set chain_starts {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -133,8 +134,12 @@ if {[llength $other]} {
   set box_y1 [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
   set count [llength $other]
   set points {}
+  set exits {}
   foreach inst $other {
     lappend points $inst {*}[$inst getLocation]
+    if {![sync_first $inst]} {
+      lappend exits $inst {*}[$inst getLocation]
+    }
   }
   set best ""
   for {set index 1} {$index < [llength $main]} {incr index} {
@@ -153,9 +158,9 @@ if {[llength $other]} {
     lassign [$before getLocation] x y
     if {$x < $box_x0 || $x > $box_x1 || $y < $box_y0 || $y > $box_y1} continue
     lassign [nearest $x $y $points] entry entry_distance
-    set index_entry [lsearch -exact $points $entry]
-    lassign [nearest {*}[$after getLocation] [lreplace $points $index_entry [expr {$index_entry + 2}]]] \
-      leave leave_distance
+    set index_entry [lsearch -exact $exits $entry]
+    set candidates [expr {$index_entry < 0 ? $exits : [lreplace $exits $index_entry [expr {$index_entry + 2}]]}]
+    lassign [nearest {*}[$after getLocation] $candidates] leave leave_distance
     set cost [expr {$entry_distance + $leave_distance}]
     if {$best eq "" || $cost < [lindex $best 1]} {
       set best [list $index $cost $entry $leave]
