@@ -45,7 +45,7 @@ reason = "withdrawn XOR2, XNOR2 and four-input cells are rebuilt from two-level 
 # those instances, and so this bound, is derived in the hand-off note.
 [[goal]]
 figure = "cells_moved"
-max = 4827
+max = 4744
 
 # POWER
 # Four slices share the chip's STS-12 path, whose budget gives each slice 30.0 mW on the workload at the
