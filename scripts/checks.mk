@@ -31,6 +31,9 @@ check-scan-shift-faults:
 	$(call must_fail,scan_chains_off_by_one,$(OWN_PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) \
 	  --chains tests/cases/scan_chains_off_by_one.rpt --out $(OWN_DIR)/faults/scan_chains_off_by_one \
 	  --simulator '$(OWN_SIMULATOR)')
+	$(call must_fail,scan_spare_clocked,$(OWN_PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) \
+	  --chains $(SCAN_CHAINS) --out $(OWN_DIR)/faults/scan_spare_clocked --simulator '$(OWN_SIMULATOR)' \
+	  --fault tests/cases/scan_spare_clocked.tcl)
 
 # RESET FROM X
 check-reset-x:

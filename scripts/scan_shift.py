@@ -138,11 +138,30 @@ def netlist_cells(netlist):
         return {name.removeprefix("\\"): cell for cell, name in pattern.findall(source.read())}
 
 
-def count_cells(cells):
+# Spare flops belong to no chain. A spare is known by its name and by a clock on its group's tie net,
+# and either without the other is a fault.
+def spare_flops(netlist):
+    pattern = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+    spares = set()
+    with open(netlist) as source:
+        for cell, name, pins in pattern.findall(source.read()):
+            name = name.removeprefix("\\")
+            clock = re.search(r"\.CLK\s*\(\s*\\?(\S+?)\s*\)", pins)
+            tied = bool(clock and re.fullmatch(r"spare_g\d+_\d+_zero_\d+", clock.group(1)))
+            spare = name.startswith("spare_")
+            if spare != tied:
+                fail(f"{cell} {name} is {'named' if spare else 'not named'} as a spare but its clock is "
+                     f"{'not ' if spare else ''}on a spare tie net")
+            if spare:
+                spares.add(name)
+    return spares
+
+
+def count_cells(cells, spares):
     scan_flops = 0
     lockups = 0
     for name, cell in cells.items():
-        if cell.startswith("sg13g2_sdf"):
+        if cell.startswith("sg13g2_sdf") and name not in spares:
             scan_flops += 1
         elif name.startswith("scan_lockup_") and cell.startswith("sg13g2_dl"):
             lockups += 1
@@ -182,7 +201,7 @@ def main():
     if sorted(chains) != list(range(CHAINS)):
         fail(f"{source} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
     cells = netlist_cells(netlist)
-    scan_flops, lockups = count_cells(cells)
+    scan_flops, lockups = count_cells(cells, spare_flops(netlist))
     listed = sum(chain["flops"] for chain in chains.values())
     if listed != scan_flops:
         fail(f"the chains hold {listed} flops, the netlist {scan_flops} scan flops")
