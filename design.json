@@ -36,7 +36,7 @@
     "data": [],
     "seconds": 45,
     "plusargs": ["+test=workload", "+test=slip", "+test=reset_core", "+test=reset_apb", "+test=regs",
-                 "+test=ais_rate", "+test=burst +seed=3"]
+                 "+test=ais_rate", "+test=burst +seed=3", "+test=underflow", "+test=flush"]
   },
   "spec": "doc/spec.rst",
   "model": "model/m13_model_pkg.sv",

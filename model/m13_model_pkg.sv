@@ -322,6 +322,51 @@ package m13_model_pkg;
       end
     endfunction
 
+    // Bytes from the next one sent to byte `nth` (from 0) of tributary `trib` among those whose position `wanted`
+    // accepts, looking no further than `limit` bytes; -1 when there is none. `pos` gives its superframe position.
+    function int bytes_until(int trib, bit wanted [108], int nth, int limit, output int pos);
+      int     index = byte_index;
+      longint at_frame = frame;
+      int     phase_of [LANES] = short_phase;
+      for (int k = 0; k < limit; k++) begin
+        int row = index / ROW_BYTES;
+        int column = index % ROW_BYTES;
+        int sts = column % 3;
+        int sts_column = column / 3;
+        if (sts_column >= 3) begin
+          longint envelope = at_frame * SPE_BYTES + row * 87 + (sts_column - 3) - j1_offset[sts];
+          if (envelope >= 0) begin
+            int spe_index = int'(envelope % SPE_BYTES);
+            int spe_row = spe_index / 87;
+            int spe_column = spe_index % 87 + 1;
+            int phase = int'(envelope / SPE_BYTES % 4);
+            if (short_frames[sts] && spe_column == 1)
+              phase_of[sts] = (phase_of[sts] + 1) % 4;
+            if (short_frames[sts]) begin
+              phase = phase_of[sts];
+              spe_row = 0;
+            end
+            if (spe_column != 1 && spe_column != 30 && spe_column != 59) begin
+              int block = spe_column < 30 ? 0 : spe_column < 59 ? 1 : 2;
+              int vt = spe_column - (block == 0 ? 2 : block == 1 ? 31 : 60);
+              pos = 27 * phase + 3 * spe_row + block;
+              if (VT_PER_LANE * sts + vt == trib && wanted[pos]) begin
+                if (nth == 0)
+                  return k;
+                nth--;
+              end
+            end
+          end
+        end
+        index++;
+        if (index == FRAME_BYTES) begin
+          index = 0;
+          at_frame++;
+        end
+      end
+      return -1;
+    endfunction
+
     function void next(longint cycle, output bit [7:0] data, output bit parity, output bit spe, output bit marker);
       int row = byte_index / ROW_BYTES;
       int column = byte_index % ROW_BYTES;

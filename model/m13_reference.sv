@@ -20,6 +20,13 @@ package m13_reference_pkg;
   localparam longint LEAK_STEP  = 64'sd7;
   localparam longint CENTRE     = 64'sd128 <<< 16;
 
+  // Kinds of flush
+  localparam int FLUSH_SLIP    = 0;
+  localparam int FLUSH_LOP     = 1;
+  localparam int FLUSH_AIS     = 2;
+  localparam int FLUSH_DISABLE = 3;
+  localparam int FLUSH_KINDS   = 4;
+
   // Owners of DS3 bits besides the DS1s
   localparam int OWN_FIXED  = -1;
   localparam int OWN_CONFIG = -2;   // X, FEAC and FEBE bits follow LANE_CFG
@@ -98,6 +105,7 @@ package m13_reference_pkg;
     bit       inc;
     bit       dec;
     bit       in_norm;   // VT state after the byte, seen by the lane from the chunk's cycle on
+    bit       in_ais;
   } chunk_t;
 
   // VT POINTER AND DS1 EXTRACTION
@@ -156,6 +164,27 @@ package m13_reference_pkg;
         v1_class = 2;
       else
         v1_class = 0;
+    endfunction
+
+    // Offset from V5 of the byte at a superframe position under the active pointer
+    function int offset_at(int pos);
+      int q = pos < 27 ? pos + 77 : pos < 55 ? pos - 28 : pos < 81 ? pos - 29 : pos - 30;
+      return (q - active + VC11_BYTES) % VC11_BYTES;
+    endfunction
+
+    // DS1 bits of the byte at a superframe position under the active pointer, with no justification pending,
+    // one for the byte with the S bits
+    function int bits_at(int pos);
+      int r = offset_at(pos);
+      if (pos % 27 == 0 || (pos == 55 && inc_sf) || state != 0)
+        return 0;
+      return r < 2 || r == 26 || r == 52 || r == 78 ? 0 : r == 27 || r == 53 || r == 79 ? 1 : 8;
+    endfunction
+
+    // Superframe positions whose byte carries DS1 bits
+    function void bit_positions(output bit carries [108]);
+      for (int pos = 0; pos < 108; pos++)
+        carries[pos] = bits_at(pos) != 0;
     endfunction
 
     function void pointer_pair(bit [7:0] v2);
@@ -224,14 +253,17 @@ package m13_reference_pkg;
       if (pos == 0) begin
         classify_v1(value);
         chunk.in_norm = state == 0;
+        chunk.in_ais = state == 2;
         return;
       end
       if (pos == 27) begin
         pointer_pair(value);
         chunk.in_norm = state == 0;
+        chunk.in_ais = state == 2;
         return;
       end
       chunk.in_norm = state == 0;
+      chunk.in_ais = state == 2;
       if (pos == 81 || (pos == 54 && !dec_sf))
         return;
       if (pos == 55 && inc_sf) begin
@@ -325,6 +357,11 @@ package m13_reference_pkg;
     bit [VT_PER_LANE-1:0] flushed;    // emptied since it was dropped
     bit [VT_PER_LANE-1:0] wanting;    // asks for a refill
 
+    // Refill rule: a flush withdraws the DS1's granted refill and drops a nibble on its way
+    bit             in_ais [VT_PER_LANE];       // VT in AIS, as the lane sees it
+    bit             withdrawn [VT_PER_LANE];    // its granted refill met a flush before the read went out
+    int             refill_hits [FLUSH_KINDS];  // flushes that met a refill granted or on its way
+
     // Chunk pipeline, as registered in the current cycle
     chunk_t         chunk;
     bit             lookup_valid;
@@ -392,6 +429,8 @@ package m13_reference_pkg;
       dropped = '1;
       flushed = '0;
       wanting = '0;
+      in_ais = '{default: 0};
+      withdrawn = '{default: 0};
       chunk = '{default: 0};
       lookup = chunk;
       result = chunk;
@@ -432,8 +471,9 @@ package m13_reference_pkg;
         flushed[d] = 0;
     endfunction
 
-    function void set_norm(int d, bit value);
+    function void set_norm(int d, bit value, bit ais);
       in_norm[d] = value;
+      in_ais[d] = ais;
       dropped[d] = !value || !enabled[d];
       if (!dropped[d])
         flushed[d] = 0;
@@ -444,7 +484,12 @@ package m13_reference_pkg;
                    int'(write_ptr[d]) / REFILL_BITS != read_ptr[d];
     endfunction
 
-    function void flush(int d);
+    // `refill` is 1 when a refill of the DS1 is granted or on its way at the flush
+    function void flush(int d, int kind, bit refill, bit read_pending);
+      if (refill)
+        refill_hits[kind]++;
+      if (read_pending)
+        withdrawn[d] = 1;
       restart[d] = 1;
       reading[d] = 0;
       in_flight[d] = 0;
@@ -452,6 +497,16 @@ package m13_reference_pkg;
       started[d] = 0;
       data_count[d] = 0;
       wanting[d] = 0;
+    endfunction
+
+    // A refill of the DS1 granted in this cycle, waiting for its read, or read and not yet loaded
+    function bit refill_at(int d, int grant, bit fetch_go);
+      return in_flight[d] || read_pending(d, grant, fetch_go) || (fetch_valid && fetch_ds1 == d);
+    endfunction
+
+    // A granted refill whose read goes out after this cycle
+    function bit read_pending(int d, int grant, bit fetch_go);
+      return grant == d || (fetch_valid && !fetch_go && fetch_ds1 == d);
     endfunction
 
     // The M12 takes a bit in the current cycle; an empty bit buffer gives a 1
@@ -491,7 +546,7 @@ package m13_reference_pkg;
         chunk = chunks[chunk_head];
         chunk_head = (chunk_head + 1) % 4;
         chunk_count--;
-        set_norm(chunk.ds1, chunk.in_norm);
+        set_norm(chunk.ds1, chunk.in_norm, chunk.in_ais);
       end
       if (uncertain_last > c)
         foreach (unchecked[d])
@@ -592,6 +647,8 @@ package m13_reference_pkg;
         read_ptr[fetched] = (read_ptr[fetched] + 1) % (2 * ES_BITS / REFILL_BITS);
         if (!empty[fetched])
           in_flight[fetched] = 1;
+        else
+          withdrawn[fetched] = 0;
         want(fetched);
       end
       if (take_ds1 >= 0 && held[take_ds1] > 0 && !empty[take_ds1]) begin
@@ -601,6 +658,9 @@ package m13_reference_pkg;
         want(take_ds1);
       end
       if (load_ds1 >= 0 && in_flight[load_ds1] && !empty[load_ds1]) begin
+        if (withdrawn[load_ds1])
+          fail($sformatf("DS3 %0d DS1 %0d: a refill granted before a flush was loaded after it", lane + 1,
+                         load_ds1));
         in_flight[load_ds1] = 0;
         held[load_ds1] += REFILL_BITS;
         started[load_ds1] = 1;
@@ -613,13 +673,15 @@ package m13_reference_pkg;
       if ((dropped & ~flushed) != 0)
         foreach (flushed[d])
           if (dropped[d] && !flushed[d]) begin
-            flush(d);
+            flush(d, !enabled[d] ? FLUSH_DISABLE : in_ais[d] ? FLUSH_AIS : FLUSH_LOP, refill_at(d, grant, fetch_go),
+                  read_pending(d, grant, fetch_go));
             flushed[d] = 1;
           end
       if (underflow >= 0)
-        flush(underflow);
+        flush(underflow, FLUSH_SLIP, refill_at(underflow, grant, fetch_go),
+              read_pending(underflow, grant, fetch_go));
       if (overflow >= 0)
-        flush(overflow);
+        flush(overflow, FLUSH_SLIP, refill_at(overflow, grant, fetch_go), read_pending(overflow, grant, fetch_go));
       take_ds1 = -1;
 
       // Lane registers
@@ -947,6 +1009,76 @@ package m13_reference_pkg;
         lanes[l].depth = depth;
     endfunction
 
+    // M23 steps of a stopped lane until the one whose DS2 bit leads its M12 to take DS1 d for the count-th time,
+    // or -1 within `limit` steps. Stuff decisions still to be sampled follow the requests as they stand now.
+    function int take_step(int l, int d, int count, int limit);
+      reference_m23 mux = m23[l];
+      int subframe = mux.subframe;
+      int block = mux.block;
+      int block_bit = mux.block_bit;
+      int tributary = mux.tributary;
+      int ds2_subframe [7];
+      int ds2_block [7];
+      int ds2_bit [7];
+      int ds2_tributary [7];
+      bit ds2_stuff [7];
+      int ds2_frames [7];
+      foreach (mux.ds2[n]) begin
+        ds2_subframe[n] = mux.ds2[n].subframe;
+        ds2_block[n] = mux.ds2[n].block;
+        ds2_bit[n] = mux.ds2[n].block_bit;
+        ds2_tributary[n] = mux.ds2[n].tributary;
+        ds2_stuff[n] = mux.ds2[n].stuff_sample;
+        ds2_frames[n] = mux.ds2[n].frame_count;
+      end
+      for (int s = 0; s < limit; s++) begin
+        bit overhead = block_bit == 0;
+        bit stuff_slot = block == 7 && !overhead && block_bit <= 7 && tributary == subframe;
+        if (!overhead && !stuff_slot) begin
+          int  n = tributary;
+          bit  ds2_overhead = ds2_bit[n] == 0;
+          bit  ds2_slot = ds2_stuff[n] && ds2_block[n] == 5 && !ds2_overhead && ds2_bit[n] <= 4 &&
+                          ds2_tributary[n] == ds2_subframe[n];
+          if (ds2_overhead && ds2_block[n] == 0) begin
+            int sampled = 4 * n + ds2_subframe[n];
+            int phase = ds2_frames[n];
+            ds2_stuff[n] = lanes[l].reading[sampled] ? lanes[l].request[sampled] :
+                           phase == 0 || phase == 14 || phase == 27;
+          end
+          if (!ds2_overhead && !ds2_slot && 4 * n + ds2_tributary[n] == d) begin
+            count--;
+            if (count == 0)
+              return s;
+          end
+          if (!ds2_overhead)
+            ds2_tributary[n] = (ds2_tributary[n] + 1) % 4;
+          if (ds2_bit[n] == 48) begin
+            ds2_bit[n] = 0;
+            if (ds2_block[n] == 5) begin
+              ds2_block[n] = 0;
+              if (ds2_subframe[n] == 3)
+                ds2_frames[n] = ds2_frames[n] == AIS_PERIOD - 1 ? 0 : ds2_frames[n] + 1;
+              ds2_subframe[n] = (ds2_subframe[n] + 1) % 4;
+            end else
+              ds2_block[n]++;
+          end else
+            ds2_bit[n]++;
+        end
+        if (!overhead)
+          tributary = tributary == 6 ? 0 : tributary + 1;
+        if (block_bit == 84) begin
+          block_bit = 0;
+          if (block == 7) begin
+            block = 0;
+            subframe = subframe == 6 ? 0 : subframe + 1;
+          end else
+            block++;
+        end else
+          block_bit++;
+      end
+      return -1;
+    endfunction
+
     function bit unchecked(int trib);
       return lanes[trib / VT_PER_LANE].unchecked[trib % VT_PER_LANE];
     endfunction
@@ -973,6 +1105,20 @@ package m13_reference_pkg;
       end
       edges = 0;
       loading = '{default: -1};
+    endfunction
+
+    // The replay after the core reset has ended, so every enable and lane word stands as last written
+    function void config_settled();
+      foreach (lanes[l]) begin
+        foreach (lanes[l].uncertain_until[d])
+          if (lanes[l].uncertain_until[d] > edges)
+            lanes[l].uncertain_until[d] = edges;
+        if (lanes[l].uncertain_last > edges)
+          lanes[l].uncertain_last = edges;
+      end
+      foreach (m23[l])
+        if (m23[l].config_until > edges)
+          m23[l].config_until = edges;
     endfunction
 
     // A VT_CFG write, which reaches the core within `grace` cycles

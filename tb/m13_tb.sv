@@ -116,6 +116,7 @@ module m13_tb;
   bit             vt_enabled [TRIBUTARIES];
   bit             hold_core_reset = 1;
   int             forced_edges [LANES][$];   // clk edges after rst_n rises that carry a request
+  int             forced_next [LANES];       // the next of them to send
   longint         rise_cycle;
   int             slot;
   longint         pending [LANES][$];
@@ -311,12 +312,20 @@ module m13_tb;
   end
 
   // A request driven here is sampled at edge now + 1 - rise_cycle after the release. A port with
-  // forced edges sends those alone until the last has gone.
+  // forced edges sends those alone until the last has gone. They are read by index, since Verilator 5.046
+  // empties the whole queue of an array of queues on pop_front.
   function automatic bit request(int port);
-    if (forced_edges[port].size() > 0) begin
-      if (hold_core_reset || now + 1 - rise_cycle != longint'(forced_edges[port][0]))
+    if (aim_hold[port]) begin
+      if (aim_head[port] == aim_tail[port] || reference.edges + 1 != aim_edges[port][aim_head[port]])
         return 0;
-      void'(forced_edges[port].pop_front());
+      aim_head[port] = (aim_head[port] + 1) % AIM_DEPTH;
+      requester[port].last_request = now + 1;
+      return 1;
+    end
+    if (forced_next[port] < forced_edges[port].size()) begin
+      if (hold_core_reset || now + 1 - rise_cycle != longint'(forced_edges[port][forced_next[port]]))
+        return 0;
+      forced_next[port]++;
       requester[port].last_request = now + 1;
       return 1;
     end
@@ -327,9 +336,94 @@ module m13_tb;
 
   // Requests on the edge before the first answered one and on that edge, and one at edge 1
   function automatic void force_release_requests();
+    forced_next = '{default: 0};
     forced_edges[0] = '{READY_EDGE - 1, READY_EDGE + 7};
     forced_edges[1] = '{READY_EDGE};
     forced_edges[2] = '{1, READY_EDGE};
+  endfunction
+
+  // AIMED REQUESTS
+  // A port under aim requests only at the listed edges of the model, counted from the core reset as the model
+  // counts them.
+  localparam int AIM_DEPTH = 64;
+  bit     aim_hold [LANES];
+  longint aim_edges [LANES][AIM_DEPTH];
+  int     aim_head [LANES];
+  int     aim_tail [LANES];
+  longint aim_last [LANES];   // edge of the last request listed
+
+  // Requests of a held port, whose M23 stands still, that have DS1 d of its lane taken in lane cycle `cycle`, as
+  // the model counts cycles. Each request lets the M23 build eight bits in a row, and the take follows the bit of
+  // its DS2 by one cycle. Returns 0 when the cycle is too near or the port still has requests to send.
+  function automatic bit aim_take(int l, int d, longint cycle);
+    int     s = reference.take_step(l, d, 1, 400);
+    longint last = cycle - 2 - s % 8;
+    longint first = last - 8 * (s / 8);
+    if (s < 0 || aim_head[l] != aim_tail[l] || reference.m23[l].queued != 16 || first <= reference.edges + 1 ||
+        first < aim_last[l] + 8)
+      return 0;
+    for (longint at = first; at <= last; at += 8) begin
+      aim_edges[l][aim_tail[l]] = at;
+      aim_tail[l] = (aim_tail[l] + 1) % AIM_DEPTH;
+    end
+    aim_last[l] = last;
+    return 1;
+  endfunction
+
+  // The earliest lane cycle in which DS1 d of a held port can be taken
+  function automatic longint soonest_take(int l, int d);
+    int s = reference.take_step(l, d, 1, 400);
+    longint first = reference.edges + 2 > aim_last[l] + 8 ? reference.edges + 2 : aim_last[l] + 8;
+    return first + 8 * (s / 8) + 2 + s % 8;
+  endfunction
+
+  task automatic wait_lane_cycle(input longint cycle);
+    while (reference.edges - 1 < cycle)
+      @(posedge clk);
+  endtask
+
+  // Until a held port has sent its requests and its M23 stands still again
+  task automatic wait_port_still(input int l);
+    while (aim_head[l] != aim_tail[l] || reference.m23[l].queued != 16 || reference.m23[l].request ||
+           reference.loading[l] >= 0)
+      @(posedge clk);
+  endtask
+
+  // Takes DS1 d of a held port's lane until its bit buffer holds `held` bits with no refill of the lane asked
+  // for, granted or on its way. A take that leaves it below refills it.
+  task automatic take_down(input int l, input int d, input int held);
+    reference_lane lane = reference.lanes[l];
+    repeat (8) begin
+      while (lane.held[d] > held)
+        take_once(l, d);
+      while (lane.wanting != 0 || lane.fetch_valid || refills_on_way(lane) != 0)
+        @(posedge clk);
+      if (lane.held[d] == held || !lane.reading[d])
+        return;
+    end
+  endtask
+
+  // One take of DS1 d of a held port's lane, as soon as the port can send it
+  task automatic take_once(input int l, input int d);
+    longint cycle;
+    wait_port_still(l);
+    cycle = soonest_take(l, d);
+    if (!aim_take(l, d, cycle))
+      fail($sformatf("DS3 %0d: cannot aim a take of DS1 %0d", l + 1, d));
+    wait_lane_cycle(cycle + 1);
+    wait_port_still(l);
+  endtask
+
+  function automatic int refills_on_way(reference_lane lane);
+    int count = 0;
+    foreach (lane.in_flight[d])
+      count += lane.in_flight[d];
+    return count;
+  endfunction
+
+  // Lane cycle in which the chunk of a byte `bytes` after the next one sent reaches its lane
+  function automatic longint chunk_cycle(int bytes);
+    return reference.edges + (SLOT_CYCLES - slot) + SLOT_CYCLES * bytes + CHUNK_DELAY + 1;
   endfunction
 
   // DS3 PORT MONITOR
@@ -2029,6 +2123,360 @@ module m13_tb;
     finish_run(clean, TRIBUTARIES);
   endtask
 
+  // Elastic-store underflow: once every DS1 of DS3 1 and DS3 2 runs, their ports request every eight cycles, three
+  // times the DS3 rate, until every DS1 of DS3 1 has run its store dry and slipped once and every DS1 of DS3 2
+  // twice, and each port then returns to the DS3 rate. A store runs dry about 5,000 cycles after the change, its
+  // bit buffer then empties one take at a time with no refill to come, and the take that finds it empty is the
+  // slip. Each DS1 sends AIS until its store is back at the centre. Every DS3 byte is compared with the model, each
+  // slip count must equal the model's, and DS3 3 carries clean throughout.
+  task automatic test_underflow();
+    bit none [TRIBUTARIES] = '{default: 0};
+    int marks [TRIBUTARIES];
+    longint fast_start;
+    bit first_fast = 1;
+    int recovered = 0;
+    cycle_limit = 110000;
+    spread(80.0);
+    build();
+    acquire_all();
+    for (int t = 0; t < 2 * VT_PER_LANE; t++)
+      tributary[t].strict = 0;
+    ready = 1;
+    power_up();
+    wait_loaded();
+    while (running_count(0, 2) < 2 * VT_PER_LANE)
+      wait_cycles(100);
+    if (!loopback)
+      apb_write(IRQ_STATUS, 32'hF);
+
+    note("DS3 1 and DS3 2 request every eight cycles");
+    requester[0].full_rate();
+    requester[1].full_rate();
+    fast_start = now;
+    while (first_fast || slipped_count(1, 2, 2) < VT_PER_LANE) begin
+      if (now - fast_start > 40000)
+        fail($sformatf("DS1s of DS3 1 and DS3 2 have not slipped as expected %0d cycles after the requests sped up",
+                       now - fast_start));
+      if (first_fast && slipped_count(0, 1, 1) == VT_PER_LANE) begin
+        requester[0].set_ppm(ds3_ppm[0]);
+        first_fast = 0;
+        note("every DS1 of DS3 1 slipped");
+      end
+      wait_cycles(100);
+    end
+    requester[1].set_ppm(ds3_ppm[1]);
+    note($sformatf("every DS1 of DS3 2 slipped twice, %0d cycles after the requests sped up", now - fast_start));
+
+    // Each DS1 restarts from the centre and locks again
+    wait_locked(none, 40000);
+    foreach (tributary[t])
+      marks[t] = tributary[t].hits;
+    wait_cycles(8000);
+    if (!loopback) begin
+      apb_expect(IRQ_STATUS, 32'h4, 32'h4);
+      for (int t = 0; t < TRIBUTARIES; t++)
+        expect_status(t, 0, 0, 1, reference.lane_of(t).slips[t % VT_PER_LANE], 0, 0);
+    end
+    for (int t = 0; t < 2 * VT_PER_LANE; t++)
+      if (tributary[t].locked && tributary[t].hits == marks[t] && tributary[t].checked >= 64)
+        recovered++;
+    if (recovered != 2 * VT_PER_LANE)
+      fail($sformatf("%0d DS1s of DS3 1 and DS3 2 not carried again after the underflow", 2 * VT_PER_LANE - recovered));
+    finish_run(clean_count(256) + recovered, TRIBUTARIES);
+  endtask
+
+  // DS1s of lanes first to last - 1 whose store the model has running
+  function automatic int running_count(int first, int last);
+    int count = 0;
+    for (int l = first; l < last; l++)
+      foreach (reference.lanes[l].reading[d])
+        count += reference.lanes[l].reading[d];
+    return count;
+  endfunction
+
+  // Flushes aimed at refills. A flush of each kind is aimed at a DS1 whose refill is granted or on its way, with
+  // the port of its lane held around the aim, so that its M23 stands still and every take comes where the bench
+  // places it. The DS1 is taken down to one take above a refill, with no other DS1 one take above a refill taken
+  // ahead of it in the same request, and then taken one cycle before the flush, which grants its refill in the
+  // flush cycle, or six cycles before, which sends the read out ahead of the flush. The model counts each flush
+  // that met a refill and fails when a refill granted before a flush is loaded after it. Every kind must be met.
+  //   - DS3 1 (STS-1 1, short superframes): AIS-V of VTs 20 and 23 with the nibble on its way and of VT 2 at the
+  //     grant, in superframes 8 and 9. VT 6 enters LOP-V in superframe 8 and its DS1 is taken in the cycle after,
+  //     on a 0 bit, which must go out as a 1. VT 13 takes an increment in superframe 1, the only pointer event of
+  //     the lane, and its DS1 must keep the stuffing that one increment gives.
+  //   - DS3 2 (STS-1 2, short superframes): LOP-V of VTs 30 and 37 at the grant and of VTs 48 and 53 with the
+  //     nibble on its way, in superframes 8 and 9.
+  //   - DS3 3 (standard frames, port held throughout): two DS1s disabled with the nibble on its way, the VT_CFG
+  //     write placed so that the crossing lands 12 or 13 cycles after its access, then each DS1 that nears an
+  //     overflow aimed at with its nibble on its way, or at its grant with +slip_at_grant. The design loads a
+  //     refill granted before a slip when its read goes out after it, so that case fails.
+  // In short superframes a DS1 with a pointer from 2 to 24 gets eight data bytes a superframe, three quarters of
+  // its rate, so DS3 1 and DS3 2 request at 75% of the DS3 rate to keep their stores near the centre. Pointers are
+  // taken after the configuration replay, so every DS1 but the disabled ones stays compared.
+  localparam int FLUSH_FIRST = 8;     // superframe of the first aimed AIS-V and LOP-V
+  localparam int FLUSH_LEAD  = 250;   // cycles to take a DS1 down before its flush
+
+  task automatic test_flush();
+    int    ais_vts [3] = '{20, 2, 23};
+    int    lop_vts [5] = '{6, 30, 48, 37, 53};
+    int    rows [2][4] = '{'{6, 20, 2, 23}, '{30, 48, 37, 53}};   // per lane: two rows of two VTs
+    int    disabled [2] = '{5, 17};
+    bit    at_grant = $test$plusargs("slip_at_grant");
+    int    hits [FLUSH_KINDS];
+    string names [FLUSH_KINDS] = '{"slip", "LOP", "AIS", "disable"};
+    bit [31:0] lo, hi;
+    cycle_limit = 110000;
+    spread(60.0);
+    build();
+    generator.short_frames[0] = 1;
+    generator.short_frames[1] = 1;
+    foreach (generator.mapper[t]) begin
+      vt_mapper mapper = generator.mapper[t];
+      mapper.short_frames = t < 2 * VT_PER_LANE;
+      mapper.schedule(SF_NDF, pointer[t]);
+      tributary[t].strict = 0;
+    end
+    generator.mapper[13].schedule(SF_INCREMENT);
+
+    // Three all-ones pairs, or eight invalid pointers, ending at V2 of the VT's row
+    foreach (ais_vts[k]) begin
+      vt_mapper mapper = generator.mapper[ais_vts[k]];
+      while (mapper.plan.size() < FLUSH_FIRST + (ais_vts[k] == 20 ? 0 : 1) - 2)
+        mapper.schedule(SF_NORMAL);
+      repeat (8) mapper.schedule(SF_AIS);
+    end
+    foreach (lop_vts[k]) begin
+      vt_mapper mapper = generator.mapper[lop_vts[k]];
+      while (mapper.plan.size() < FLUSH_FIRST + (k < 3 ? 0 : 1) - 7)
+        mapper.schedule(SF_NORMAL);
+      repeat (12) mapper.schedule(SF_BAD_SIZE);
+    end
+    requester[0].set_ppm(-250000.0);
+    requester[1].set_ppm(-250000.0);
+    aim_hold[2] = 1;
+    ready = 1;
+    power_up();
+    wait_loaded();
+    reference.config_settled();
+
+    fork
+      for (int k = 0; k < 4; k += 2)
+        aim_row(0, rows[0][k], rows[0][k + 1], FLUSH_FIRST + k / 2, k == 0);
+      for (int k = 0; k < 4; k += 2)
+        aim_row(1, rows[1][k], rows[1][k + 1], FLUSH_FIRST + k / 2, 0);
+      begin
+        while (!reference.lanes[2].reading[disabled[0]] || !reference.lanes[2].reading[disabled[1]])
+          @(posedge clk);
+        foreach (disabled[k])
+          aim_disable(disabled[k]);
+        aim_slips(at_grant);
+      end
+    join
+
+    for (int k = 0; k < FLUSH_KINDS; k++) begin
+      hits[k] = 0;
+      foreach (reference.lanes[l])
+        hits[k] += reference.lanes[l].refill_hits[k];
+      note($sformatf("%s flushes that met a refill: %0d", names[k], hits[k]));
+      if (hits[k] == 0)
+        fail($sformatf("no %s flush met a refill granted or on its way", names[k]));
+    end
+    if (!loopback) begin
+      foreach (ais_vts[k])
+        expect_alarm(ais_vts[k], 0, 1);
+      foreach (lop_vts[k])
+        expect_alarm(lop_vts[k], 1, 0);
+      for (int t = 0; t < TRIBUTARIES; t++) begin
+        read_status(t, lo, hi);
+        if (lo[31:16] != reference.lane_of(t).slips[t % VT_PER_LANE])
+          fail($sformatf("tributary %0d: %0d slips counted, the model's %0d", t, lo[31:16],
+                         reference.lane_of(t).slips[t % VT_PER_LANE]));
+      end
+    end
+    finish_run(0, 0);
+  endtask
+
+  // Two VTs of a lane whose pointer plan flushes their DS1 at V2 of superframe `superframe`: the first aimed at a
+  // granted refill, or at a take in the cycle after its flush on a 0 bit when `after`, the second at a nibble on
+  // its way.
+  task automatic aim_row(input int l, input int first, input int second, input int superframe, input bit after);
+    reference_lane lane = reference.lanes[l];
+    longint        flush;
+    bit            aimed;
+    while (generator.superframes[l] < superframe + 1)
+      @(posedge clk);
+    aim_hold[l] = 1;
+    wait_port_still(l);
+    flush = next_chunk_at(first, 27);
+    if (after) begin
+      int d = first % VT_PER_LANE;
+      take_zero(l, d);
+      aimed = lane.held[d] > 0 && aim_take(l, d, flush + 1);
+      note($sformatf("DS3 %0d DS1 %0d: taken in the cycle after its flush, %s", l + 1, d,
+                     aimed ? "on a 0 bit" : "missed"));
+    end else
+      aim_refill(l, first % VT_PER_LANE, flush, 1, aimed);
+    wait_lane_cycle(flush + 8);
+    wait_port_still(l);
+    aim_refill(l, second % VT_PER_LANE, next_chunk_at(second, 27), 0, aimed);
+    aim_hold[l] = 0;
+  endtask
+
+  // A flush of DS1 d at lane cycle `flush` met by its refill: d is taken down to one take above a refill, then
+  // taken one cycle ahead of the flush, which grants the refill in it, or six, which sends the read out first
+  task automatic aim_refill(input int l, input int d, input longint flush, input bit granted, output bit aimed);
+    reference_lane lane = reference.lanes[l];
+    longint        take = flush - (granted ? 1 : 6);
+    int            met = lane.refill_hits.sum();
+    aimed = 0;
+    take_alone(l, d);
+    if (lane.held[d] == lane.depth - 3 && lane.reading[d] && soonest_take(l, d) <= take)
+      aimed = aim_take(l, d, take);
+    wait_lane_cycle(flush + 8);
+    note($sformatf("DS3 %0d DS1 %0d: flush in cycle %0d aimed at a %s, %s", l + 1, d, flush,
+                   granted ? "granted refill" : "nibble on its way",
+                   !aimed ? "missed" : lane.refill_hits.sum() > met ? "met" : "not met"));
+  endtask
+
+  // Takes DS1 d of a held port's lane down to one take above a refill, with no other DS1 one take above a refill
+  // among those taken in the same request ahead of d, whose refill would be granted first
+  task automatic take_alone(input int l, input int d);
+    reference_lane lane = reference.lanes[l];
+    repeat (8) begin
+      int s;
+      int rival = -1;
+      take_down(l, d, lane.depth - 3);
+      s = reference.take_step(l, d, 1, 400);
+      for (int e = 0; e < VT_PER_LANE && rival < 0; e++) begin
+        int step = reference.take_step(l, e, 1, 400);
+        if (e != d && lane.reading[e] && lane.held[e] == lane.depth - 3 && step >= s - s % 8 && step < s)
+          rival = e;
+      end
+      if (rival < 0)
+        return;
+      take_once(l, rival);
+    end
+    take_down(l, d, lane.depth - 3);
+  endtask
+
+  // Takes DS1 d of a held port's lane until it holds a bit and its oldest is a 0
+  task automatic take_zero(input int l, input int d);
+    reference_lane lane = reference.lanes[l];
+    repeat (24) begin
+      if (lane.held[d] > 0 && lane.data[d][lane.data_head[d]] == 0)
+        return;
+      take_once(l, d);
+      while (lane.wanting != 0 || lane.fetch_valid || refills_on_way(lane) != 0)
+        @(posedge clk);
+    end
+  endtask
+
+  // Disable of DS3 3's DS1 d with its nibble on its way. The DS1 is taken down to one take above a refill, and
+  // the M23 is stepped until that take comes among the first five bits of a request, so that one request sent
+  // after the VT_CFG write's access still has the read out before the crossing lands, 12 or 13 cycles later.
+  task automatic aim_disable(input int d);
+    reference_lane lane = reference.lanes[2];
+    int            trib = 2 * VT_PER_LANE + d;
+    int            met = lane.refill_hits[FLUSH_DISABLE];
+    int            s;
+    longint        done;
+    repeat (16) begin
+      take_alone(2, d);
+      s = reference.take_step(2, d, 1, 400);
+      if (s % 8 <= 4)
+        break;
+      void'(aim_take(2, d, soonest_take(2, d)));
+      wait_port_still(2);
+    end
+    for (int k = 0; k < s / 8; k++) begin
+      aim_edges[2][aim_tail[2]] = reference.edges + 2 + 8 * k;
+      aim_tail[2] = (aim_tail[2] + 1) % AIM_DEPTH;
+      aim_last[2] = reference.edges + 2 + 8 * k;
+    end
+    wait_port_still(2);
+    s = reference.take_step(2, d, 1, 400);
+    vt_enabled[trib] = 0;
+    apb_write(vt_cfg(trib), 0);
+    done = reference.edges;
+    if (s <= 4 && lane.held[d] == lane.depth - 3) begin
+      aim_edges[2][aim_tail[2]] = done + 6 - s;
+      aim_tail[2] = (aim_tail[2] + 1) % AIM_DEPTH;
+      aim_last[2] = done + 6 - s;
+    end
+    wait_lane_cycle(done + 11);
+    reference.set_enable(trib, 0, 0);
+    wait_lane_cycle(done + 20);
+    note($sformatf("DS3 3 DS1 %0d: disable after the access at edge %0d %s", d, done,
+                   lane.refill_hits[FLUSH_DISABLE] > met ? "met its nibble on its way" : "did not meet a refill"));
+    wait_port_still(2);
+  endtask
+
+  // Overflows of DS3 3's DS1s, each aimed at its refill. Of the DS1s within three data bytes of an overflow, the
+  // one that overflows first is taken down, and its overflowing chunk is then found again from its store as it
+  // stands, since taking it down can move a nibble out of the store.
+  task automatic aim_slips(input bit at_grant);
+    reference_lane lane = reference.lanes[2];
+    while (generator.superframes[0] < FLUSH_FIRST + 3) begin
+      int     best = -1;
+      longint best_cycle = 0;
+      longint flush;
+      bit     aimed;
+      for (int d = 0; d < VT_PER_LANE; d++) begin
+        longint arrival = lane.reading[d] && lane.store_bits(d) >= 232 ? overflow_chunk(d) : 0;
+        if (lane.enabled[d] && arrival >= reference.edges + FLUSH_LEAD && (best < 0 || arrival < best_cycle)) begin
+          best = d;
+          best_cycle = arrival;
+        end
+      end
+      if (best < 0) begin
+        wait_cycles(100);
+        continue;
+      end
+      take_alone(2, best);
+      flush = overflow_chunk(best) + 2;
+      if (flush > reference.edges + 40)
+        aim_refill(2, best, flush, at_grant, aimed);
+    end
+  endtask
+
+  // Lane cycle of the chunk that takes the store of DS3 3's DS1 d over 256 bits, or 0 when a byte with S bits
+  // makes it uncertain, counting C-bit bytes with their I bit alone
+  function automatic longint overflow_chunk(int d);
+    int store = reference.lanes[2].store_bits(d);
+    bit wanted [108];
+    reference.vt[2 * VT_PER_LANE + d].bit_positions(wanted);
+    for (int nth = 0; nth < 40; nth++) begin
+      int pos;
+      int bytes = generator.bytes_until(2 * VT_PER_LANE + d, wanted, nth, 20000, pos);
+      int count = reference.vt[2 * VT_PER_LANE + d].bits_at(pos);
+      if (bytes < 0 || (count == 1 && pos % 27 != 0 && store + 3 > ES_BITS && store + 1 <= ES_BITS &&
+                        reference.vt[2 * VT_PER_LANE + d].offset_at(pos) == 79))
+        return 0;
+      if (store + count > ES_BITS)
+        return chunk_cycle(bytes);
+      store += count;
+    end
+    return 0;
+  endfunction
+
+  // Lane cycle of the next chunk of `trib` from superframe position `pos`
+  function automatic longint next_chunk_at(int trib, int pos);
+    bit wanted [108] = '{default: 0};
+    int found;
+    wanted[pos] = 1;
+    return chunk_cycle(generator.bytes_until(trib, wanted, 0, 40000, found));
+  endfunction
+
+  // DS1s of lanes first to last - 1 that the model has seen slip at least `least` times
+  function automatic int slipped_count(int first, int last, int least);
+    int count = 0;
+    for (int l = first; l < last; l++)
+      foreach (reference.lanes[l].slips[d])
+        if (reference.lanes[l].slips[d] >= least)
+          count++;
+    return count;
+  endfunction
+
   // RUN SELECTION
   initial begin
     ready = 0;
@@ -2050,6 +2498,8 @@ module m13_tb;
       "regs":       test_regs();
       "ais_rate":   test_ais_rate();
       "burst":      test_burst();
+      "underflow":  test_underflow();
+      "flush":      test_flush();
       default:      fail($sformatf("unknown test %s", test));
     endcase
   end
