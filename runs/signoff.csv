@@ -2,32 +2,32 @@ name,figure,value
 m13_slice,bench_cycles,279867
 m13_slice,bench_request_latency_max,2
 m13_slice,bench_tributaries_clean,84
-m13_slice,cell_area_um2,964882
+m13_slice,cell_area_um2,1.03503e+06
 m13_slice,core_area_um2,2.42749e+06
 m13_slice,die_area_um2,2.49747e+06
-m13_slice,excepted_endpoints,302
+m13_slice,excepted_endpoints,304
 m13_slice,exceptions,14
-m13_slice,hold_slack_ns,0.079476
+m13_slice,hold_slack_ns,0.093475
 m13_slice,max_delays_ns,5
 m13_slice,period_ns,7.348
-m13_slice,power_mw,15.456
-m13_slice,setup_slack_ns,0.155387
+m13_slice,power_mw,21.7492
+m13_slice,setup_slack_ns,0.748338
 m13_slice,synth_cells,35418
-m13_slice,timed_endpoints,55022
-m13_slice,wire_length_um,3.44271e+06
+m13_slice,timed_endpoints,57152
+m13_slice,wire_length_um,3.57041e+06
 m13_slice_eco,bench_cycles,279867
 m13_slice_eco,bench_request_latency_max,2
 m13_slice_eco,bench_tributaries_clean,84
-m13_slice_eco,cell_area_um2,989686
+m13_slice_eco,cell_area_um2,1.05452e+06
 m13_slice_eco,core_area_um2,2.42749e+06
 m13_slice_eco,die_area_um2,2.49747e+06
-m13_slice_eco,excepted_endpoints,302
+m13_slice_eco,excepted_endpoints,304
 m13_slice_eco,exceptions,14
-m13_slice_eco,hold_slack_ns,0.06526
+m13_slice_eco,hold_slack_ns,0.084454
 m13_slice_eco,max_delays_ns,5
 m13_slice_eco,period_ns,7.348
-m13_slice_eco,power_mw,15.9962
-m13_slice_eco,setup_slack_ns,0.211867
+m13_slice_eco,power_mw,22.3423
+m13_slice_eco,setup_slack_ns,0.485871
 m13_slice_eco,synth_cells,37608
-m13_slice_eco,timed_endpoints,55022
-m13_slice_eco,wire_length_um,3.50704e+06
+m13_slice_eco,timed_endpoints,57152
+m13_slice_eco,wire_length_um,3.62876e+06
