@@ -117,9 +117,19 @@ if {$step eq "scan"} {
     return $found
   }
 
+  # Spare flops belong to no chain: each has its clock on its group's tie net.
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    set clock [[$inst findITerm CLK] getNet]
+    set tied [expr {$clock ne "NULL" && [regexp {^spare_g\d+_\d+_zero_\d+$} [$clock getName]]}]
+    if {$tied != [string match spare_* [$inst getName]]} {
+      error "[$inst getName] is a spare by its name or by its clock, but not by both"
+    }
+    if {$tied} {
+      incr spare_flops
+    } else {
       incr scan_flops
     }
   }
