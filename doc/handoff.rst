@@ -42,6 +42,9 @@ Views
    * - Scan chains
      - ``m13_slice_scan.txt``
      - traced in the routed database, see `Scan chains`_
+   * - Spare cells
+     - ``m13_slice_spares.csv``
+     - every spare of the database, see `Spare cells`_
 
 The ECO views are timed with the updated kit's cell Liberty and extracted with
 its rules (``build/eco/kit``). The SRAM views are the installed ones in both
@@ -183,7 +186,8 @@ The signal pins of release 1.1 are those of release 1.0, in place and order.
 Its ``VDD`` and ``VSS`` pins are release 1.0's full-height straps. Release 1.0
 also had seven short ``VDD`` segments on the straps at x = 17.88 and 1,958.16 um,
 over rows in the outer margins that the floorplan now removes, and three ``VSS``
-straps of release 1.1 start 0.41 um higher.
+straps of release 1.1 start 0.41 um higher. Release 1.2 keeps release 1.1's
+outline and pins exactly: the pin section of its routed DEF is unchanged.
 
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so the top can
 route across the block only on TopMetal2. The signal pins carry the block's
@@ -194,7 +198,7 @@ Clock latency
 
 The port delays of the constraints are counted from a register whose clock
 arrives at the mean latency of its clock (``at_mean_arrival``). The whole
-sign-off runs of release 1.1 (``make signoff`` at commit f34b1eb) measured
+sign-off runs of release 1.2 (``make signoff`` at commit 542e6f2) measured
 these means at the slow corner:
 
 .. list-table::
@@ -204,37 +208,35 @@ these means at the slow corner:
      - Frozen (ns)
      - ECO (ns)
    * - ``clk``
-     - 1.844
-     - 1.952
+     - 1.635
+     - 1.710
    * - ``pclk``
-     - 1.758
-     - 1.807
+     - 1.621
+     - 1.670
 
 The models carry the block's own tree as its clock tree path. The top's tree
 must allow for this latency, so it reaches the block's clock pins that much
 earlier than its own registers. The SRAM clock pins lead the block's registers
-by design, by 0.750 to 0.868 ns at the slow corner on the frozen layout
+by design, by 0.687 to 0.796 ns at the slow corner on the frozen layout
 (``make check-macro-lead`` on the extracted routed layout).
 
 The models are written from a copy of the constraints in which ``clk`` and
-``pclk`` have no driving cell, because ``write_timing_model`` would add the
-driver's delay to every arc. The top must give the clock ports its own driver.
-The data inputs keep the ``sg13g2_buf_4`` driver of the constraints. Each corner
-is written in a session of its own, since with several corners loaded every
-model takes the slow clock-to-output. At the smallest slew and load, the
-fast ECO model gives 0.99 ns from ``pclk`` to ``pready`` and the slow one 2.34 ns.
+``pclk`` have no driving cell. The timer that writes them gives the same model
+with and without the driver, but the top must give the clock ports its own
+driver in either case. The data inputs keep the ``sg13g2_buf_4`` driver of the
+constraints. Each corner is written in a session of its own, since with several
+corners loaded every model takes the slow clock-to-output.
 
-The clock tree path of the models counts only when the top propagates its
-clocks. ``make check-timing-model`` puts each set's slow model in a top of its
-own, with the port budget counted from the block's mean clock arrival, and
-times every drop-bus and request input. Against the slack that the set's
-sign-off run reads on the block, the frozen model differs by -0.190 to -0.204 ns
-and the ECO model by up to -0.206 ns in ``make signoff`` at commit f34b1eb, over
-the check's 0.147 ns (2% of the period), so the check fails. Release 1.0's
-models were within -0.109 ns. The models read less slack on every input, by
-about the same amount, so a top that meets them meets the block. The difference
-has not been traced further than the model's single clock tree path for all
-registers.
+The timer adds nothing for the models' clock tree path arcs: the setup arcs
+already hold the block's tree from the clock pin. ``make check-timing-model``
+puts each set's slow model in a top of its own, drives ``clk`` and every input
+with the cells of the set's sign-off run, counts the port budget from the
+block's mean clock arrival, and times every drop-bus and request input. Against
+the slack that the set's sign-off reads on the block, the models must agree
+within 0.147 ns (2% of the period). In ``make signoff`` at commit 542e6f2 the
+frozen model differs by -0.074 ns and the ECO model by -0.063 ns. Release 1.1's
+check had left ``clk`` undriven at its top, which cost every input the
+driver's 0.16 ns and failed the check.
 
 Corners and SRAM models
 -----------------------
@@ -300,25 +302,121 @@ by two allowed cells and repaired timing with the unchanged cells locked.
      -
 
 No delay cell was in the frozen layout, so none was replaced. The repair added
-87 buffers for slew and load, inserted 810 and removed 175 buffers for setup,
-and added 2 hold buffers. Sign-off counts 1,004 resized cells and 19,804
-rerouted nets. Outline, pins, pin order and the clock tree are unchanged.
+90 buffers for slew and load, resized 598 cells for setup and added 3 hold
+buffers. Sign-off counts 6,555 cells added, 3,231 removed, 519 resized and 193 moved, and 17,668 nets rerouted. Outline, pins, pin order, the clock
+tree and the 2,331 spare cells are unchanged.
 
-The ECO keeps 43,382 of the frozen instances (every instance of the frozen
-layout but its fill cells and the 3,231 withdrawn ones). At least 90% of them must stay where they
-were placed, so at most 4,338 may move, which the ECO configuration holds as
-its goal on ``cells_moved``. The ECO moved 614, and 98.58% stayed in place.
+The ECO keeps 47,449 of the frozen instances (every instance of the frozen
+layout but its fill cells and the 3,231 withdrawn ones). At least 90% of them
+must stay where they were placed, so at most 4,744 may move, which the ECO
+configuration holds as its goal on ``cells_moved``. The ECO moved 193, and
+99.59% stayed in place.
 
-On the updated kit, sign-off reads +0.212 ns of setup slack and +0.065 ns of
-hold slack. The two abstracts differ only in the antenna figures of the ``scan_mode`` pin. The run records are ``runs/eco_first.rst`` and
-``runs/release_1_1.rst``.
+On the updated kit, sign-off reads +0.486 ns of setup slack and +0.084 ns of
+hold slack. The run records are ``runs/eco_first.rst`` and
+``runs/release_1_2.rst``.
+
+Spare cells
+-----------
+
+The base layers hold spare cells for a change of a few dozen gates made on
+Metal1 to Metal5 and their vias alone. They stand in 111 groups of 16 cells,
+on a diamond lattice of 130 um over the rows, with groups moved off the macros,
+halos and blockages and added where a site was still too far. Every placement
+site lies within 150 um (Manhattan) of each kind, and within 135.3 um in both
+databases (``make check-spares``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - In the block
+   * - Inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - 222
+   * - NAND2
+     - ``sg13g2_nand2_2``
+     - 4
+     - 444
+   * - NOR2
+     - ``sg13g2_nor2_2``
+     - 2
+     - 222
+   * - AND2, OR2
+     - ``sg13g2_and2_2``, ``sg13g2_or2_2``
+     - 1 each
+     - 111 each
+   * - AND-OR-invert
+     - ``sg13g2_a22oi_1``
+     - 2
+     - 222
+   * - OR-AND-invert
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 111
+   * - Multiplexer
+     - ``sg13g2_mux2_2``
+     - 1
+     - 111
+   * - Buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - 111
+   * - Scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 111
+   * - Tie low (inputs)
+     - ``sg13g2_tielo``
+     - 5
+     - 555
+
+Every kind is one that the kit update keeps. An XOR, which the updated kit no
+longer has, is built from four NAND2, or from one A22OI with two inverters,
+which is what the parity and FEAC logic would need. The 2,331 cells take
+29,606 um2, 2.9% of the other standard cells. The distance bound, not an area
+share, sets their number.
+
+Each input is tied low through a tie cell of its group, at most eight inputs a
+tie, and each output is open. The flop's clock and reset are tied too, so it is
+no clock sink, sits on no scan chain and is left free of ``dont_touch``. The
+gates and ties carry ``dont_touch``, and every spare is placed ``FIXED``. The
+kit update and ECO replaced and moved none of them. Spares are named
+``spare_gCC_RR_KIND_N`` by their lattice column and row, and their ties
+``spare_gCC_RR_tie_N`` on the nets ``spare_gCC_RR_zero_N``.
+
+A metal-only change is made on the ECO database as follows.
+
+1. Synthesize the changed RTL and find the gates that the change needs, in
+   the kinds above.
+2. Take spares from ``m13_slice_spares.csv`` next to the logic that changes.
+   A spare flop needs a clock from the nearest leaf of the tree and the reset
+   of its domain, and the scan chain description changes only if it joins a
+   chain.
+3. In a session on the database, clear ``dont_touch`` on each spare used (the
+   database refuses to connect a held cell), disconnect its inputs from the
+   tie net, connect it to the functional nets, and leave every instance where
+   it is, at its size.
+4. Reroute only the touched nets: ``global_route -start_incremental``,
+   ``odb::dbWire_destroy`` on each touched net, ``global_route
+   -end_incremental``, then ``detailed_route`` on Metal1 to Metal5.
+5. Run the sign-off again, the frozen-placement and equivalence checks
+   included.
+
+The base layers stay as they are because no instance is added, removed,
+moved or resized: the spares and their ties are already in place, a tie left
+with fewer loads stays, and the fill cells stay. Only wires and vias from
+Metal1 up change.
 
 Power
 -----
 
 The block's power on the workload (the bench's ``workload`` run, all 84 DS1s
 at full STS-3 load, in ``func`` mode at the typical corner, 1.20 V and 25 C)
-comes from the whole sign-off runs of release 1.1, with the activity of a
+comes from the whole sign-off runs of release 1.2, with the activity of a
 gate-level simulation and extracted parasitics. Glitch power is not counted.
 
 .. list-table::
@@ -329,22 +427,22 @@ gate-level simulation and extracted parasitics. Glitch power is not counted.
      - ECO
    * - Registers
      - 5.39
-     - 5.39
+     - 5.41
    * - Clock tree and clock gates
-     - 6.66
-     - 6.95
+     - 12.79
+     - 13.17
    * - Logic
-     - 1.55
-     - 1.79
+     - 1.71
+     - 1.90
    * - SRAM macros
      - 1.86
      - 1.86
    * - Total
-     - 15.46
-     - 16.00
+     - 21.75
+     - 22.34
    * - Internal, switching
-     - 10.96, 4.48
-     - 10.99, 4.99
+     - 15.20, 6.54
+     - 15.22, 7.11
 
 Leakage is small at every corner. ``make handoff`` reports it for each corner
 from the views' own session:
@@ -356,14 +454,14 @@ from the views' own session:
      - Frozen
      - ECO
    * - slow, 1.08 V, 125 C
-     - 0.058
-     - 0.060
+     - 0.062
+     - 0.063
    * - typical, 1.20 V, 25 C
-     - 0.013
-     - 0.013
+     - 0.014
+     - 0.014
    * - fast, 1.32 V, -40 C
-     - 0.028
-     - 0.029
+     - 0.030
+     - 0.031
 
 The chip budgets 30.0 mW for the slice on this workload. Both supplies enter
 on the TopMetal1 pins, and sign-off reads a static drop of 0.035% (frozen) and
@@ -377,4 +475,4 @@ Caveats
 - The models cover func mode only. Shift is timed at the top from the netlist,
   SPEF and ``m13_slice_shift.sdc``.
 - The views were written by ``make signoff`` from a clean checkout of commit
-  f34b1eb, whose whole sign-off runs are recorded in ``runs/release_1_1.rst``.
+  542e6f2, whose whole sign-off runs are recorded in ``runs/release_1_2.rst``.
