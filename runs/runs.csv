@@ -35,3 +35,9 @@ first_1_1_eco,eco,0.704,0.00,0.078,,0,1002710,299040f,"make signoff --record fro
 release_1_1_frozen,9_route,0.155,0.00,0.079,8,0,964882,f34b1eb,"make signoff --record from a clean checkout, 106 min: SIGNOFF PASS, 29 checks; power 15.5 mW; mutants 26/30 and 19/20; timing model check fails (-0.204 ns against 0.147)"
 release_1_1_eco,eco,0.212,0.00,0.065,,0,989686,f34b1eb,"make signoff --record from a clean checkout: SIGNOFF PASS, 30 checks; power 16.0 mW; 3,231 withdrawn cells replaced, 614 of 43,382 kept cells moved"
 release_1_1_bars,eco,0.212,0.00,0.065,,0,989686,fdb7418,"signoff run --release on the databases of f34b1eb: SIGNOFF PASS m13_slice (30) and m13_slice_eco (31), record 18 of 18 each"
+clones_first,9_route,0.274,0.00,0.085,,,,b5876d6,"sign-off slack only, 8 threads, working state before this commit: every clock gate cloned to at most 8 registers, no other change; gating checks still worst"
+clones_scaled,9_route,0.383,0.00,0.091,,,,b5876d6,"sign-off slack only, working state before this commit: clones within 200 um, estimates scaled per corner, repair margins 0.3 / 0.6 ns; ECO +0.515 ns"
+clones_rounds,9_route,0.618,0.00,0.084,2,0,1039842,b5876d6,"whole sign-off: repair repeated on the global route; ECO +0.457 ns; power 21.0 mW; crossings failed on the scan stitch (5 of 6)"
+clones_selective,9_route,0.416,0.00,0.104,,,1013956,b5876d6,"sign-off slack and power only: only the 39 gates with under 2.0 ns before the tree cloned; 1,703 hold buffers; power 15.4 mW"
+release_1_2_frozen,9_route,0.748,0.00,0.093,2,0,1035034,542e6f2,"make signoff SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 30 checks, record 18/18; power 21.7 mW; mutants 29/30 and 20/20; 2,331 spares; stopped at the scan chain description, mended at 8670d71"
+release_1_2_eco,eco,0.486,0.00,0.084,,0,1054518,542e6f2,"make signoff SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 31 checks, record 18/18; power 22.3 mW; 3,231 withdrawn cells replaced, 193 of 47,449 kept cells moved, 2,331 spares kept"
