@@ -36,7 +36,8 @@
     "data": [],
     "seconds": 45,
     "plusargs": ["+test=workload", "+test=slip", "+test=reset_core", "+test=reset_apb", "+test=regs",
-                 "+test=ais_rate", "+test=burst +seed=3", "+test=underflow", "+test=flush"]
+                 "+test=ais_rate", "+test=burst +seed=3", "+test=underflow", "+test=flush",
+                 "+test=flush +slip_at_grant"]
   },
   "spec": "doc/spec.rst",
   "model": "model/m13_model_pkg.sv",

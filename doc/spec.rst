@@ -267,7 +267,11 @@ these hold:
 - its store holds at least one whole nibble.
 
 A flush (a slip, LOP, AIS or a disabled VT) withdraws the DS1's request, and a
-nibble of the DS1 already on its way is dropped when it returns.
+nibble of the DS1 already on its way is dropped when it returns. A refill
+granted in the cycle of the flush, or granted earlier and still waiting for its
+read, is withdrawn in the same way. Its read may still go out, but the DS1's
+read pointer stays where it was and the nibble is dropped, so the DS1 restarts
+with AIS and a slip is counted once.
 A lane's refills are arbitrated round-robin, one read per cycle. The nibble is
 loaded four cycles after its read goes out (read enable register, macro, macro
 output register, refill register). The buffer is a shift register that moves up

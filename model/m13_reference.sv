@@ -504,9 +504,12 @@ package m13_reference_pkg;
       return in_flight[d] || read_pending(d, grant, fetch_go) || (fetch_valid && fetch_ds1 == d);
     endfunction
 
-    // A granted refill whose read goes out after this cycle
+    // A granted refill whose read goes out after this cycle. A grant made while another read waits
+    // is not taken.
     function bit read_pending(int d, int grant, bit fetch_go);
-      return grant == d || (fetch_valid && !fetch_go && fetch_ds1 == d);
+      if (fetch_valid && !fetch_go)
+        return fetch_ds1 == d;
+      return grant == d;
     endfunction
 
     // The M12 takes a bit in the current cycle; an empty bit buffer gives a 1
@@ -644,11 +647,13 @@ package m13_reference_pkg;
         want(commit);
       end
       if (fetched >= 0) begin
-        read_ptr[fetched] = (read_ptr[fetched] + 1) % (2 * ES_BITS / REFILL_BITS);
-        if (!empty[fetched])
-          in_flight[fetched] = 1;
-        else
+        if (withdrawn[fetched]) begin
           withdrawn[fetched] = 0;
+        end else begin
+          read_ptr[fetched] = (read_ptr[fetched] + 1) % (2 * ES_BITS / REFILL_BITS);
+          if (!empty[fetched])
+            in_flight[fetched] = 1;
+        end
         want(fetched);
       end
       if (take_ds1 >= 0 && held[take_ds1] > 0 && !empty[take_ds1]) begin

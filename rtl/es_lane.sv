@@ -461,7 +461,11 @@ module es_lane
   assign collision = port_a_next && (port_a_next_addr == fetch_addr);
   assign fetch_go = fetch_valid & ~chunk_valid & ~commit_valid & ~fill_sample & ~collision;
   assign fetch_hold = fetch_valid & ~fetch_go;
-  assign fetch = last_grant & {VT_PER_STS{fetch_go}};
+
+  // A DS1 flushed since its grant no longer reads, so its read goes out but neither moves its
+  // pointer nor sets its in-flight flag, and the nibble is dropped on return. The term is taken
+  // once for the lane, ahead of the per-DS1 decode.
+  assign fetch = last_grant & {VT_PER_STS{fetch_go & pick_reading}};
 
   assign write_ptr_bus = commit_valid ? commit_ptr : pick_write_ptr;
   assign read_ptr_bus = commit_valid ? pick_read_ptr : fetch_next;

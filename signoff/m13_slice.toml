@@ -7,6 +7,12 @@ synth = "build/synth/m13_slice.v"
 def = "build/flow/9_route.def"
 gds = "build/flow/9_route.gds"
 
+# FAULTS
+# The slip rule as it stood in release 1.2, which loads a refill granted in the slip cycle
+[[fault]]
+patch = "tests/faults/slip_at_grant_restored.patch"
+fails = "bench"
+
 # MODES
 
 [[mode]]
