@@ -463,9 +463,10 @@ module es_lane
   assign fetch_hold = fetch_valid & ~fetch_go;
 
   // A DS1 flushed since its grant no longer reads, so its read goes out but neither moves its
-  // pointer nor sets its in-flight flag, and the nibble is dropped on return. The term is taken
-  // once for the lane, ahead of the per-DS1 decode.
-  assign fetch = last_grant & {VT_PER_STS{fetch_go & pick_reading}};
+  // pointer nor sets its in-flight flag, and the nibble is dropped on return. Each DS1 takes its own
+  // reading flag, a register output, because the lane's pick of it comes too late for the pointer
+  // gates.
+  assign fetch = last_grant & reading & {VT_PER_STS{fetch_go}};
 
   assign write_ptr_bus = commit_valid ? commit_ptr : pick_write_ptr;
   assign read_ptr_bus = commit_valid ? pick_read_ptr : fetch_next;
