@@ -352,11 +352,12 @@ module m13_tb;
   int     aim_tail [LANES];
   longint aim_last [LANES];   // edge of the last request listed
 
-  // Requests of a held port, whose M23 stands still, that have DS1 d of its lane taken in lane cycle `cycle`, as
-  // the model counts cycles. Each request lets the M23 build eight bits in a row, and the take follows the bit of
-  // its DS2 by one cycle. Returns 0 when the cycle is too near or the port still has requests to send.
-  function automatic bit aim_take(int l, int d, longint cycle);
-    int     s = reference.take_step(l, d, 1, 400);
+  // Requests of a held port, whose M23 stands still, that have DS1 d of its lane taken for the count-th time in
+  // lane cycle `cycle`, as the model counts cycles. Each request lets the M23 build eight bits in a row, and the
+  // take follows the bit of its DS2 by one cycle. Returns 0 when the cycle is too near or the port still has
+  // requests to send.
+  function automatic bit aim_take(int l, int d, longint cycle, int count = 1);
+    int     s = reference.take_step(l, d, count, 400);
     longint last = cycle - 2 - s % 8;
     longint first = last - 8 * (s / 8);
     if (s < 0 || aim_head[l] != aim_tail[l] || reference.m23[l].queued != 16 || first <= reference.edges + 1 ||
@@ -370,9 +371,9 @@ module m13_tb;
     return 1;
   endfunction
 
-  // The earliest lane cycle in which DS1 d of a held port can be taken
-  function automatic longint soonest_take(int l, int d);
-    int s = reference.take_step(l, d, 1, 400);
+  // The earliest lane cycle in which DS1 d of a held port can be taken for the count-th time
+  function automatic longint soonest_take(int l, int d, int count = 1);
+    int s = reference.take_step(l, d, count, 400);
     longint first = reference.edges + 2 > aim_last[l] + 8 ? reference.edges + 2 : aim_last[l] + 8;
     return first + 8 * (s / 8) + 2 + s % 8;
   endfunction
@@ -2208,8 +2209,8 @@ module m13_tb;
   //     nibble on its way, in superframes 8 and 9.
   //   - DS3 3 (standard frames, port held throughout): two DS1s disabled with the nibble on its way, the VT_CFG
   //     write placed so that the crossing lands 12 or 13 cycles after its access, then each DS1 that nears an
-  //     overflow aimed at with its nibble on its way, or at its grant with +slip_at_grant. The design loads a
-  //     refill granted before a slip when its read goes out after it, so that case fails.
+  //     overflow aimed at with its nibble on its way, or at its grant with +slip_at_grant, whose refill the slip
+  //     must withdraw.
   // In short superframes a DS1 with a pointer from 2 to 24 gets eight data bytes a superframe, three quarters of
   // its rate, so DS3 1 and DS3 2 request at 75% of the DS3 rate to keep their stores near the centre. Pointers are
   // taken after the configuration replay, so every DS1 but the disabled ones stays compared.
@@ -2477,6 +2478,296 @@ module m13_tb;
     return count;
   endfunction
 
+  // LEAK AT ZERO
+  // An update with L at zero moves S, at 128 bits + e units, by floor((65,536 k - e) / 1024) for a fill of
+  // 128 + k, and a leak left at 7 or 14 units instead of cleared puts S at least one unit lower. Only a decision
+  // taken with S at exactly 128 bits shows the difference, and no other run gets there. DS3 1 is held once its
+  // DS1s run, and the DS1 whose S is highest is steered from the model: before each of its fill samples the
+  // bench takes as many of its bits as bring the fill to the value chosen, counting the bits still to arrive. S
+  // is first brought near the centre. Up to 1024 units above it e moves by 64 k - 1, and from 1024 to 2048 units
+  // below it by 64 k + 1, so within 32 updates e reaches a multiple of 64 between -1023 and 0, where it moves by
+  // exactly 64 k. It is kept on such multiples until the DS1's M bit is near, and then brought to 0 at an update
+  // after which the M23 can build the M bit before the next one. The DS1 must not be stuffed.
+  localparam int  LEAK_LANE   = 0;
+  localparam int  LEAK_PERIOD = SLOT_CYCLES * VT_PER_LANE;   // cycles between updates of a DS1
+  localparam int  LEAK_SAMPLE = LEAK_PERIOD - 5;             // from an update to the next fill sample, slot cycle 6
+  localparam int  LEAK_TAKES  = 6;      // takes of the DS1 between two of its samples, at most
+  localparam int  LEAK_REACH  = 24;     // DS2 bits before the M bit that the M23 builds within one update
+  localparam int  LEAK_TOP    = 220;    // highest fill aimed at while S climbs
+  localparam real LEAK_BRAKE  = 150.0;  // units per update per update by which S can surely be slowed
+  localparam int  LEAK_AHEAD  = 20;     // updates searched for a landing
+  localparam int  LEAK_LOW    = 96;     // lowest fill searched
+  localparam int  LEAK_FILLS  = 64;
+
+  task automatic test_leak();
+    reference_lane lane;
+    int            d = 0;
+    bit            landed;
+    cycle_limit = 135000;
+    spread(60.0);
+    build();
+    foreach (generator.mapper[t]) begin
+      generator.mapper[t].schedule(SF_NDF, pointer[t]);
+      tributary[t].strict = t / VT_PER_LANE != LEAK_LANE;
+    end
+    ready = 1;
+    power_up();
+    wait_loaded();
+    reference.config_settled();
+    lane = reference.lanes[LEAK_LANE];
+    while (running_count(LEAK_LANE, LEAK_LANE + 1) < VT_PER_LANE)
+      wait_cycles(100);
+    foreach (lane.smooth[k])
+      if (lane.smooth[k] > lane.smooth[d])
+        d = k;
+    note($sformatf("DS3 %0d DS1 %0d steered from S at %.4f bits", LEAK_LANE + 1, d, real'(lane.smooth[d]) / 65536.0));
+    aim_hold[LEAK_LANE] = 1;
+    steer_leak(LEAK_LANE, d, 125000, landed);
+    aim_hold[LEAK_LANE] = 0;
+    if (!landed)
+      fail($sformatf("DS3 %0d DS1 %0d: no stuff decision taken with S at 128 bits", LEAK_LANE + 1, d));
+    note($sformatf("DS3 %0d DS1 %0d: stuff decision taken with S at 128 bits, not stuffed", LEAK_LANE + 1, d));
+
+    // Its C bits and stuff slot leave within one M12 subframe at the DS3 rate, 6,300 cycles
+    wait_cycles(7000);
+    finish_run(clean_count(64), TRIBUTARIES - VT_PER_LANE);
+  endtask
+
+  // Steers DS1 d of a held port's lane, one update at a time, until its M12 samples its request with S at exactly
+  // 128 bits, or until cycle `limit`
+  task automatic steer_leak(input int l, input int d, input longint limit, output bit landed);
+    reference_lane lane = reference.lanes[l];
+    landed = 0;
+    while (now < limit) begin
+      longint update, e;
+      int     fill, most, decision, takes, plan;
+      int     arrivals [LEAK_AHEAD];
+      bit     sure [LEAK_AHEAD];
+      after_update(l, d);
+      update = reference.edges - 1;
+      while (!port_still(l))
+        next_edge();
+      e = lane.smooth[d] - CENTRE;
+      decision = bits_to_decision(l, d);
+      if (e == 0 && decision <= LEAK_REACH) begin
+        build_decision(l, d, landed);
+        if (landed)
+          return;
+        continue;
+      end
+
+      // Takes land two cycles ahead of the sample at the latest, so that it counts them whichever of its two
+      // slot cycles it is taken in
+      fill = lane.fill(d);
+      arriving(l, d, update + LEAK_SAMPLE, arrivals, sure);
+      most = 0;
+      while (most < LEAK_TAKES && soonest_take(l, d, most + 1) <= update + LEAK_SAMPLE - 2)
+        most++;
+      plan = -2;
+      if (e > -1024 && e <= 0 && e % 64 == 0)
+        plan = leak_plan(int'(-e / 64), fill, decision, arrivals, sure, most, takes);
+      if (plan == -2)
+        takes = leak_takes(e, fill + arrivals[0], most);
+      if (store_top(l) >= ES_BITS - 20)
+        takes = most;
+      if (takes > 0 && !aim_take(l, d, soonest_take(l, d, takes), takes))
+        fail($sformatf("DS3 %0d: cannot aim %0d takes of DS1 %0d", l + 1, takes, d));
+    end
+  endtask
+
+  // Takes of the DS1 before its next sample, 0 to `most`, for S at 128 bits + e units outside the aligned band
+  // and the fill that the sample would see with no take. Every fill open to the choice leaves the offset on the
+  // same value modulo 64, which falls by one at each update between 0 and 1024 and rises by one between -2048
+  // and -1024, and the band it lands in decides how soon it reaches a multiple of 64 in the aligned band. Far
+  // from the centre, S is moved no faster than it can be stopped.
+  function automatic int leak_takes(longint e, int fill, int most);
+    int     best = 0;
+    longint best_cost = -1;
+    int     aim = leak_aim(e);
+    for (int t = 0; t <= most; t++) begin
+      int     f = fill - t;
+      longint after = leak_offset(e, f);
+      int     phase = int'(((after % 64) + 64) % 64);
+      bit     near = f >= ES_CENTRE - 8 && f <= ES_CENTRE + 8;
+      longint cost;
+      if (after <= 0 && after > -1024 && phase == 0 && near)
+        cost = after < -448 ? -448 - after : after + 448;
+      else if (after > 0 && after < 1024 && near)
+        cost = 1000 * (1 + (phase + 63) % 64) + (after > 96 ? after - 96 : 96 - after);
+      else if (after <= -1024 && after > -2048 && near)
+        cost = 1000 * (1 + (127 - phase) % 64) + (after > -1056 ? after + 1056 : -1056 - after);
+      else
+        cost = 100000 + (f > aim ? f - aim : aim - f);
+      if (best_cost < 0 || cost < best_cost) begin
+        best = t;
+        best_cost = cost;
+      end
+    end
+    return best;
+  endfunction
+
+  // Takes before the next sample on the way to a landing: S at exactly 128 bits, at an update with the M bit
+  // within reach. The offset stays on multiples of 64 in the aligned band, e = -64 j, where a fill of 128 + k
+  // takes j to j - k, and each take brings the M bit four DS2 bits nearer. The search runs over j and the fill
+  // at each of the next LEAK_AHEAD samples, whose arrivals are known, and returns the number of updates before
+  // the landing, or -1. With no landing in sight, `first` keeps S in the band for as many samples as it can, and
+  // -2 means that it leaves the band at the next sample whatever the takes.
+  function automatic int leak_plan(input int j_now, input int fill, input int decision,
+                                   input int arrivals [LEAK_AHEAD], input bit sure [LEAK_AHEAD], input int most,
+                                   output int first);
+    int reach [16][LEAK_FILLS];   // takes before the first sample of a way to the state, or -1
+    int arrived = 0;
+    first = 0;
+    if (fill < LEAK_LOW || fill >= LEAK_LOW + LEAK_FILLS)
+      return -2;
+    foreach (reach[j, f])
+      reach[j][f] = -1;
+    reach[j_now][fill - LEAK_LOW] = 0;
+    for (int k = 0; k < LEAK_AHEAD && sure[k]; k++) begin
+      int next [16][LEAK_FILLS];
+      int kept = -1;
+      foreach (next[j, f])
+        next[j][f] = -1;
+      arrived += arrivals[k];
+      for (int j = 0; j < 16; j++)
+        for (int f = 0; f < LEAK_FILLS; f++)
+          if (reach[j][f] >= 0)
+            for (int t = 0; t <= (k == 0 ? most : LEAK_TAKES - 1); t++) begin
+              int to = LEAK_LOW + f + arrivals[k] - t;
+              int j_to = j - (to - ES_CENTRE);
+              int left = decision - 4 * (fill + arrived - to);
+              int way = k == 0 ? t : reach[j][f];
+              if (j_to == 0 && left >= 3 && left <= LEAK_REACH - 3) begin
+                first = way;
+                return k;
+              end
+              if (to >= LEAK_LOW && to < LEAK_LOW + LEAK_FILLS && j_to >= 0 && j_to < 16 &&
+                  next[j_to][to - LEAK_LOW] < 0) begin
+                next[j_to][to - LEAK_LOW] = way;
+                if (kept < 0 || (j_to > 7 ? j_to - 7 : 7 - j_to) < (kept > 7 ? kept - 7 : 7 - kept)) begin
+                  kept = j_to;
+                  first = way;
+                end
+              end
+            end
+      if (kept < 0)
+        return k == 0 ? -2 : -1;
+      reach = next;
+    end
+    return -1;
+  endfunction
+
+  // S offset after an update with L at zero, from offset e and the fill sampled
+  function automatic longint leak_offset(longint e, int fill);
+    return e + ((longint'(fill - ES_CENTRE) * 65536 - e) >>> 10);
+  endfunction
+
+  // Fill that moves S towards 128 bits + 512 units no faster than it can be stopped there
+  function automatic int leak_aim(longint e);
+    real gap = 512.0 - real'(e);
+    real speed = $sqrt(2.0 * LEAK_BRAKE * (gap < 0 ? -gap : gap));
+    real fill = ES_CENTRE + ((gap < 0 ? -speed : speed) + real'(e) / 1024.0) / 64.0;
+    return fill > LEAK_TOP ? LEAK_TOP : fill < 64 ? 64 : int'(fill);
+  endfunction
+
+  // DS2 bits that the M12 of DS1 d builds before the M bit that samples its request
+  function automatic int bits_to_decision(int l, int d);
+    reference_m12 mux = reference.m23[l].ds2[d / 4];
+    int next = DS2_FRAME / 4 * mux.subframe + DS2_FRAME / 24 * mux.block + mux.block_bit;
+    return (DS2_FRAME / 4 * (d % 4) - next + DS2_FRAME) % DS2_FRAME;
+  endfunction
+
+  // Bits of DS1 d of lane l committed to its store before lane cycle `sample` and between each of the next
+  // LEAK_AHEAD - 1 samples after it; not `sure` where a byte with S bits leaves the count open. A byte sent is in
+  // the model's chunk queue from the edge that samples it.
+  function automatic void arriving(input int l, input int d, input longint sample, output int arrivals [LEAK_AHEAD],
+                                   output bit sure [LEAK_AHEAD]);
+    reference_lane lane = reference.lanes[l];
+    reference_vt   vt = reference.vt[VT_PER_LANE * l + d];
+    bit            carries [108];
+    arrivals = '{default: 0};
+    sure = '{default: 1};
+    if (lane.commit_valid && lane.result.ds1 == d)
+      add_arrival(reference.edges, lane.result.count, 1, sample, arrivals, sure);
+    if (lane.lookup_valid && lane.lookup.ds1 == d)
+      add_arrival(reference.edges + 1, lane.lookup.count, 1, sample, arrivals, sure);
+    for (int k = 0; k < lane.chunk_count; k++) begin
+      chunk_t chunk = lane.chunks[(lane.chunk_head + k) % 4];
+      if (chunk.ds1 == d)
+        add_arrival(chunk.cycle + 2, chunk.count, 1, sample, arrivals, sure);
+    end
+    vt.bit_positions(carries);
+    for (int nth = 0; nth < 16; nth++) begin
+      int     pos;
+      int     bytes = generator.bytes_until(VT_PER_LANE * l + d, carries, nth, 4000, pos);
+      longint commit = reference.edges + (SLOT_CYCLES - slot) + SLOT_CYCLES * bytes + CHUNK_DELAY + 2;
+      int     count = vt.bits_at(pos);
+      bit     known = 1;
+      if (bytes < 0 || commit >= sample + LEAK_PERIOD * (LEAK_AHEAD - 1))
+        break;
+
+      // S1 and S2 follow the copies of their C bits already taken when those agree
+      if (vt.offset_at(pos) == 79) begin
+        known = vt.copies_seen && vt.c1_copies[0] == vt.c1_copies[1] && vt.c2_copies[0] == vt.c2_copies[1];
+        count = 1 + !vt.c1_copies[0] + !vt.c2_copies[0];
+      end
+      add_arrival(commit, count, known, sample, arrivals, sure);
+    end
+  endfunction
+
+  function automatic void add_arrival(input longint commit, input int count, input bit known, input longint sample,
+                                      inout int arrivals [LEAK_AHEAD], inout bit sure [LEAK_AHEAD]);
+    int k = commit < sample ? 0 : int'((commit - sample) / LEAK_PERIOD) + 1;
+    if (k >= LEAK_AHEAD)
+      return;
+    arrivals[k] += count;
+    if (!known)
+      sure[k] = 0;
+  endfunction
+
+  // Most bits in any store of the lane
+  function automatic int store_top(int l);
+    int top = 0;
+    for (int d = 0; d < VT_PER_LANE; d++)
+      if (reference.lanes[l].store_bits(d) > top)
+        top = reference.lanes[l].store_bits(d);
+    return top;
+  endfunction
+
+  function automatic bit port_still(int l);
+    return aim_head[l] == aim_tail[l] && reference.m23[l].queued == 16 && !reference.m23[l].request &&
+           reference.loading[l] < 0;
+  endfunction
+
+  // Requests until the M12 of DS1 d samples its request; `landed` when S stood at exactly 128 bits
+  task automatic build_decision(input int l, input int d, output bit landed);
+    reference_lane lane = reference.lanes[l];
+    int            decided = lane.decided[d];
+    while (lane.decided[d] == decided) begin
+      if (aim_head[l] == aim_tail[l]) begin
+        longint at = reference.edges + 2 > aim_last[l] + 8 ? reference.edges + 2 : aim_last[l] + 8;
+        aim_edges[l][aim_tail[l]] = at;
+        aim_tail[l] = (aim_tail[l] + 1) % AIM_DEPTH;
+        aim_last[l] = at;
+      end
+      next_edge();
+    end
+    landed = lane.reading[d] && lane.smooth[d] == CENTRE && !lane.decisions[d][0];
+  endtask
+
+  // Returns just after the edge that ends the update of DS1 d, with the model's state after it
+  task automatic after_update(input int l, input int d);
+    do
+      next_edge();
+    while (reference.lanes[l].update_ds1 != d || reference.lanes[l].slot_cycle != UPDATE_CYCLE + 1);
+  endtask
+
+  // The model's state after the edge, read ahead of the falling edge that drives the next inputs
+  task automatic next_edge();
+    @(posedge clk);
+    #1;
+  endtask
+
   // RUN SELECTION
   initial begin
     ready = 0;
@@ -2500,6 +2791,7 @@ module m13_tb;
       "burst":      test_burst();
       "underflow":  test_underflow();
       "flush":      test_flush();
+      "leak":       test_leak();
       default:      fail($sformatf("unknown test %s", test));
     endcase
   end
