@@ -14,10 +14,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SPARE CELLS
+# Spares that a metal-only patch has used, when it lists them, stand out in a colour of their own.
+set used {}
+if {[info exists ::env(FLOW_IMAGE_USED)]} {
+  set handle [open $::env(FLOW_IMAGE_USED)]
+  set used [split [string trim [read $handle]] \n]
+  close $handle
+}
 set spares 0
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    gui::highlight_inst [$inst getName] 1
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    gui::highlight_inst $name [expr {$name in $used ? 4 : 1}]
     incr spares
   }
 }

@@ -70,10 +70,13 @@ check-clock-latency:
 
 # The lead as built: the routed layout with its extracted wires. The clock tree stage reports it
 # before hold repair, on estimated wires.
+MACRO_LEAD_DEF ?= $(FLOW_DIR)/9_route.def
+MACRO_LEAD_SPEF ?= $(FLOW_DIR)/9_route.timing.spef
+
 check-macro-lead:
-	@test -f $(FLOW_DIR)/9_route.timing.spef || { echo 'FAIL macro_clock_lead: no extracted wires in $(FLOW_DIR)'; exit 1; }
-	$(call layout_check,macro_clock_lead,$(FLOW_DIR)/9_route.def,CHECK_SDC=$(firstword $(SDC_FILES)) \
-	  CHECK_SPEF=$(FLOW_DIR)/9_route.timing.spef)
+	@test -f $(MACRO_LEAD_SPEF) || { echo 'FAIL macro_clock_lead: no extracted wires $(MACRO_LEAD_SPEF)'; exit 1; }
+	$(call layout_check,macro_clock_lead,$(MACRO_LEAD_DEF),CHECK_SDC=$(firstword $(SDC_FILES)) \
+	  CHECK_SPEF=$(MACRO_LEAD_SPEF))
 
 check-layout-faults:
 	@mkdir -p $(OWN_DIR)/faults
@@ -88,14 +91,26 @@ check-layout-faults:
 	  CHECK_REPORT=$(OWN_DIR)/faults/macro_lead_balanced.rpt $(OWN_OPENROAD) -no_init -exit scripts/macro_clock_lead.tcl)
 
 # SPARE CELLS
-# The frozen routed layout and the ECO layout, each with its spare groups.
-SPARE_DEFS = $(FLOW_DIR)/9_route.def $(ECO_DIR)/eco.def
+# The frozen routed layout and the ECO layout, each with its spare groups. A layout with a metal-only
+# patch is checked against the patch's list of used spares, given in SPARE_USED in the order of
+# SPARE_DEFS, with - for a layout without one.
+SPARE_DEFS ?= $(FLOW_DIR)/9_route.def $(ECO_DIR)/eco.def
+SPARE_USED ?=
+spare_used_list = $(filter-out -,$(word $(1),$(SPARE_USED)))
+
+define newline
+
+
+endef
 
 check-spares:
-	@for def in $(SPARE_DEFS); do \
-	  test -f $$def || { echo "FAIL spare cells: no layout $$def"; exit 1; }; done
-	$(call layout_check,spare_report,$(FLOW_DIR)/9_route.def,)
-	$(call layout_check,spare_report,$(ECO_DIR)/eco.def,)
+	@test -n '$(strip $(SPARE_DEFS))' || { echo 'FAIL spare cells: no layout in SPARE_DEFS'; exit 1; }
+	@test -z '$(strip $(SPARE_USED))' || test $(words $(SPARE_USED)) -eq $(words $(SPARE_DEFS)) \
+	  || { echo 'FAIL spare cells: $(words $(SPARE_USED)) used-spares lists for $(words $(SPARE_DEFS)) layouts'; exit 1; }
+	@for file in $(SPARE_DEFS) $(filter-out -,$(SPARE_USED)); do \
+	  test -f $$file || { echo "FAIL spare cells: no file $$file"; exit 1; }; done
+	$(foreach index,$(shell seq $(words $(SPARE_DEFS))),$(call layout_check,spare_report,$(word $(index),$(SPARE_DEFS)),$(addprefix \
+	  CHECK_USED_SPARES=,$(call spare_used_list,$(index))))$(newline))
 
 # One group in a narrow block, with a fault of every class, must fail in each class.
 SPARE_FAULT_CLASSES := name master fixed tie input clock scan output distance
@@ -107,6 +122,23 @@ check-spares-fault:
 	@for class in $(SPARE_FAULT_CLASSES); do \
 	  grep -q -E "^FAIL spare cells: [0-9]+ faults in .*[(, ]$$class [0-9]+" $(OWN_DIR)/faults/spare_faults.log \
 	    || { echo "FAIL spare_faults: no fault of class $$class reported"; exit 1; }; done
+
+# A group with two spares connected passes with its list. A list that names a spare still on its tie,
+# and one that leaves out a connected spare, must each fail as used.
+SPARE_USED_FAULTS := spare_used_tied spare_used_unlisted
+spare_used_check = CHECK_DEF=tests/cases/spare_used.def CHECK_USED_SPARES=tests/cases/$(1).txt \
+	CHECK_REPORT=$(OWN_DIR)/faults/$(1).rpt $(OWN_OPENROAD) -no_init -exit scripts/spare_report.tcl
+
+check-spares-used-fault:
+	@mkdir -p $(OWN_DIR)/faults
+	@$(call spare_used_check,spare_used) > $(OWN_DIR)/faults/spare_used.log 2>&1 \
+	  || { cat $(OWN_DIR)/faults/spare_used.log; echo 'FAIL spare_used: the right list failed'; exit 1; }
+	@grep '^PASS' $(OWN_DIR)/faults/spare_used.log
+	$(call must_fail,spare_used_tied,$(call spare_used_check,spare_used_tied))
+	$(call must_fail,spare_used_unlisted,$(call spare_used_check,spare_used_unlisted))
+	@for fault in $(SPARE_USED_FAULTS); do \
+	  grep -q -E "^FAIL spare cells: [0-9]+ faults in .*[(, ]used [0-9]+" $(OWN_DIR)/faults/$$fault.log \
+	    || { echo "FAIL $$fault: no fault of class used reported"; exit 1; }; done
 
 # RESET DOMAINS
 # On the synthesized netlist and on the last one of the layout flow.
@@ -147,9 +179,9 @@ power-breakdown-fault:
 own-checks: check-scan-shift check-reset-x check-reset-x-netlist check-hold-buffers check-clock-latency \
             check-macro-lead check-reset-domains check-spares
 own-check-faults: check-scan-shift-faults check-reset-x-faults check-layout-faults check-reset-domains-faults \
-  model-headroom-fault power-breakdown-fault check-spares-fault
+  model-headroom-fault power-breakdown-fault check-spares-fault check-spares-used-fault
 
 .PHONY: check-scan-shift check-scan-shift-faults check-reset-x check-reset-x-netlist check-reset-x-faults \
         check-hold-buffers check-clock-latency check-macro-lead check-layout-faults check-reset-domains \
-        check-reset-domains-faults check-spares check-spares-fault power-breakdown power-breakdown-fault \
-        own-checks own-check-faults
+        check-reset-domains-faults check-spares check-spares-fault check-spares-used-fault power-breakdown \
+        power-breakdown-fault own-checks own-check-faults

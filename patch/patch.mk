@@ -1,0 +1,174 @@
+# METAL-ONLY PATCH
+# The fixed RTL is synthesized for each kit. Both netlists are simulated from the same random register
+# values, and the changed registers' cones in the release 1.2 netlist get the substitutions that give
+# them the resynthesized next states, each a net of the cone and-ed or or-ed with one new input. These
+# are made on the nearest spare cells of the release 1.2 routed database, and only the nets that the
+# edit touches are routed again.
+PATCH_DIR := build/patch
+PATCH_SETS := frozen eco
+# Each substitution takes the reading flag of the one DS1 that its end points belong to, on a net at most
+# eight gates from the registers where one serves, since the decode's late side has no slack for a gate.
+PATCH_ANCHOR := \u_laneLANE.reading[INDEX]
+PATCH_EARLY_LEVEL := 8
+# Input pins that stay on their nets. The inverter's input lies between two pins of the same net, with no
+# room for an access of another net at Metal1 spacing.
+PATCH_KEEP_LOADS := u_lane2._4618_/A
+# Nets that take no substitution, by set. On the updated kit these NAND2 outputs feed the arbiter's
+# fetch_ds1 paths with little slack, and a branch to a spare routed round their neighbours breaks them.
+PATCH_AVOID_SOURCES_frozen :=
+PATCH_AVOID_SOURCES_eco := u_lane1._0942_ u_lane2._0832_
+# Nets routed again with the patch, since their held wiring leaves a moved load's pin no access (the NOR2
+# of DS1 24's pointer gate in lane 1)
+PATCH_EXTRA_TOUCHED := u_lane1._1250_
+# um from a patch gate to the centre of its loads. The gates sit on the early side of the decode, so a
+# longer wire costs no slack.
+PATCH_MAX_DISTANCE := 300
+
+PATCH_SCRIPTS := patch/patch.mk patch/route.mk $(PATCH_ROUTE_SCRIPTS) patch/netsim.py patch/find_patch.py \
+                 patch/plan_patch.py patch/edit.tcl patch/finish.tcl patch/timing.tcl patch/scale_spef.py $(FLOW_COMMON)
+
+# SETUP REPAIR
+# Drivers whose nets get a spare buffer beside them, for setup, by set. None is needed.
+PATCH_BUFFERS_frozen :=
+PATCH_BUFFERS_eco :=
+
+# The patch takes the spares nearest to its logic, the one buffer of a group too, so every kind need not
+# stay within the base's reach of every site; the record gives the reach left.
+PATCH_REACH := 0
+
+# Spares whose input pins lie under a clock wire or next to a tie of the base, so that the router finds no
+# access without a short or a spacing fault
+# um of distance that one more gate is worth in the choice of spares. On the updated kit the arbiter's
+# paths have less slack, so a gate that reads a single-strength cell's net stands beside that cell.
+PATCH_GATE_UM_frozen := 60
+PATCH_GATE_UM_eco := 150 --near-weak-driver
+
+PATCH_AVOID_frozen := spare_g02_06_and2_1 spare_g12_06_and2_1 spare_g15_08_or2_1 spare_g10_02_nor2_1 spare_g10_02_nor2_2 spare_g03_05_or2_1 spare_g12_06_nor2_1 spare_g12_06_nor2_2
+PATCH_AVOID_eco := spare_g02_06_and2_1 spare_g12_06_and2_1 spare_g15_08_or2_1 spare_g10_02_nor2_1 spare_g10_02_nor2_2 spare_g03_05_or2_1 spare_g12_06_nor2_1 spare_g12_06_nor2_2
+# Reading flags, or their inverted copies, whose nets routed again meet a neighbour at their own pins, so
+# a patch gate reads the other polarity
+PATCH_AVOID_NETS := _0341_ _0062_ u_lane2._0419_ u_lane2._0449_ _0057_ net50564
+
+PATCH_DB_frozen = $(BASE_FROZEN_DB)
+PATCH_DEF_frozen = $(BASE_FROZEN_DEF)
+PATCH_V_frozen = $(BASE_FROZEN_V)
+PATCH_SYNTH_frozen = $(SYNTH_NETLIST)
+PATCH_LIB_frozen = $(CELL_LIB)
+PATCH_LEFS_frozen = $(GDS_LEFS)
+PATCH_KIT_frozen =
+
+PATCH_DB_eco = $(BASE_ECO_DB)
+PATCH_DEF_eco = $(BASE_ECO_DEF)
+PATCH_V_eco = $(BASE_ECO_V)
+PATCH_SYNTH_eco = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+PATCH_LIB_eco = $(ECO_KIT)/sg13g2_stdcell_slow_1p08V_125C.lib
+PATCH_LEFS_eco = $(ECO_LEFS)
+PATCH_KIT_eco = $(ECO_KIT)
+
+# $(1) set
+define patch_set
+$(PATCH_DIR)/$(1)/inputs.sha256: $(BASE_DIR)/checked FORCE
+	@$$(call content_stamp,$(BASE_DIR)/checked $(PATCH_SYNTH_$(1)) $(PATCH_LIB_$(1)) patch/netsim.py patch/find_patch.py,$(1) $(PATCH_KEEP_LOADS) $(PATCH_ANCHOR) $(PATCH_EARLY_LEVEL) $(PATCH_AVOID_SOURCES_$(1)))
+
+$(PATCH_DIR)/$(1)/plan.sha256: $(PATCH_DIR)/$(1)/inputs.sha256 FORCE
+	@$$(call content_stamp,$(PATCH_DIR)/$(1)/inputs.sha256 $(PATCH_SCRIPTS),$(1) $(TOOL_THREADS) $(PATCH_BUFFERS_$(1)) $(PATCH_AVOID_$(1)) $(PATCH_AVOID_NETS) $(PATCH_REACH) $(PATCH_MAX_DISTANCE) $(PATCH_GATE_UM_$(1)) $(PATCH_EXTRA_TOUCHED))
+
+# SUBSTITUTIONS
+$(PATCH_DIR)/$(1)/found.json: $(PATCH_DIR)/$(1)/inputs.sha256
+	python3 patch/find_patch.py --base $(PATCH_V_$(1)) --new $(PATCH_SYNTH_$(1)) --lib $(PATCH_LIB_$(1)) \
+	  --index-anchor '$(PATCH_ANCHOR)' --early-level $(PATCH_EARLY_LEVEL) $(addprefix --keep-load ,$(PATCH_KEEP_LOADS)) \
+	  $(foreach net,$(PATCH_AVOID_SOURCES_$(1)),--avoid-net '$(net)') --ignore 'port/scan_out' --constant scan_en=0 --constant scan_mode=0 \
+	  --out $$@ > $(PATCH_DIR)/$(1)/found.log 2>&1 || { cat $(PATCH_DIR)/$(1)/found.log; rm -f $$@; exit 1; }
+	@cat $(PATCH_DIR)/$(1)/found.log
+
+$(PATCH_DIR)/$(1)/plan.tcl: $(PATCH_DIR)/$(1)/found.json $(PATCH_DIR)/$(1)/plan.sha256
+	set -o pipefail; python3 patch/plan_patch.py --found $$< --def $(PATCH_DEF_$(1)) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach pin,$(PATCH_BUFFERS_$(1)),--buffer '$(pin)') $(addprefix --avoid ,$(PATCH_AVOID_$(1))) \
+	  $(addprefix --avoid-net ,$(PATCH_AVOID_NETS)) --reach $(PATCH_REACH) \
+	  --max-distance $(PATCH_MAX_DISTANCE) --gate-um $(PATCH_GATE_UM_$(1)) \
+	  --out $(PATCH_DIR)/$(1)/plan.json \
+	  | tee $(PATCH_DIR)/$(1)/plan.log
+	python3 -c 'import json, sys; print("\n".join(e["spare"] for e in json.load(open(sys.argv[1]))))' \
+	  $(PATCH_DIR)/$(1)/plan.json > $(PATCH_DIR)/$(1)/used_spares.txt
+
+# CONNECTIVITY
+$(PATCH_DIR)/$(1)/edit.def: $(PATCH_DIR)/$(1)/plan.tcl
+	PATCH_PLAN=$$< PATCH_BASE_DB=$(PATCH_DB_$(1)) PATCH_EXTRA='$(PATCH_EXTRA_TOUCHED)' PATCH_TOUCHED=$(PATCH_DIR)/$(1)/touched.txt PATCH_EDIT_DEF=$$@ \
+	  $(call layout_run,patch/edit.tcl,$(PATCH_DIR)/$(1)/edit.log) || { tail -20 $(PATCH_DIR)/$(1)/edit.log; exit 1; }
+	@grep '^patch:' $(PATCH_DIR)/$(1)/edit.log
+
+# ROUTING OF THE TOUCHED NETS
+$(PATCH_DIR)/$(1)/patched.def: $(PATCH_DIR)/$(1)/edit.def
+	$$(call patch_route,$(PATCH_DEF_$(1)),$$<,$(PATCH_DIR)/$(1)/touched.txt,$$@)
+
+$(PATCH_DIR)/$(1)/patched.def: PATCH_LEFS = $(PATCH_LEFS_$(1))
+
+$(PATCH_DIR)/$(1)/patched.db $(PATCH_DIR)/$(1)/patched.v &: $(PATCH_DIR)/$(1)/patched.def
+	PATCH_DIR=$(PATCH_DIR)/$(1) ECO_KIT=$(PATCH_KIT_$(1)) FLOW_BUILD=$(PATCH_DIR)/$(1) FLOW_THREADS=$(TOOL_THREADS) \
+	  $(call layout_run,patch/finish.tcl,$(PATCH_DIR)/$(1)/finish.log) || { tail -20 $(PATCH_DIR)/$(1)/finish.log; exit 1; }
+
+# TIMING
+# The patch and the base, timed alike with each corner's capacitance scaled as sign-off scales it.
+$(PATCH_DIR)/$(1)/patched.timing.rpt: $(PATCH_DIR)/$(1)/patched.db patch/timing.tcl
+	cp $(PATCH_DB_$(1)) $(PATCH_DIR)/$(1)/base.db
+	python3 -c 'import json, sys; print("\n".join(sorted({e["output"] for e in json.load(open(sys.argv[1]))} | {l[2] for e in json.load(open(sys.argv[1])) for l in e["loads"]})))' \
+	  $(PATCH_DIR)/$(1)/plan.json > $(PATCH_DIR)/$(1)/patch_nets.txt
+	PATCH_DIR=$(PATCH_DIR)/$(1) PATCH_STAGE=base PATCH_NETS=$(PATCH_DIR)/$(1)/patch_nets.txt ECO_KIT=$(PATCH_KIT_$(1)) \
+	  FLOW_BUILD=$(PATCH_DIR)/$(1) FLOW_THREADS=$(TOOL_THREADS) \
+	  $(call layout_run,patch/timing.tcl,$(PATCH_DIR)/$(1)/base_timing.log) || { tail -20 $(PATCH_DIR)/$(1)/base_timing.log; exit 1; }
+	PATCH_DIR=$(PATCH_DIR)/$(1) PATCH_STAGE=patched PATCH_NETS=$(PATCH_DIR)/$(1)/patch_nets.txt PATCH_MET=1 \
+	  ECO_KIT=$(PATCH_KIT_$(1)) FLOW_BUILD=$(PATCH_DIR)/$(1) FLOW_THREADS=$(TOOL_THREADS) \
+	  $(call layout_run,patch/timing.tcl,$(PATCH_DIR)/$(1)/patched_timing.log) \
+	  || { tail -20 $(PATCH_DIR)/$(1)/patched_timing.log; exit 1; }
+	@echo "base"; cat $(PATCH_DIR)/$(1)/base.timing.rpt; echo "patched"; cat $$@
+
+# GDS
+$(PATCH_DIR)/$(1)/patched.gds: $(PATCH_DIR)/$(1)/patched.def flow/gds.py
+	rm -f $$@
+	$(KLAYOUT) -zz -rd def_file=$$< -rd gds_file=$$@ -rd top=$(DESIGN_TOP) \
+	  -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files='$(PATCH_LEFS_$(1))' -rd cell_gds='$(GDS_CELLS)' -r flow/gds.py > $(PATCH_DIR)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(PATCH_DIR)/$(1)/gds.log; exit 1; }
+	@tail -1 $(PATCH_DIR)/$(1)/gds.log
+
+patch-$(1): $(PATCH_DIR)/$(1)/patched.gds $(PATCH_DIR)/$(1)/patched.v $(PATCH_DIR)/$(1)/patched.timing.rpt
+endef
+
+$(foreach set,$(PATCH_SETS),$(eval $(call patch_set,$(set))))
+
+patch: $(foreach set,$(PATCH_SETS),patch-$(set))
+
+.PRECIOUS: $(PATCH_DIR)/%/inputs.sha256 $(PATCH_DIR)/%/plan.sha256
+.PHONY: patch $(foreach set,$(PATCH_SETS),patch-$(set))
+
+# EQUIVALENCE
+# Each patched netlist against the fixed RTL synthesized for its kit, which the equivalence of the
+# synthesized netlist ties to the RTL
+$(EQ_DIR)/patch_frozen/pass: $(PATCH_DIR)/frozen/patched.v $(EQ_DIR)/synth/pass
+	rm -f $@
+	$(call eq_job,$(SYNTH_NETLIST),netlist,$<,$(EQ_DIR)/patch_frozen/job,$(EQ_PHYSICAL_CELLS))
+	touch $@
+
+$(EQ_DIR)/patch_eco/pass: SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(EQ_DIR)/patch_eco/pass: $(PATCH_DIR)/eco/patched.v
+	rm -f $@
+	$(call eq_job,$(PATCH_SYNTH_eco),netlist,$<,$(EQ_DIR)/patch_eco/job,$(EQ_PHYSICAL_CELLS))
+	touch $@
+
+equivalence-patch: $(EQ_DIR)/patch_frozen/pass $(EQ_DIR)/patch_eco/pass
+
+.PHONY: equivalence-patch
+
+# PICTURE
+# The patched frozen layout with its spare cells, the used ones in a colour of their own
+$(PATCH_DIR)/frozen/patched_spares.png: $(PATCH_DIR)/frozen/patched.def flow/spare_image.tcl
+	rm -f $@
+	FLOW_BUILD=$(PATCH_DIR)/frozen FLOW_IMAGE_STAGE=patched FLOW_IMAGE_USED=$(PATCH_DIR)/frozen/used_spares.txt \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit flow/spare_image.tcl \
+	  > $(PATCH_DIR)/frozen/spare_image.log 2>&1; test -s $@ || { tail -20 $(PATCH_DIR)/frozen/spare_image.log; exit 1; }
+	@grep 'spare cells highlighted' $(PATCH_DIR)/frozen/spare_image.log
+
+patch-picture: $(PATCH_DIR)/frozen/patched_spares.png
+	convert $< -resize 640x -strip -colors 32 PNG8:doc/patch_spares.png
+
+.PHONY: patch-picture
