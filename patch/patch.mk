@@ -13,10 +13,9 @@ PATCH_EARLY_LEVEL := 8
 # Input pins that stay on their nets. The inverter's input lies between two pins of the same net, with no
 # room for an access of another net at Metal1 spacing.
 PATCH_KEEP_LOADS := u_lane2._4618_/A
-# Nets that take no substitution, by set. On the updated kit these NAND2 outputs feed the arbiter's
-# fetch_ds1 paths with little slack, and a branch to a spare routed round their neighbours breaks them.
+# Nets that take no substitution, by set
 PATCH_AVOID_SOURCES_frozen :=
-PATCH_AVOID_SOURCES_eco := u_lane1._0942_ u_lane2._0832_
+PATCH_AVOID_SOURCES_eco :=
 # Nets routed again with the patch, since their held wiring leaves a moved load's pin no access (the NOR2
 # of DS1 24's pointer gate in lane 1)
 PATCH_EXTRA_TOUCHED := u_lane1._1250_
@@ -36,13 +35,14 @@ PATCH_BUFFERS_eco :=
 # stay within the base's reach of every site; the record gives the reach left.
 PATCH_REACH := 0
 
+# Choice of spares, by set. One more gate beside the logic is worth 60 um of distance. On the updated kit
+# the arbiter's paths have less slack, so a gate that reads a single-strength cell's net stands beside that
+# cell where a spare is free there.
+PATCH_PLAN_OPTIONS_frozen := --gate-um 60
+PATCH_PLAN_OPTIONS_eco := --gate-um 0 --near-weak-driver
+
 # Spares whose input pins lie under a clock wire or next to a tie of the base, so that the router finds no
 # access without a short or a spacing fault
-# um of distance that one more gate is worth in the choice of spares. On the updated kit the arbiter's
-# paths have less slack, so a gate that reads a single-strength cell's net stands beside that cell.
-PATCH_GATE_UM_frozen := 60
-PATCH_GATE_UM_eco := 150 --near-weak-driver
-
 PATCH_AVOID_frozen := spare_g02_06_and2_1 spare_g12_06_and2_1 spare_g15_08_or2_1 spare_g10_02_nor2_1 spare_g10_02_nor2_2 spare_g03_05_or2_1 spare_g12_06_nor2_1 spare_g12_06_nor2_2
 PATCH_AVOID_eco := spare_g02_06_and2_1 spare_g12_06_and2_1 spare_g15_08_or2_1 spare_g10_02_nor2_1 spare_g10_02_nor2_2 spare_g03_05_or2_1 spare_g12_06_nor2_1 spare_g12_06_nor2_2
 # Reading flags, or their inverted copies, whose nets routed again meet a neighbour at their own pins, so
@@ -71,7 +71,7 @@ $(PATCH_DIR)/$(1)/inputs.sha256: $(BASE_DIR)/checked FORCE
 	@$$(call content_stamp,$(BASE_DIR)/checked $(PATCH_SYNTH_$(1)) $(PATCH_LIB_$(1)) patch/netsim.py patch/find_patch.py,$(1) $(PATCH_KEEP_LOADS) $(PATCH_ANCHOR) $(PATCH_EARLY_LEVEL) $(PATCH_AVOID_SOURCES_$(1)))
 
 $(PATCH_DIR)/$(1)/plan.sha256: $(PATCH_DIR)/$(1)/inputs.sha256 FORCE
-	@$$(call content_stamp,$(PATCH_DIR)/$(1)/inputs.sha256 $(PATCH_SCRIPTS),$(1) $(TOOL_THREADS) $(PATCH_BUFFERS_$(1)) $(PATCH_AVOID_$(1)) $(PATCH_AVOID_NETS) $(PATCH_REACH) $(PATCH_MAX_DISTANCE) $(PATCH_GATE_UM_$(1)) $(PATCH_EXTRA_TOUCHED))
+	@$$(call content_stamp,$(PATCH_DIR)/$(1)/inputs.sha256 $(PATCH_SCRIPTS),$(1) $(TOOL_THREADS) $(PATCH_BUFFERS_$(1)) $(PATCH_AVOID_$(1)) $(PATCH_AVOID_NETS) $(PATCH_REACH) $(PATCH_MAX_DISTANCE) $(PATCH_PLAN_OPTIONS_$(1)) $(PATCH_EXTRA_TOUCHED))
 
 # SUBSTITUTIONS
 $(PATCH_DIR)/$(1)/found.json: $(PATCH_DIR)/$(1)/inputs.sha256
@@ -85,7 +85,7 @@ $(PATCH_DIR)/$(1)/plan.tcl: $(PATCH_DIR)/$(1)/found.json $(PATCH_DIR)/$(1)/plan.
 	set -o pipefail; python3 patch/plan_patch.py --found $$< --def $(PATCH_DEF_$(1)) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(foreach pin,$(PATCH_BUFFERS_$(1)),--buffer '$(pin)') $(addprefix --avoid ,$(PATCH_AVOID_$(1))) \
 	  $(addprefix --avoid-net ,$(PATCH_AVOID_NETS)) --reach $(PATCH_REACH) \
-	  --max-distance $(PATCH_MAX_DISTANCE) --gate-um $(PATCH_GATE_UM_$(1)) \
+	  --max-distance $(PATCH_MAX_DISTANCE) $(PATCH_PLAN_OPTIONS_$(1)) \
 	  --out $(PATCH_DIR)/$(1)/plan.json \
 	  | tee $(PATCH_DIR)/$(1)/plan.log
 	python3 -c 'import json, sys; print("\n".join(e["spare"] for e in json.load(open(sys.argv[1]))))' \

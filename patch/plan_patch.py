@@ -152,6 +152,8 @@ def main():
     parser.add_argument("--reach", type=float, default=150.0,
                         help="um from any site to a spare of each kind left, 0 for no bound")
     parser.add_argument("--sample-step", type=float, default=5.0)
+    parser.add_argument("--first", action="append", default=[],
+                        help="net whose gates take their spares before all others")
     parser.add_argument("--near-weak-driver", action="store_true",
                         help="a gate that reads the net of a single-strength cell stands beside that cell")
     parser.add_argument("--gate-um", type=float, default=60.0,
@@ -277,7 +279,8 @@ def main():
         lane["gates"] = list(merged.values())
         # Gates that read a register's net take their spares first, then those that read a net of a
         # single-strength cell: such a net has a weak driver, so its new branch must stay short.
-        lane["gates"].sort(key=lambda gate: (gate.get("input_instance") is not None,
+        lane["gates"].sort(key=lambda gate: (gate["input"].lstrip("\\") not in args.first,
+                                             gate.get("input_instance") is not None,
                                              not str(gate.get("input_driver", "")).endswith("_1")))
 
     # The anchor is a late multiplexer output with one light load, so the lane's patch gates take it
