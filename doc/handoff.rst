@@ -3,10 +3,11 @@ Hand-off views of the slice
 
 The slice is handed to chip integration as one hardened block, ``m13_slice``,
 1990.08 um wide and 1254.96 um tall, with the seven SRAMs inside it. It is handed
-off in two layouts. The frozen one is the routed layout of ``make layout`` on the
+off in two layouts. The frozen one is the routed layout of release 1.2 on the
 installed kit. The ECO one is the same layout after the withdrawn cells were
-replaced, routed and timed on the updated kit. Chip integration should take the
-ECO views once its sign-off has passed, and the frozen views until then.
+replaced, routed and timed on the updated kit. Both carry the metal-only change
+of release 1.3 (below). Chip integration should take the ECO views once its
+sign-off has passed, and the frozen views until then.
 
 Views
 -----
@@ -388,28 +389,53 @@ kit update and ECO replaced and moved none of them. Spares are named
 ``spare_gCC_RR_KIND_N`` by their lattice column and row, and their ties
 ``spare_gCC_RR_tie_N`` on the nets ``spare_gCC_RR_zero_N``.
 
-A metal-only change is made on the ECO database as follows.
+A metal-only change is made as release 1.3 made its own, in the steps of the
+next section, and sign-off is then run again with its frozen-placement and
+equivalence checks. The base layers stay as they are because no instance is
+added, removed, moved or resized: the spares and their ties are already in
+place, a tie left with fewer loads stays, and the fill cells stay. Only wires
+and vias from Metal1 up change.
 
-1. Synthesize the changed RTL and find the gates that the change needs, in
-   the kinds above.
-2. Take spares from ``m13_slice_spares.csv`` next to the logic that changes.
-   A spare flop needs a clock from the nearest leaf of the tree and the reset
-   of its domain, and the scan chain description changes only if it joins a
-   chain.
-3. In a session on the database, clear ``dont_touch`` on each spare used (the
-   database refuses to connect a held cell), disconnect its inputs from the
-   tie net, connect it to the functional nets, and leave every instance where
-   it is, at its size.
-4. Reroute only the touched nets: ``global_route -start_incremental``,
-   ``odb::dbWire_destroy`` on each touched net, ``global_route
-   -end_incremental``, then ``detailed_route`` on Metal1 to Metal5.
-5. Run the sign-off again, the frozen-placement and equivalence checks
-   included.
+Metal-only change of release 1.3
+--------------------------------
 
-The base layers stay as they are because no instance is added, removed,
-moved or resized: the spares and their ties are already in place, a tie left
-with fewer loads stays, and the fill cells stay. Only wires and vias from
-Metal1 up change.
+Release 1.3 is the release 1.2 databases with a metal-only change that makes
+a flush withdraw a refill granted in its cycle (the specification's refill
+rule). ``make base`` rebuilds both release 1.2 databases from commit 542e6f2
+and checks them byte for byte against ``patch/base.sha256``, and ``make
+patch`` makes the change on each of them:
+
+1. The fixed RTL is synthesized for the set's kit, and ``patch/find_patch.py``
+   simulates that netlist and the release 1.2 one from the same random
+   register values. Every register whose next state differs gets a
+   substitution in its cone: a net of the release 1.2 netlist, and-ed or
+   or-ed with the reading flag of the register's DS1, on the pins that lead
+   only to changed registers. A substitution is taken on the early side of
+   the decode where one serves.
+2. ``patch/plan_patch.py`` maps each substitution onto spare kinds (an AND2,
+   an OR2, or a NAND2 or NOR2 with an inverter, where an inverter may also
+   be a NAND2 or NOR2 with its inputs joined) and takes the nearest free
+   spares, halfway between the gate's loads and the driver of the net that
+   it reads.
+3. ``patch/edit.tcl`` clears ``dont_touch`` on each spare used, moves its
+   inputs from the tie net to the functional nets and its output onto a new
+   net, moves the loads, and sets ``dont_touch`` again. No instance is added,
+   removed, moved or resized.
+4. ``make patch-route`` (``flow/patch_route.tcl``) routes the touched nets,
+   and only those, up to Metal5: every other net is held as fixed shapes. Its
+   report lists the nets, their length before and after, and the layers with
+   a changed shape.
+5. ``patch/timing.tcl`` times the patched database at the slow and fast
+   corners in both modes, with the extracted capacitance scaled as sign-off
+   scales it, and fails on any negative slack.
+
+The changed layers are Metal1 to Metal5 and Via1 to Via4. TopMetal1,
+TopMetal2, TopVia1 and TopVia2, and every base layer, are those of release
+1.2. The spare list of each set (``m13_slice_spares.csv``) leaves out the
+spares used, and ``make check-spares`` checks the used ones against the
+patch's list. A next metal-only change starts from the patched database of
+its set, ``build/patch/SET/patched.db``, with its list of used spares, in
+the same steps. The figures of this change are in ``runs/release_1_3.rst``.
 
 Power
 -----

@@ -41,3 +41,7 @@ clones_rounds,9_route,0.618,0.00,0.084,2,0,1039842,b5876d6,"whole sign-off: repa
 clones_selective,9_route,0.416,0.00,0.104,,,1013956,b5876d6,"sign-off slack and power only: only the 39 gates with under 2.0 ns before the tree cloned; 1,703 hold buffers; power 15.4 mW"
 release_1_2_frozen,9_route,0.748,0.00,0.093,2,0,1035034,542e6f2,"make signoff SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 30 checks, record 18/18; power 21.7 mW; mutants 29/30 and 20/20; 2,331 spares; stopped at the scan chain description, mended at 8670d71"
 release_1_2_eco,eco,0.486,0.00,0.084,,0,1054518,542e6f2,"make signoff SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 31 checks, record 18/18; power 22.3 mW; 3,231 withdrawn cells replaced, 193 of 47,449 kept cells moved, 2,331 spares kept"
+patch_lane_pick_frozen,patch,-1.911,,0.042,,,,a9b1cb1,"patch stage timing: the lane's pick of the reading flag as the shared term, 13 spare gates; pick arrives at 6.5 to 7.0 ns"
+patch_lane_pick_buffered_frozen,patch,-0.738,,0.042,,,,a9b1cb1,"patch stage timing: the same with spare buffers on the pick and 17 weak drivers on its paths"
+patch_1_3_frozen,patch,0.351,0.00,0.093,,,1035034,06223c1,"sign-off whole run on the main checkout: 144 spare cells, 388 nets routed again; frozen, equiv, lvs, antenna, slack pass; electrical fails (two nets at 306 and 311 fF); power 21.79 mW recorded"
+patch_1_3_eco,patch,-0.292,-0.73,0.085,,,,06223c1,"sign-off whole run on the main checkout: 154 spare cells, 394 nets routed again; frozen, equiv, lvs, antenna pass; slack and electrical fail"

@@ -7,14 +7,14 @@ m13_slice,core_area_um2,2.42749e+06
 m13_slice,die_area_um2,2.49747e+06
 m13_slice,excepted_endpoints,304
 m13_slice,exceptions,14
-m13_slice,hold_slack_ns,0.093475
+m13_slice,hold_slack_ns,0.093469
 m13_slice,max_delays_ns,5
 m13_slice,period_ns,7.348
-m13_slice,power_mw,21.7492
-m13_slice,setup_slack_ns,0.748338
-m13_slice,synth_cells,35418
+m13_slice,power_mw,21.7855
+m13_slice,setup_slack_ns,0.350727
+m13_slice,synth_cells,35486
 m13_slice,timed_endpoints,57152
-m13_slice,wire_length_um,3.57041e+06
+m13_slice,wire_length_um,3.62377e+06
 m13_slice_eco,bench_cycles,279867
 m13_slice_eco,bench_request_latency_max,2
 m13_slice_eco,bench_tributaries_clean,84
