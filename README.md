@@ -42,7 +42,7 @@ The other run records are in [runs/](runs/).
 | Power | at most 30.0 mW on `workload` at the typical corner (the chip's budget for one slice) | 21.8 mW frozen (recorded); the ECO run had not reached power when this was written | sign-off, 06223c1 |
 | Size | about 30,000 cells (60,000 in the limits); depth set nearest the plan | 35,486 cells at synthesis of the fixed RTL, 9,726 registers; the layout keeps release 1.2's cells | sign-off, 06223c1 |
 | Metal-only change | no base layer changed; spare cells only | frozen: 144 spare cells, 388 nets routed again; ECO: 154 and 394; Metal1 to Metal5 and Via1 to Via4 changed, TopMetal1, TopMetal2, TopVia1 and TopVia2 unchanged; 0 instances added, removed, moved or resized | sign-off's frozen check and the patch router's report, 06223c1 |
-| Spare cells | a few dozen gates anywhere, every kind within 150 um of every site | 2,331 placed; 2,187 (frozen) and 2,177 (ECO) left, every kind left within 375.0 um (frozen) and 313.1 um (ECO) of every site | `make check-spares`, 06223c1 |
+| Spare cells | a few dozen gates anywhere, every kind within 150 um of every site | 2,331 placed; 2,187 (frozen) and 2,177 (ECO) left, every kind left within 374.8 um (frozen) and 313.3 um (ECO) of every site | `make check-spares`, 06223c1 |
 | Outline | at most 2,500,000 um2, fixed since RTL freeze | 1,990.08 x 1,254.96 um (2,497,471 um2) | sign-off, 06223c1 |
 | Signal and grid layers | Metal1 to Metal5; grid on Metal5 and TopMetal1 | no wire on TopMetal1 or TopMetal2 | sign-off, 06223c1 |
 | Hold buffers | under 8% of cell area | 1,196 buffers, 0.88% | `make check-hold-buffers`, 06223c1 |
@@ -98,17 +98,18 @@ could not end in SIGNOFF PASS.
 Closed: the full RTL and its specification, the cycle-level reference model and
 the self-checking testbench (eleven runs, each comparing every DS3 byte with
 the model, all passing at depths 8, 16 and 24, among them the flush run with
-a slip aimed at a granted refill and a run that brings a leak to zero at a
-stuff decision), mutants 30 of 30, power within the chip's 30.0 mW budget,
+a slip aimed at a granted refill and a run that steers a DS1's stuffing
+accumulator onto 128 bits at a stuff decision), mutants 30 of 30, power within the chip's 30.0 mW budget,
 synthesis, the layout through GDS on the fixed outline, spare cells for
 metal-only changes, the metal-only change of release 1.3 made on both
 databases with every base layer kept (its sign-off is open, below),
 the project's own checks (scan shift through all eight chains and against the
 scan chain description, four-state reset simulation on RTL and netlists,
 hold-buffer area, clock latency and SRAM clock lead on the extracted layout,
-reset domains, spare cells with the used ones listed, stuffing headroom, power
-breakdown), the hand-off views of both databases with their timing model check
-and spare lists ([doc/handoff.rst](doc/handoff.rst)), and the ECO on the
+reset domains, spare cells with the used ones listed, stuffing headroom), the
+hand-off views and spare lists of both patched databases (their timing model
+check and the power breakdowns need the whole sign-off runs' reports, so they
+were not run for release 1.3) ([doc/handoff.rst](doc/handoff.rst)), and the ECO on the
 updated kit.
 
 Open:
