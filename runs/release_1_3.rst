@@ -313,15 +313,23 @@ frozen record gives setup +0.351 ns, hold +0.093 ns, power 21.79 mW (release
      - fail: 9 pins over the slew limit (2.70 ns against 2.51 at
        ``spare_g03_07_nand2_3``), ``u_lane2.reading[25]`` 310.3 fF and
        ``u_lane1._3009_`` 307.4 fF
-   * - coverage, parasitics, corners
+   * - drc, ir, gatesim, power, clocks, macros
      - pass
-     - parasitics and corners pass
+     - clocks pass; drc stopped, the rest not reached
+   * - rtl, bench, coverage, sdc, constrained, exceptions, parasitics, corners
+     - pass
+     - bench, sdc, constrained, exceptions, parasitics and corners pass
+   * - mutants, faults, goals, levels, record
+     - not ended
+     - not reached
 
 The capacitance and slew faults come from the same cause as the ECO setup
 miss: whole nets routed again round held wiring. The patch stage checks
-timing but not slew or capacitance, so it passed them. Both whole runs were
-still in their DRC, gate-level simulation and mutant checks when the session
-ended, so no verdict is claimed. The unmet items stand in ``signoff/pending``.
+timing but not slew or capacitance, so it passed them. The frozen run had
+not ended its mutants, faults, goals, levels and record checks when the
+session closed, and the ECO run was stopped in its DRC, since its verdict
+could not be a pass; no verdict is claimed for either. The unmet items stand
+in ``signoff/pending``.
 
 The project's own checks passed on the patched databases, run as ``make
 signoff`` runs them: scan shift through all eight chains (9,726 flops, chains
@@ -344,8 +352,8 @@ Not done
 
 - The ECO database's setup, and both databases' capacitance and the ECO's
   slew limits (above).
-- DRC, gate-level simulation, mutants, faults, power, IR and record of the
-  whole runs, which did not finish.
+- The frozen run's mutants, faults, goals, levels and record checks, and the
+  ECO run's DRC and later checks, which did not end.
 - The clean-checkout release run, and so a release commit signed off in both
   configurations.
 - The patch routes each touched net whole; a router that keeps the wiring of

@@ -39,14 +39,14 @@ The other run records are in [runs/](runs/).
 | Throughput | all 84 DS1s at full STS-3 load, at any `BITBUF_DEPTH` from 8 to 24 | 84 DS1s bit-exact, no slip, also under 8-cycle request bursts, at depths 8, 16 and 24 | bench `workload` and `burst`, `make bench-depths`, 06223c1 |
 | Slip at a granted refill | the DS1 restarts with AIS and one slip is counted | `+test=flush +slip_at_grant` passes at depths 8, 16 and 24; the release 1.2 condition, planted as a fault, fails it | bench and sign-off faults, 06223c1 |
 | DS3 request latency | at most 4 cycles | 2 cycles | bench `workload`, 06223c1 |
-| Power | at most 30.0 mW on `workload` at the typical corner (the chip's budget for one slice) | 21.8 mW frozen (recorded); the ECO run had not reached power when this was written | sign-off, 06223c1 |
+| Power | at most 30.0 mW on `workload` at the typical corner (the chip's budget for one slice) | 21.8 mW frozen; ECO not measured | sign-off, 06223c1 |
 | Size | about 30,000 cells (60,000 in the limits); depth set nearest the plan | 35,486 cells at synthesis of the fixed RTL, 9,726 registers; the layout keeps release 1.2's cells | sign-off, 06223c1 |
 | Metal-only change | no base layer changed; spare cells only | frozen: 144 spare cells, 388 nets routed again; ECO: 154 and 394; Metal1 to Metal5 and Via1 to Via4 changed, TopMetal1, TopMetal2, TopVia1 and TopVia2 unchanged; 0 instances added, removed, moved or resized | sign-off's frozen check and the patch router's report, 06223c1 |
 | Spare cells | a few dozen gates anywhere, every kind within 150 um of every site | 2,331 placed; 2,187 (frozen) and 2,177 (ECO) left, every kind left within 374.8 um (frozen) and 313.3 um (ECO) of every site | `make check-spares`, 06223c1 |
 | Outline | at most 2,500,000 um2, fixed since RTL freeze | 1,990.08 x 1,254.96 um (2,497,471 um2) | sign-off, 06223c1 |
 | Signal and grid layers | Metal1 to Metal5; grid on Metal5 and TopMetal1 | no wire on TopMetal1 or TopMetal2 | sign-off, 06223c1 |
 | Hold buffers | under 8% of cell area | 1,196 buffers, 0.88% | `make check-hold-buffers`, 06223c1 |
-| DRC, LVS, antenna | clean, no waiver | LVS 12 of 12 and antenna clean on both databases; DRC had not finished when this was written | sign-off, 06223c1 |
+| DRC, LVS, antenna | clean, no waiver | frozen: DRC clean, LVS 12 of 12, antenna clean; ECO: LVS and antenna clean, DRC not run to its end | sign-off, 06223c1 |
 | Equivalence | the layout equals the RTL | both patched netlists equal the fixed RTL synthesized for their kit, and the RTL | sign-off `equiv` and `rtl`, 06223c1 |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) on the release 1.3 bench | sign-off, 06223c1 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off, 06223c1 |
@@ -75,16 +75,19 @@ TopMetal1, TopMetal2 and their vias, and every base layer, are those of
 release 1.2.
 
 Sign-off of release 1.3, on the main checkout at 06223c1 with `make base`
-and `make patch` built from committed files: on the frozen database the checks lock, design,
-size, structure, frozen, equiv, grid, placement, antenna, lvs, routing,
-crossings, coverage, parasitics, corners and slack (+0.351 / +0.093 ns) pass,
-and electrical fails on two reading-flag nets that the patch routed again
-(306 and 311 fF against 300 fF). On the ECO database lock, design, size,
-structure, frozen, equiv, grid, placement, crossings, lvs, antenna,
-parasitics and corners pass, and slack (-0.292 ns) and electrical (nine
-spare-gate inputs over the slew limit, two nets over 300 fF) fail. Both runs
-were still in their DRC, simulation and mutant checks when this was written,
-and ended with the session; their verdicts are not claimed. The unmet items
+and `make patch` built from committed files: on the frozen database 28 checks pass (lock,
+design, size, structure, frozen, equiv, rtl, grid, placement, antenna, lvs,
+drc, routing, crossings, coverage, bench, gatesim, parasitics, corners, slack
+at +0.351 / +0.093 ns, power, ir, clocks, constrained, exceptions, sdc,
+macros), and electrical fails on two reading-flag nets that the patch routed
+again (306 and 311 fF against 300 fF). Its mutants, faults, goals, levels and
+record checks had not ended when the session closed, so no verdict is
+claimed. On the ECO database lock, design, size, structure, frozen, equiv,
+grid, placement, crossings, lvs, antenna, parasitics, corners, constrained,
+clocks, exceptions, sdc and bench pass, and slack (-0.292 ns) and electrical
+(nine spare-gate inputs over the slew limit, two nets over 300 fF) fail; that
+run was stopped in its DRC to free the machine, since its verdict could not be
+a pass. The unmet items
 stand in [signoff/pending](signoff/pending). The
 project's own checks all pass on the patched databases (scan shift through all
 eight chains and against both scan chain descriptions, four-state reset on the
