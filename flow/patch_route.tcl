@@ -145,7 +145,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -droute_end_iter $::env(PATCH_END_ITER) -output_drc $work_dir/router_drc.rpt -verbose 1
 # Long new wires to small gates can still break the antenna rule. Bridges on the detailed routes mend
 # them, and the router then clears what the bridges disturb.
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+for {set round 1} {$round <= $::env(PATCH_ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -jumper_only
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -no_timing -bridge_antennas \
     -droute_end_iter $::env(PATCH_END_ITER) -output_drc $work_dir/router_drc.rpt -verbose 1

@@ -6,6 +6,7 @@
 PATCH_TOP_LAYER ?= Metal5
 PATCH_THREADS ?= $(TOOL_THREADS)
 PATCH_END_ITER ?= 20
+PATCH_ANTENNA_ROUNDS ?= 2
 PATCH_LEFS ?= $(GDS_LEFS)
 PATCH_ROUTE_SCRIPTS := flow/patch_route.tcl flow/patch_route.py
 
@@ -13,7 +14,7 @@ PATCH_ROUTE_SCRIPTS := flow/patch_route.tcl flow/patch_route.py
 patch_arguments = --base $(1) --edit $(2) --touched $(3) --lefs '$(PATCH_LEFS)' --top-layer $(PATCH_TOP_LAYER) \
   --work $(4:.def=_route) --out $(4) --report $(4:.def=_route.rpt)
 patch_environment = PATCH_WORK=$(4:.def=_route) PATCH_LEFS='$(PATCH_LEFS)' PATCH_EDIT_DEF=$(2) PATCH_OUT_DEF=$(4) \
-  PATCH_TOUCHED=$(3) PATCH_TOP_LAYER=$(PATCH_TOP_LAYER) PATCH_THREADS=$(PATCH_THREADS) PATCH_END_ITER=$(PATCH_END_ITER)
+  PATCH_TOUCHED=$(3) PATCH_TOP_LAYER=$(PATCH_TOP_LAYER) PATCH_THREADS=$(PATCH_THREADS) PATCH_END_ITER=$(PATCH_END_ITER) PATCH_ANTENNA_ROUNDS=$(PATCH_ANTENNA_ROUNDS)
 patch_step = python3 flow/patch_route.py $(5) $(call patch_arguments,$(1),$(2),$(3),$(4))
 patch_session = PATCH_STEP=$(5) $(call patch_environment,$(1),$(2),$(3),$(4)) \
   $(call layout_run,flow/patch_route.tcl,$(4:.def=_route)/$(5).log) || { tail -20 $(4:.def=_route)/$(5).log; exit 1; }
@@ -100,7 +101,7 @@ patch-route-faults: patch-route-case
 	$(call patch_fault,wired,EDIT_DEF=$(PATCH_CASES)_base.def,still has wiring)
 	$(call patch_fault,unknown,TOUCHED=$(PATCH_CASES)_unknown_touched.txt,is in neither DEF)
 	$(call patch_fault,above_top,PATCH_TOP_LAYER=Metal2,above Metal2 changed)
-	$(call patch_fault,antenna,EDIT_DEF=$(PATCH_CASES)_antenna.def TOUCHED=$(PATCH_CASES)_antenna_touched.txt,antenna violation)
+	$(call patch_fault,antenna,EDIT_DEF=$(PATCH_CASES)_antenna.def TOUCHED=$(PATCH_CASES)_antenna_touched.txt PATCH_TOP_LAYER=Metal3 PATCH_ANTENNA_ROUNDS=0,antenna violation)
 	$(call patch_fault,short,BASE_DEF=$(PATCH_CASES)_short_base.def EDIT_DEF=$(PATCH_CASES)_short_edit.def,FAIL [0-9]* router violations)
 	$(call patch_stopped,short,violations in the check)
 	@$(call patch_copy,open) && cp $(PATCH_CASES)_open.def $(PATCH_CASE_DIR)/open.def
