@@ -23,8 +23,10 @@ PATCH_EXTRA_TOUCHED := u_lane1._1250_
 # longer wire costs no slack.
 PATCH_MAX_DISTANCE := 300
 
+# Scripts that shape the plan and the route; the timing and finishing scripts are prerequisites of their
+# own steps.
 PATCH_SCRIPTS := patch/patch.mk patch/route.mk $(PATCH_ROUTE_SCRIPTS) patch/netsim.py patch/find_patch.py \
-                 patch/plan_patch.py patch/edit.tcl patch/finish.tcl patch/timing.tcl patch/scale_spef.py $(FLOW_COMMON)
+                 patch/plan_patch.py patch/edit.tcl $(FLOW_COMMON)
 
 # SETUP REPAIR
 # Drivers whose nets get a spare buffer beside them, for setup, by set. None is needed.
@@ -103,13 +105,13 @@ $(PATCH_DIR)/$(1)/patched.def: $(PATCH_DIR)/$(1)/edit.def
 
 $(PATCH_DIR)/$(1)/patched.def: PATCH_LEFS = $(PATCH_LEFS_$(1))
 
-$(PATCH_DIR)/$(1)/patched.db $(PATCH_DIR)/$(1)/patched.v &: $(PATCH_DIR)/$(1)/patched.def
+$(PATCH_DIR)/$(1)/patched.db $(PATCH_DIR)/$(1)/patched.v &: $(PATCH_DIR)/$(1)/patched.def patch/finish.tcl
 	PATCH_DIR=$(PATCH_DIR)/$(1) ECO_KIT=$(PATCH_KIT_$(1)) FLOW_BUILD=$(PATCH_DIR)/$(1) FLOW_THREADS=$(TOOL_THREADS) \
 	  $(call layout_run,patch/finish.tcl,$(PATCH_DIR)/$(1)/finish.log) || { tail -20 $(PATCH_DIR)/$(1)/finish.log; exit 1; }
 
 # TIMING
 # The patch and the base, timed alike with each corner's capacitance scaled as sign-off scales it.
-$(PATCH_DIR)/$(1)/patched.timing.rpt: $(PATCH_DIR)/$(1)/patched.db patch/timing.tcl
+$(PATCH_DIR)/$(1)/patched.timing.rpt: $(PATCH_DIR)/$(1)/patched.db patch/timing.tcl patch/scale_spef.py
 	cp $(PATCH_DB_$(1)) $(PATCH_DIR)/$(1)/base.db
 	python3 -c 'import json, sys; print("\n".join(sorted({e["output"] for e in json.load(open(sys.argv[1]))} | {l[2] for e in json.load(open(sys.argv[1])) for l in e["loads"]})))' \
 	  $(PATCH_DIR)/$(1)/plan.json > $(PATCH_DIR)/$(1)/patch_nets.txt
@@ -121,6 +123,18 @@ $(PATCH_DIR)/$(1)/patched.timing.rpt: $(PATCH_DIR)/$(1)/patched.db patch/timing.
 	  $(call layout_run,patch/timing.tcl,$(PATCH_DIR)/$(1)/patched_timing.log) \
 	  || { tail -20 $(PATCH_DIR)/$(1)/patched_timing.log; exit 1; }
 	@echo "base"; cat $(PATCH_DIR)/$(1)/base.timing.rpt; echo "patched"; cat $$@
+
+# The same timing with every net held to 5 fF must fail on the capacitance limit.
+patch-limits-fault-$(1): $(PATCH_DIR)/$(1)/patched.db
+	mkdir -p $(PATCH_DIR)/$(1)/limits_fault
+	cp $(PATCH_DIR)/$(1)/patched.db $(PATCH_DIR)/$(1)/limits_fault/patched.db
+	if PATCH_DIR=$(PATCH_DIR)/$(1)/limits_fault PATCH_STAGE=patched PATCH_MET=1 PATCH_CAP_LIMIT=0.005 ECO_KIT=$(PATCH_KIT_$(1)) \
+	  FLOW_BUILD=$(PATCH_DIR)/$(1)/limits_fault FLOW_THREADS=$(TOOL_THREADS) \
+	  $(call layout_run,patch/timing.tcl,$(PATCH_DIR)/$(1)/limits_fault/timing.log); then \
+	  echo "the patch timing passed with a 5 fF limit"; exit 1; fi
+	@grep -q 'pins over the capacitance limit' $(PATCH_DIR)/$(1)/limits_fault/timing.log \
+	  || { tail -5 $(PATCH_DIR)/$(1)/limits_fault/timing.log; echo "it failed for another reason"; exit 1; }
+	@echo "$$$$(grep -m 1 'pins over the capacitance limit' $(PATCH_DIR)/$(1)/limits_fault/timing.log): the patch stage failed on the 5 fF limit, as it must"
 
 # GDS
 $(PATCH_DIR)/$(1)/patched.gds: $(PATCH_DIR)/$(1)/patched.def flow/gds.py
@@ -139,7 +153,7 @@ $(foreach set,$(PATCH_SETS),$(eval $(call patch_set,$(set))))
 patch: $(foreach set,$(PATCH_SETS),patch-$(set))
 
 .PRECIOUS: $(PATCH_DIR)/%/inputs.sha256 $(PATCH_DIR)/%/plan.sha256
-.PHONY: patch $(foreach set,$(PATCH_SETS),patch-$(set))
+.PHONY: patch $(foreach set,$(PATCH_SETS),patch-$(set) patch-limits-fault-$(set))
 
 # EQUIVALENCE
 # Each patched netlist against the fixed RTL synthesized for its kit, which the equivalence of the

@@ -39,6 +39,17 @@ foreach scene [scene_names] {
     [sta::worst_slack -corner $scene -min] [sta::total_negative_slack -corner $scene -min]]
 }
 
+# WORST PATHS
+# The three worst setup and hold paths of each scene, wherever they run
+set handle [open $build_dir/$stage.worst.rpt w]
+close $handle
+foreach scene [scene_names] {
+  foreach side {max min} {
+    report_checks -path_delay $side -scenes $scene -group_path_count 3 -fields {slew capacitance fanout} \
+      -digits 3 >> $build_dir/$stage.worst.rpt
+  }
+}
+
 # PATHS THROUGH THE PATCH
 # Each patch net, or in the base the net that it replaces, with its worst setup and hold path.
 if {[info exists ::env(PATCH_NETS)]} {
@@ -61,6 +72,21 @@ if {[info exists ::env(PATCH_NETS)]} {
       -digits 3 >> $build_dir/$stage.paths.rpt
   }
 }
+
+# ELECTRICAL LIMITS
+# Slew, capacitance and fanout against Liberty's limits, on the same scaled parasitics, with each
+# violating pin listed. PATCH_CAP_LIMIT (pF) sets a tighter capacitance limit on every net, only to see
+# the check fail on a bad input.
+if {[info exists ::env(PATCH_CAP_LIMIT)]} {
+  set_max_capacitance $::env(PATCH_CAP_LIMIT) [current_design]
+}
+set limit_counts [dict create slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count]]
+puts $report ""
+dict for {kind count} $limit_counts {
+  puts $report [format "%-12s %d pins over the limit" $kind $count]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/$stage.limits.rpt
 close $report
 puts [read [open $build_dir/$stage.timing.rpt]]
 
@@ -74,5 +100,10 @@ if {[info exists ::env(PATCH_MET)]} {
       }
     }
   }
-  puts "patch timing met in every scene"
+  dict for {kind count} $limit_counts {
+    if {$count > 0} {
+      error "$count pins over the $kind limit (see $build_dir/$stage.limits.rpt)"
+    }
+  }
+  puts "patch timing met in every scene, within every slew, capacitance and fanout limit"
 }
