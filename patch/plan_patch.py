@@ -65,6 +65,56 @@ def read_driven_nets(path, wanted):
     return found
 
 
+# um that a way round a macro is taken to add to the straight distance: to a gate's loads or the driver of
+# its source, and to the driver of its reading flag, whose path has time to spare
+MACRO_DETOUR = 500.0
+MACRO_DETOUR_ANCHOR = 100.0
+
+
+def read_net_drivers(path, lef_files, names):
+    """For each net named (DEF spelling without escapes), the instance that drives it."""
+    outputs = set()
+    for lef in lef_files:
+        macro = pin = None
+        for line in open(lef):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:2] == ["DIRECTION", "OUTPUT"] and macro and pin:
+                outputs.add((macro, pin))
+    masters = read_components(path)[1]
+    found = {}
+    with open(path) as handle:
+        inside = False
+        statement = ""
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            if line.lstrip().startswith("- "):
+                statement = line
+            elif statement:
+                statement += line
+            if statement and ("+" in line or line.rstrip().endswith(";")):
+                head = statement.split("+", 1)[0]
+                name = head.split()[1].replace("\\", "")
+                if name in names:
+                    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                        if (masters.get(instance), pin) in outputs:
+                            found[name] = instance
+                statement = ""
+    missing = sorted(names - set(found))
+    if missing:
+        sys.exit("no driver found for " + ", ".join(missing))
+    return found
+
+
 class Coverage:
     """Distances from row sites, sampled along each row, to the nearest spare left of each kind."""
 
@@ -164,6 +214,12 @@ def main():
     parser.add_argument("--avoid-net", action="append", default=[], help="net that no patch gate may read")
     parser.add_argument("--buffer", action="append", default=[],
                         help="DRIVER/PIN whose net gets a spare buffer next to the driver, for setup")
+    parser.add_argument("--macro-lef", action="append", default=[],
+                        help="LEF of a macro; with it, a spare whose straight way to what it joins crosses a macro "
+                             "counts as that much farther")
+    parser.add_argument("--split", action="append", default=[],
+                        help="net that the patch gates read through one spare buffer beside its driver, so that "
+                             "the net keeps its own load")
     args = parser.parse_args()
 
     found = json.load(open(args.found))
@@ -182,14 +238,16 @@ def main():
             sys.exit("no placed instance " + instance)
         return places[key]
 
-    def nearest(kind, centre, taken):
-        """The nearest free spare whose use leaves every site within reach of another of its kind."""
+    def nearest(kind, centre, taken, ends=()):
+        """The nearest free spare whose use leaves every site within reach of another of its kind, a macro
+        between it and one of the ends counting as that end's um more."""
         free = [s for s in spares.get(kind, []) if s not in used and s not in taken]
-        free.sort(key=lambda s: abs(places[s][0] - centre[0]) + abs(places[s][1] - centre[1]))
+        free.sort(key=lambda s: abs(places[s][0] - centre[0]) + abs(places[s][1] - centre[1])
+                  + args.dbu * detour(s, ends))
         for spare in free:
             distance = (abs(places[spare][0] - centre[0]) + abs(places[spare][1] - centre[1])) / args.dbu
             if distance > args.max_distance:
-                break
+                continue
             for other in taken:
                 if other in spares[kind]:
                     coverage.remove(kind, other)
@@ -213,7 +271,7 @@ def main():
             result = [done + [form] for done in result for form in forms]
         return result
 
-    def realise(options, centre):
+    def realise(options, centre, ends=()):
         """The option with the fewest gates whose spares all lie within reach, nearest first."""
         ranked = []
         avoided = {name.replace("\\", "") for name in args.avoid_net}
@@ -224,7 +282,7 @@ def main():
             taken = []
             distances = []
             for kind, _, _ in option:
-                spare, distance = nearest(kind, centre, taken)
+                spare, distance = nearest(kind, centre, taken, ends)
                 if spare is None:
                     break
                 taken.append(spare)
@@ -235,12 +293,68 @@ def main():
         if not ranked:
             sys.exit("no spares within %.0f um of %s" % (args.max_distance, centre))
         # A spare far from its loads costs more than one more gate beside them.
-        ranked.sort(key=lambda r: (r[1] + args.gate_um * (r[0] - 1), r[0]))
+        ranked.sort(key=lambda r: (r[1] + args.gate_um * (r[0] - 1) + sum(detour(spare, ends) for spare in r[3]), r[0]))
         _, _, option, taken, distances = ranked[0]
         used.update(taken)
         for (kind, _, _), spare in zip(option, taken):
             coverage.remove(kind, spare)
         return list(zip(option, taken, distances))
+
+    # MACROS
+    # A wire between a spare and a cell that it joins goes round a macro that lies between them, so such a
+    # spare is far however near it looks.
+    macro_sizes = {}
+    for lef in args.macro_lef:
+        macro = None
+        for line in open(lef):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                macro_sizes[macro] = (float(words[1]) * args.dbu, float(words[3]) * args.dbu)
+    macro_boxes = [(places[name][0], places[name][1], places[name][0] + macro_sizes[master][0],
+                    places[name][1] + macro_sizes[master][1])
+                   for name, master in masters.items() if master in macro_sizes]
+    if args.macro_lef and not macro_boxes:
+        sys.exit("no placed macro of the given LEFs")
+
+    def crosses_macro(first, second):
+        x1, x2 = sorted((first[0], second[0]))
+        y1, y2 = sorted((first[1], second[1]))
+        return any(x1 < bx2 and bx1 < x2 and y1 < by2 and by1 < y2 for bx1, by1, bx2, by2 in macro_boxes)
+
+    def detour(spare, ends):
+        """um counted for the ends (place, um) that the spare reaches only round a macro."""
+        return sum(weight for end, weight in ends if crosses_macro(places[spare], end))
+
+    # The drivers of the reading flags and their inverted copies that the patch gates read
+    anchor_drivers = {}
+    if macro_boxes:
+        wanted = {str(gate.get(key) or "").lstrip("\\").replace("\\", "") for lane in found["lanes"]
+                  for gate in lane["gates"] for key in ("anchor_net", "anchor_inverse")} - {""}
+        anchor_drivers = read_net_drivers(args.def_file, args.lef, wanted)
+
+    # SPLIT NETS
+    # Each listed net gets one copy, a spare buffer (or inverter pair) beside its driver, which every patch
+    # gate that would read the net reads instead.
+    split = {name.replace("\\", "") for name in args.split}
+    split_drivers = read_net_drivers(args.def_file, args.lef, split) if split else {}
+    copies = {}
+
+    def copy_of(net, lane_number):
+        name = str(net or "").lstrip("\\").replace("\\", "")
+        if name not in split:
+            return net
+        if name not in copies:
+            copy = "patch_copy_%d" % (len(copies) + 1)
+            options = [[("buf", [net], copy)], [("inv", [net], copy + "_n"), ("inv", [copy + "_n"], copy)]]
+            driver = places[split_drivers[name]]
+            for (kind, inputs, out), spare, distance in realise(options, driver, [(driver, MACRO_DETOUR)]):
+                edits.append({"spare": spare, "master": masters[spare], "kind": kind,
+                              "inputs": dict(zip(("A", "B"), inputs)), "output": out, "loads": [],
+                              "distance_um": distance, "lane": lane_number})
+            copies[name] = copy
+        return copies[name]
 
     # SETUP REPAIR
     # A weak driver of a long net on the path to a patch input gets a spare buffer beside it, which then
@@ -300,6 +414,15 @@ def main():
         for gate in lane["gates"]:
             loads = [place_of(instance) for instance, _, _ in gate["loads"]]
             centre = (sum(x for x, _ in loads) / len(loads), sum(y for _, y in loads) / len(loads))
+            # What the gate joins: its loads and the driver of its source, and the drivers of its reading
+            # flags, whose paths have time for a way round
+            ends = [(load, MACRO_DETOUR) for load in loads]
+            if gate.get("input_instance"):
+                ends.append((place_of(gate["input_instance"]), MACRO_DETOUR))
+            for key in ("anchor_net", "anchor_inverse"):
+                driver = anchor_drivers.get(str(gate.get(key) or "").lstrip("\\").replace("\\", ""))
+                if driver is not None:
+                    ends.append((places[driver], MACRO_DETOUR_ANCHOR))
             # Halfway to the driver of the net that the gate reads, which is often a weak cell whose
             # other loads must not slow down
             if gate.get("input_instance"):
@@ -312,6 +435,8 @@ def main():
             source, anchor, output = gate["input"], gate["anchor_net"], gate["net"]
             inverse = gate.get("input_inverse")
             anchor_inverse = gate.get("anchor_inverse")
+            source, inverse, anchor, anchor_inverse = (copy_of(net, lane["lane"])
+                                                       for net in (source, inverse, anchor, anchor_inverse))
             inner = output + "_n"
             # Each option is a list of (kind, inputs, output net) from the gate's inputs to its output.
             if gate["operation"] == "and" and gate["anchor"] == "true":
@@ -336,12 +461,18 @@ def main():
                     options.insert(0, [("nand2", [inverse, anchor], output)])
             else:
                 sys.exit("no mapping for %s with a %s anchor" % (gate["operation"], gate["anchor"]))
-            for (kind, inputs, net), spare, distance in realise(options, centre):
+            for (kind, inputs, net), spare, distance in realise(options, centre, ends):
                 edits.append({"spare": spare, "master": masters[spare], "kind": kind,
                               "inputs": dict(zip(("A", "B"), inputs)),
                               "output": net,
                               "loads": gate["loads"] if net == output else [], "distance_um": distance,
                               "lane": lane["lane"]})
+    # A buffer takes the loads of its net that no substitution moves; those move onto their patch gates.
+    moved = {(instance.replace("\\", ""), pin) for edit in edits if not edit.get("buffer")
+             for instance, pin, _ in edit["loads"]}
+    for edit in edits:
+        if edit.get("buffer"):
+            edit["loads"] = [load for load in edit["loads"] if (load[0].replace("\\", ""), load[1]) not in moved]
     outputs = {edit["output"]: edit for edit in edits}
     for edit in edits:
         if not edit["loads"]:
