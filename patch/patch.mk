@@ -32,16 +32,27 @@ PATCH_SCRIPTS := patch/patch.mk patch/route.mk $(PATCH_ROUTE_SCRIPTS) patch/nets
 # Drivers whose nets get a spare buffer beside them, for setup, by set. None is needed.
 PATCH_BUFFERS_frozen :=
 PATCH_BUFFERS_eco :=
+# Nets that the patch gates read through a spare buffer beside their driver, by set, so that the nets keep
+# their own load. On the updated kit: the reading flags of lane 1's DS1 18 and 19 (_0357_, _0358_) and
+# three inverted reading flags, whose single-strength drivers lie above lane 1's accumulator store, while
+# their patch gates lie below it; their branches round the store slowed the arbiter's paths to fetch_ds1.
+PATCH_SPLIT_frozen :=
+PATCH_SPLIT_eco := _0357_ u_lane1._0562_ _0358_ u_lane1._0578_ u_lane1._0573_
 
 # The patch takes the spares nearest to its logic, the one buffer of a group too, so every kind need not
 # stay within the base's reach of every site; the record gives the reach left.
 PATCH_REACH := 0
 
+# A spare across a macro from a cell that it joins is reached only round the macro: lane 1's accumulator
+# store lies between its reading flags and its fetch decode, and the nearest spares to the decode's NAND2
+# gates lie above it, which gave their nets branches of a millimetre on the updated kit.
+PATCH_MACRO_REACH := $(foreach cell,$(MACRO_CELLS),--macro-lef $(KIT_DIR)/sg13g2_sram/lef/$(cell).lef)
+
 # Choice of spares, by set. One more gate beside the logic is worth 60 um of distance. On the updated kit
 # the arbiter's paths have less slack, so a gate that reads a single-strength cell's net stands beside that
 # cell where a spare is free there.
 PATCH_PLAN_OPTIONS_frozen := --gate-um 60
-PATCH_PLAN_OPTIONS_eco := --gate-um 0 --near-weak-driver
+PATCH_PLAN_OPTIONS_eco := --gate-um 0 --near-weak-driver $(PATCH_MACRO_REACH)
 
 # Spares whose input pins lie under a clock wire or next to a tie of the base, so that the router finds no
 # access without a short or a spacing fault
@@ -50,6 +61,10 @@ PATCH_AVOID_eco := spare_g02_06_and2_1 spare_g12_06_and2_1 spare_g15_08_or2_1 sp
 # Reading flags, or their inverted copies, whose nets routed again meet a neighbour at their own pins, so
 # a patch gate reads the other polarity
 PATCH_AVOID_NETS := _0341_ _0062_ u_lane2._0419_ u_lane2._0449_ _0057_ net50564
+# Reading flags whose nets, routed again with the patch gates' inputs, came out over the 300 fF limit: DS1 18
+# and 25 of lane 2 and DS1 26 of lane 1. Their gates read the inverted copy instead.
+PATCH_AVOID_NETS_frozen := _0217_ _0365_ _0224_
+PATCH_AVOID_NETS_eco :=
 
 PATCH_DB_frozen = $(BASE_FROZEN_DB)
 PATCH_DEF_frozen = $(BASE_FROZEN_DEF)
@@ -73,7 +88,7 @@ $(PATCH_DIR)/$(1)/inputs.sha256: $(BASE_DIR)/checked FORCE
 	@$$(call content_stamp,$(BASE_DIR)/checked $(PATCH_SYNTH_$(1)) $(PATCH_LIB_$(1)) patch/netsim.py patch/find_patch.py,$(1) $(PATCH_KEEP_LOADS) $(PATCH_ANCHOR) $(PATCH_EARLY_LEVEL) $(PATCH_AVOID_SOURCES_$(1)))
 
 $(PATCH_DIR)/$(1)/plan.sha256: $(PATCH_DIR)/$(1)/inputs.sha256 FORCE
-	@$$(call content_stamp,$(PATCH_DIR)/$(1)/inputs.sha256 $(PATCH_SCRIPTS),$(1) $(TOOL_THREADS) $(PATCH_BUFFERS_$(1)) $(PATCH_AVOID_$(1)) $(PATCH_AVOID_NETS) $(PATCH_REACH) $(PATCH_MAX_DISTANCE) $(PATCH_PLAN_OPTIONS_$(1)) $(PATCH_EXTRA_TOUCHED))
+	@$$(call content_stamp,$(PATCH_DIR)/$(1)/inputs.sha256 $(PATCH_SCRIPTS),$(1) $(TOOL_THREADS) $(PATCH_BUFFERS_$(1)) $(PATCH_AVOID_$(1)) $(PATCH_AVOID_NETS) $(PATCH_AVOID_NETS_$(1)) $(PATCH_SPLIT_$(1)) $(PATCH_REACH) $(PATCH_MAX_DISTANCE) $(PATCH_PLAN_OPTIONS_$(1)) $(PATCH_EXTRA_TOUCHED))
 
 # SUBSTITUTIONS
 $(PATCH_DIR)/$(1)/found.json: $(PATCH_DIR)/$(1)/inputs.sha256
@@ -85,8 +100,8 @@ $(PATCH_DIR)/$(1)/found.json: $(PATCH_DIR)/$(1)/inputs.sha256
 
 $(PATCH_DIR)/$(1)/plan.tcl: $(PATCH_DIR)/$(1)/found.json $(PATCH_DIR)/$(1)/plan.sha256
 	set -o pipefail; python3 patch/plan_patch.py --found $$< --def $(PATCH_DEF_$(1)) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(foreach pin,$(PATCH_BUFFERS_$(1)),--buffer '$(pin)') $(addprefix --avoid ,$(PATCH_AVOID_$(1))) \
-	  $(addprefix --avoid-net ,$(PATCH_AVOID_NETS)) --reach $(PATCH_REACH) \
+	  $(foreach pin,$(PATCH_BUFFERS_$(1)),--buffer '$(pin)') $(addprefix --split ,$(PATCH_SPLIT_$(1))) $(addprefix --avoid ,$(PATCH_AVOID_$(1))) \
+	  $(addprefix --avoid-net ,$(PATCH_AVOID_NETS) $(PATCH_AVOID_NETS_$(1))) --reach $(PATCH_REACH) \
 	  --max-distance $(PATCH_MAX_DISTANCE) $(PATCH_PLAN_OPTIONS_$(1)) \
 	  --out $(PATCH_DIR)/$(1)/plan.json \
 	  | tee $(PATCH_DIR)/$(1)/plan.log
