@@ -416,7 +416,11 @@ patch`` makes the change on each of them:
    an OR2, or a NAND2 or NOR2 with an inverter, where an inverter may also
    be a NAND2 or NOR2 with its inputs joined) and takes the nearest free
    spares, halfway between the gate's loads and the driver of the net that
-   it reads.
+   it reads. On the updated kit a spare with an SRAM between it and a cell
+   that it joins counts as 500 um farther (100 um from a reading flag's
+   driver), and five reading-flag nets of lane 1 are read through a spare
+   buffer or inverter pair beside their driver (``PATCH_SPLIT_eco``), so
+   that their own loads, on the arbiter's paths, see no longer wire.
 3. ``patch/edit.tcl`` clears ``dont_touch`` on each spare used, moves its
    inputs from the tie net to the functional nets and its output onto a new
    net, moves the loads, and sets ``dont_touch`` again. No instance is added,
@@ -427,7 +431,8 @@ patch`` makes the change on each of them:
    a changed shape.
 5. ``patch/timing.tcl`` times the patched database at the slow and fast
    corners in both modes, with the extracted capacitance scaled as sign-off
-   scales it, and fails on any negative slack.
+   scales it, and fails on any negative slack and on any pin over Liberty's
+   slew, capacitance or fanout limit.
 
 The changed layers are Metal1 to Metal5 and Via1 to Via4. TopMetal1,
 TopMetal2, TopVia1 and TopVia2, and every base layer, are those of release
@@ -435,7 +440,11 @@ TopMetal2, TopVia1 and TopVia2, and every base layer, are those of release
 spares used, and ``make check-spares`` checks the used ones against the
 patch's list. A next metal-only change starts from the patched database of
 its set, ``build/patch/SET/patched.db``, with its list of used spares, in
-the same steps. The figures of this change are in ``runs/release_1_3.rst``.
+the same steps. Lane 1's accumulator store lies between its reading flags and
+its fetch decode, and the spares nearest the decode were the ones that
+release 1.3 used, so a next change that touches lane 1's decode has to reach
+farther or round the store. The figures of this change are in
+``runs/release_1_3.rst``.
 
 Power
 -----

@@ -45,3 +45,9 @@ patch_lane_pick_frozen,patch,-1.911,,0.042,,,,a9b1cb1,"patch stage timing: the l
 patch_lane_pick_buffered_frozen,patch,-0.738,,0.042,,,,a9b1cb1,"patch stage timing: the same with spare buffers on the pick and 17 weak drivers on its paths"
 patch_1_3_frozen,patch,0.351,0.00,0.093,,,1035034,06223c1,"sign-off whole run on the main checkout: 144 spare cells, 388 nets routed again; frozen, equiv, lvs, antenna, slack pass; electrical fails (two nets at 306 and 311 fF); power 21.79 mW recorded"
 patch_1_3_eco,patch,-0.292,-0.73,0.085,,,,06223c1,"sign-off whole run on the main checkout: 154 spare cells, 394 nets routed again; frozen, equiv, lvs, antenna pass; slack and electrical fail"
+patch_eco_buffer_pairs,patch,-0.841,-5.01,0.160,,,,804b9be,"working state before this commit, patch stage timing, ECO set: spare inverter pairs driving every load of three weak NAND2 nets of lane 1; 5 pins over the slew limit, 3 over 300 fF"
+patch_eco_macro_rule,patch,-0.414,-2.31,0.160,,,,804b9be,"working state before this commit, patch stage timing, ECO set: an SRAM between a spare and its loads, source or reading flag counted as distance; worst path through lane 1's reading flag 18 net (0.207 pF)"
+patch_eco_split_2,patch,-0.152,-0.19,0.162,,,,804b9be,"working state before this commit, patch stage timing, ECO set: reading flag 18 and its inverted copy read through spare copies; 7 slew and 1 capacitance pins over the limit, gates of weak NAND2 nets across lane 1's accumulator store"
+patch_1_3_frozen_b,patch,0.174,0.00,0.042,,,,804b9be,"patch stage timing, frozen set: 143 spares, 398 nets routed again, three reading flags read inverted; no pin over a slew, capacitance or fanout limit"
+patch_1_3_eco_b,patch,0.186,0.00,0.162,,,,804b9be,"patch stage timing, ECO set: macro rule and five reading-flag nets of lane 1 read through spare copies; 158 spares, 415 nets routed again; no pin over a limit"
+signoff_1_3_frozen_main,9_route,0.399,0.00,0.093,,0,1035034,804b9be,"whole sign-off on the main checkout: 31 checks pass; electrical failed only on its stale pending row (removed after); power 21.79 mW; record 18/18"
