@@ -23,11 +23,11 @@ m13_slice_eco,core_area_um2,2.42749e+06
 m13_slice_eco,die_area_um2,2.49747e+06
 m13_slice_eco,excepted_endpoints,304
 m13_slice_eco,exceptions,14
-m13_slice_eco,hold_slack_ns,0.084454
+m13_slice_eco,hold_slack_ns,0.080713
 m13_slice_eco,max_delays_ns,5
 m13_slice_eco,period_ns,7.348
-m13_slice_eco,power_mw,22.3423
-m13_slice_eco,setup_slack_ns,0.485871
-m13_slice_eco,synth_cells,37608
+m13_slice_eco,power_mw,22.3842
+m13_slice_eco,setup_slack_ns,0.228138
+m13_slice_eco,synth_cells,37797
 m13_slice_eco,timed_endpoints,57152
-m13_slice_eco,wire_length_um,3.62876e+06
+m13_slice_eco,wire_length_um,3.68291e+06
