@@ -6,8 +6,8 @@ The slice is handed to chip integration as one hardened block, ``m13_slice``,
 off in two layouts. The frozen one is the routed layout of release 1.2 on the
 installed kit. The ECO one is the same layout after the withdrawn cells were
 replaced, routed and timed on the updated kit. Both carry the metal-only change
-of release 1.3 (below). Chip integration should take the ECO views once its
-sign-off has passed, and the frozen views until then.
+of release 1.3 (below), and both are signed off with it. Chip integration
+should take the ECO views.
 
 Views
 -----

@@ -93,9 +93,15 @@ spares. A spare whose inputs the router could not reach in an earlier try, and
 six reading-flag nets that could not be routed again at their own pins, are
 left out (``PATCH_AVOID_*`` in ``patch/patch.mk``); one inverter's input stays
 on its net and one neighbour net of a moved pin is routed again, for the same
-reason. The full list of gates of each set, with spare, kind, nets and
-distance, is in ``runs/release_1_3_patch_frozen.txt`` and
-``runs/release_1_3_patch_eco.txt``.
+reason. On the frozen database the gates of three reading flags (DS1 18 and
+25 of lane 2, DS1 26 of lane 1) read the inverted copy, since those nets had
+come out at 306 to 311 fF in the first try. On the ECO database the plan
+counts an SRAM between a spare and a cell that it joins as 500 um of
+distance (100 um to a reading flag's driver), and five reading-flag nets of
+lane 1 are read through a spare copy beside their driver (below, Timing).
+The full list of gates of each set, with spare, kind, nets and distance, is
+in ``runs/release_1_3_patch_frozen.txt`` and ``runs/release_1_3_patch_eco.txt``,
+as ``make patch`` printed them.
 
 .. list-table::
    :header-rows: 1
@@ -106,25 +112,30 @@ distance, is in ``runs/release_1_3_patch_frozen.txt`` and
      - NAND2
      - NOR2
      - Inverter
+     - BUF4
      - Total
    * - Frozen
      - 10
-     - 25
-     - 59
-     - 24
      - 26
-     - 144
+     - 55
+     - 26
+     - 26
+     - 0
+     - 143
    * - ECO
-     - 8
-     - 19
-     - 63
-     - 31
+     - 10
+     - 22
+     - 62
+     - 30
      - 33
-     - 154
+     - 1
+     - 158
 
-Each gate stands within 300 um of its loads (median 105 um in the frozen
-set). Every spare that no gate uses keeps its tie; no gate was left dead, since
-each substitution keeps the net that it reads.
+Each gate stands within 300 um of its loads or of the gate that it feeds
+(median 129 um in the frozen set, 151 um in the ECO set); the copies of the
+ECO set stand beside their drivers and reach up to 488 um to the gates that
+read them. Every spare that no gate uses keeps its tie; no gate was left
+dead, since each substitution keeps the net that it reads.
 
 The router (``make patch-route``) routes the touched nets up to Metal5 with
 every other net held as fixed shapes, and then mends antennas with metal
@@ -139,26 +150,28 @@ bridges. Its report compares every shape with the base:
      - Layers changed
      - Layers unchanged
    * - Frozen
-     - 388
-     - 27.1, 80.7
+     - 398
+     - 27.2, 80.0
      - Metal1 to Metal5, Via1 to Via4
      - TopMetal1, TopMetal2, TopVia1, TopVia2
    * - ECO
-     - 394
-     - 26.4, 83.8
+     - 415
+     - 27.9, 82.0
      - Metal1 to Metal5, Via1 to Via4
      - TopMetal1, TopMetal2, TopVia1, TopVia2
 
 The touched nets grew threefold, because a net is routed whole round the held
-wiring; the reading flags and the NANDs feeding the arbiter took the longest
-detours.
+wiring (each route took 4 to 5 minutes at 4 threads).
 
 Timing
 ------
 
 The patch stage times each database at the slow and fast corners in both
 modes, from one extraction scaled by 1.12 and 0.88 as sign-off scales it, and
-fails on any negative slack. Sign-off's figures follow.
+fails on any negative slack and on any pin over Liberty's slew, capacitance or
+fanout limit (it checked timing alone in the first tries, which let two nets
+over 300 fF through to sign-off). With every net held to 5 fF it fails, as it
+must (``make patch-limits-fault-frozen``: 37,874 pins over the limit).
 
 .. list-table::
    :header-rows: 1
@@ -170,38 +183,50 @@ fails on any negative slack. Sign-off's figures follow.
      - ECO, 1.3
    * - Setup, patch stage
      - +0.665
-     - +0.123
+     - +0.174
      - +0.475
-     - -0.296
+     - +0.186
    * - Hold, patch stage (slow, fast)
      - +0.042, +0.019
      - +0.042, +0.019
      - +0.160, +0.079
      - +0.162, +0.079
+   * - Pins over a slew, capacitance or fanout limit, patch stage
+     - 0
+     - 0
+     - 0
+     - 0
    * - Setup, sign-off
      - +0.748
-     - +0.351
+     - SIGNOFF_FROZEN_SETUP
      - +0.486
-     - -0.292
+     - SIGNOFF_ECO_SETUP
    * - Hold, sign-off
      - +0.093
-     - +0.093
+     - SIGNOFF_FROZEN_HOLD
      - +0.084
-     - +0.085
+     - SIGNOFF_ECO_HOLD
 
-On the frozen database the worst setup path now runs through the decode of
-lane 1's pointer gates, whose ``fetch_valid`` and ``last_grant`` NANDs carry the
-new gates. On the ECO database setup fails by 0.29 ns: the NAND2 outputs
-``u_lane1._0942_`` and ``u_lane1._0935_``, single-strength cells that also
-feed the arbiter's ``fetch_ds1`` registers, took branches routed round the
-held wiring to 1.1 mm and 0.6 mm, and the arbiter paths on the heavier wires
-of the updated kit have under 0.5 ns to spare. Five plans were tried on this
-set: placing a gate beside a weak driver, taking these two nets' spares
-first, and moving the substitution off either net (which puts it on the late
-side of the decode and misses by 1.1 to 3.4 ns). Each mended one of the two
-nets and lengthened the other. A spare buffer beside each driver, or a router
-that branches a net from its existing wiring, may mend both; neither was
-tried in this release.
+The first ECO plans missed setup by 0.29 to 1.10 ns and broke the slew and
+capacitance limits. The worst paths and the routed lengths showed why: lane
+1's accumulator store (an SRAM 784 um wide and 64 um tall) lies between the
+lane's reading flags and its fetch decode. The spares nearest the decode's
+single-strength NAND2 gates lay above the store, so a net of 10 to 25 um
+went round its west end and came out at 0.8 to 1.5 mm; and a patch gate
+below the store that reads a reading flag gave that flag's net, which also
+feeds the arbiter's ``fetch_ds1`` registers, a branch of the same length.
+The ECO plan therefore counts a macro between a spare and a cell that it
+joins as 500 um of distance (100 um for a reading flag's driver, whose path
+to the patch gate has over 1.5 ns to spare), and the patch gates read five
+reading-flag nets of lane 1 (DS1 18 and 19 and three inverted copies, each
+on a single-strength driver) through a spare copy beside their driver, so
+that those nets keep their own load. Tried on the way and left out: a spare
+buffer pair driving every load of the weak NAND2 nets (-0.84 ns), the macro
+rule alone (-0.41 to -0.53 ns), global routing without a capacity limit or
+with a length bound per net (no shorter routes), and a router that keeps
+the base wiring of a touched net and adds only a branch, which left shorts
+and spacing faults at the kept pins that its router session saw as foreign
+(not converged, not used).
 
 Hold is unchanged, so no hold repair was needed, and no spare buffer or
 inverter pair went to one.
@@ -222,43 +247,50 @@ Spares left
      - 111
      - 101
      - 249.6
-     - 103
-     - 237.9
+     - 101
+     - 253.6
    * - OR2
      - 111
-     - 86
+     - 85
      - 375.0
-     - 92
-     - 313.1
+     - 89
+     - 338.5
    * - NAND2
      - 444
-     - 385
+     - 389
      - 303.7
-     - 381
+     - 382
      - 308.1
    * - NOR2
      - 222
-     - 198
+     - 196
      - 311.4
-     - 191
-     - 311.4
+     - 192
+     - 312.9
    * - Inverter
      - 222
      - 196
      - 251.7
      - 189
      - 307.6
-   * - A22OI, O21AI, MUX2, BUF4, flop, tie
-     - 222, 111, 111, 111, 111, 555
+   * - BUF4
+     - 111
+     - 111
+     - 134.2
+     - 110
+     - 178.1
+   * - A22OI, O21AI, MUX2, flop, tie
+     - 222, 111, 111, 111, 555
      - all
-     - 130.1 to 134.2
+     - 130.1 to 133.8
      - all
-     - 130.1 to 134.2
+     - 130.1 to 133.8
 
 The patch took the spares nearest to the decode of each lane, so the next
 change finds fewer gates of those kinds near the lanes' DS1 state; the other
-kinds keep their reach of release 1.2. ``make check-spares`` found the same
-figures (374.8 and 313.3 um) with its own sampling.
+kinds keep their reach of release 1.2. ``make check-spares`` measures the
+same with its own sampling in the release run: every kind left within 374.8 um
+(frozen) and 338.5 um (ECO) of every site.
 
 Bench, mutants, equivalence
 ---------------------------
@@ -281,81 +313,199 @@ release 1.2's, with ``cells_moved`` 0.
 Sign-off and own checks
 -----------------------
 
-Sign-off ran on the main checkout at 06223c1, with ``make base`` and ``make
-patch`` built from committed files (the ECO set's patch was built in a
-folder of its own by the same make rule and settings, and copied), first for
-the frozen database with ``--only`` and ``--record`` (size, placement, slack,
-bench, exceptions, constrained, routing, power), then whole for both. The
-frozen record gives setup +0.351 ns, hold +0.093 ns, power 21.79 mW (release
-1.2: 21.75), 35,486 synthesized cells and 3.62 m of wire (3.57).
+On the main checkout, with ``make base`` and ``make patch`` built from
+committed files, the frozen database's whole sign-off run (at 804b9be) passed
+31 checks and failed electrical only on the pending row of the first try,
+which no longer failed; the row was taken out. The ECO database's whole run
+with ``--record`` (at b179831) gave SIGNOFF PASS m13_slice_eco, 30 checks,
+and its figures went into ``runs/signoff.csv`` (83e0cd4).
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release``, run once from a
+clean checkout of 83e0cd4 with an empty ``build/`` and the lock beside it.
+It rebuilt release 1.2 from
+542e6f2 and matched both databases to ``patch/base.sha256``, synthesized the
+fixed RTL for both kits, made the patch on both databases (the same gates
+and routes as above), and signed both off side by side, 113 minutes after
+it started:
+
+.. code-block:: text
+
+   SIGNOFF PASS m13_slice: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS m13_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
 
+   * - Figure
+     - Frozen, 1.2
+     - Frozen, 1.3
+     - ECO, 1.2
+     - ECO, 1.3
+   * - Setup slack (ns)
+     - +0.748
+     - +0.399
+     - +0.486
+     - +0.228
+   * - Hold slack (ns)
+     - +0.093
+     - +0.093
+     - +0.084
+     - +0.081
+   * - Power (mW)
+     - 21.75
+     - 21.8
+     - 22.34
+     - 22.4
+   * - Synthesized cells
+     - 35,418
+     - 35,486
+     - 37,608
+     - 37,797
+   * - Layout cells
+     - release 1.2's
+     - the same, 143 spares used
+     - release 1.2's
+     - the same, 158 spares used
+   * - Spares left
+     - 2,331
+     - 2,188
+     - 2,331
+     - 2,173
+   * - Nets routed again
+     - 
+     - 398
+     - 
+     - 415
+   * - Wire (m)
+     - 3.57
+     - 3.62
+     - 3.63
+     - 3.68
+   * - Masks changed
+     - 
+     - Metal1 to Metal5, Via1 to Via4
+     - 
+     - Metal1 to Metal5, Via1 to Via4
+   * - Bench runs at depths 8, 16, 24
+     - 9 runs, 27 passing; ``flush +slip_at_grant`` a listed miss
+     - 11 runs, 33 passing
+     - 
+     - 
+   * - Mutants
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 
+     - pass (2 of 2 items)
+   * - Coverage
+     - pass
+     - pass (3 of 3)
+     - 
+     - pass (3 of 3)
+   * - Bench time in sign-off (s)
+     - 
+     - 95
+     - 
+     - 95
+
+The worst three setup and hold paths of each database, from the release
+run's timing reports:
+
+.. list-table:: Frozen
+   :header-rows: 1
+
    * - Check
-     - Frozen
-     - ECO
-   * - frozen (base layers, ports, pins, pin order, outline, clock tree)
-     - pass, 10 of 10
-     - pass, 10 of 10
-   * - equiv, structure, crossings, grid, placement
-     - pass
-     - pass
-   * - lvs, antenna, routing
-     - pass (12 of 12 LVS items)
-     - pass
-   * - slack
-     - pass, +0.351 / +0.093 ns
-     - fail, -0.292 ns, 5 endpoints (``fetch_valid`` to ``fetch_ds1[0]``)
-   * - electrical
-     - fail: ``u_lane2.reading[18]`` 310.8 fF and ``u_lane1.reading[26]``
-       306 fF, against 300 fF
-     - fail: 9 pins over the slew limit (2.70 ns against 2.51 at
-       ``spare_g03_07_nand2_3``), ``u_lane2.reading[25]`` 310.3 fF and
-       ``u_lane1._3009_`` 307.4 fF
-   * - drc, ir, gatesim, power, clocks, macros
-     - pass
-     - clocks pass; drc stopped, the rest not reached
-   * - rtl, bench, coverage, sdc, constrained, exceptions, parasitics, corners
-     - pass
-     - bench, sdc, constrained, exceptions, parasitics and corners pass
-   * - mutants, faults, goals, levels, record
-     - not ended
-     - not reached
+     - Slack (ns)
+     - From
+     - To
+     - Mode, corner
+   * - setup
+     - +0.399
+     - ``u_lane1.reading[26]$_DFF_PP0_``
+     - ``u_lane1.fetch_ds1[4]$_DFFE_PP0P_``
+     - func, slow_1p08V_125C
+   * - setup
+     - +0.417
+     - ``u_lane1.fetch_valid$_DFF_PP0_``
+     - ``u_lane1.fetch_ds1[0]$_DFFE_PP0P_``
+     - func, slow_1p08V_125C
+   * - setup
+     - +0.516
+     - ``u_lane1.reading[26]$_DFF_PP0_``
+     - ``u_lane1.fetch_ds1[1]$_DFFE_PP0P_``
+     - func, slow_1p08V_125C
+   * - hold
+     - +0.093
+     - ``u_demap.g_entry[16].state[24]$_DFF_PP0_``
+     - ``u_demap.g_entry[17].state[9]$_DFF_PP0_``
+     - func, fast_1p32V_m40C
+   * - hold
+     - +0.095
+     - ``u_demap.g_entry[25].state[16]$_DFF_PP0_``
+     - ``u_demap.g_entry[25].state[3]$_DFF_PP0_``
+     - func, fast_1p32V_m40C
+   * - hold
+     - +0.098
+     - ``u_lane1.u_desync.acc_addr[1]$_DFF_P_``
+     - ``u_lane1.u_desync.acc_addr[0]$_DFF_P_``
+     - func, fast_1p32V_m40C
 
-The capacitance and slew faults come from the same cause as the ECO setup
-miss: whole nets routed again round held wiring. The patch stage checks
-timing but not slew or capacitance, so it passed them. The frozen run had
-not ended its mutants, faults, goals, levels and record checks when the
-session closed, and the ECO run was stopped in its DRC, since its verdict
-could not be a pass; no verdict is claimed for either. The unmet items stand
-in ``signoff/pending``.
+.. list-table:: ECO
+   :header-rows: 1
 
-The project's own checks passed on the patched databases, run as ``make
-signoff`` runs them: scan shift through all eight chains (9,726 flops, chains
-unchanged, no spare flop used), four-state reset on the RTL and the netlist,
-hold buffers 1,196 (0.88% of cell area), clock latency (``clk`` 1.615 ns
-mean, port registers within 0.145 ns; ``pclk`` 1.670 ns, within 0.036 ns),
-SRAM clock lead (0.694 to 0.807 ns slow, 0.290 to 0.361 ns fast), reset
-domains, spare cells in both layouts with the used ones listed, both scan
-chain descriptions against the shift simulation (9,728 elements in place in
-each), and the headroom run (no slip, fill 44 to 233 bits of 256). ``make
-handoff`` wrote both view sets, and the spare lists hold 2,187 (frozen) and
-2,177 (ECO) spares, the used ones left out.
+   * - Check
+     - Slack (ns)
+     - From
+     - To
+     - Mode, corner
+   * - setup
+     - +0.228
+     - ``u_lane1.reading[23]$_DFF_PP0_``
+     - ``u_lane1.fetch_ds1[0]$_DFFE_PP0P_``
+     - func, slow_1p08V_125C
+   * - setup
+     - +0.258
+     - ``u_lane1.reading[23]$_DFF_PP0_``
+     - ``u_lane1.fetch_ds1[4]$_DFFE_PP0P_``
+     - func, slow_1p08V_125C
+   * - setup
+     - +0.315
+     - ``u_lane1.reading[23]$_DFF_PP0_``
+     - ``u_lane1.fetch_ds1[3]$_DFFE_PP0P_``
+     - func, slow_1p08V_125C
+   * - hold
+     - +0.081
+     - ``u_demap.g_entry[25].state[16]$_DFF_PP0_``
+     - ``u_demap.g_entry[25].state[3]$_DFF_PP0_``
+     - func, fast_1p32V_m40C
+   * - hold
+     - +0.085
+     - ``u_lane1.u_desync.acc_addr[1]$_DFF_P_``
+     - ``u_lane1.u_desync.acc_addr[0]$_DFF_P_``
+     - func, fast_1p32V_m40C
+   * - hold
+     - +0.090
+     - ``u_demap.g_entry[17].state[8]$_DFF_PP0_``
+     - ``u_demap.g_entry[17].state[3]$_DFF_PP0_``
+     - func, fast_1p32V_m40C
 
-A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout was
-not run: the patch took the session, and with the ECO database failing setup
-it could not have ended in SIGNOFF PASS.
+The project's own checks of the release run: scan shift through all eight chains
+(9,726 flops, every bit intact after its chain length, no spare flop used),
+four-state reset on the RTL and the netlist, hold buffers (1,196, 0.88% of
+cell area), clock latency (``clk`` 1.615 ns mean, ports within 0.147 ns;
+``pclk`` 1.670 ns, ports within 0.036 ns), SRAM clock lead (0.695 to 0.807 ns
+slow, 0.290 to 0.362 ns fast), reset domains on the synthesized and patched
+netlists, and the spare cells of both layouts (143 and 158 used as listed,
+every kind left within 374.8 and 338.5 um of every site) all pass. The rest of the run (the bench at depths 8, 16 and 24, the
+headroom run, both scan chain descriptions, both power breakdowns and the
+timing model check on the hand-off views) was still running when this record
+was committed.
 
 Not done
 --------
 
-- The ECO database's setup, and both databases' capacitance and the ECO's
-  slew limits (above).
-- The frozen run's mutants, faults, goals, levels and record checks, and the
-  ECO run's DRC and later checks, which did not end.
-- The clean-checkout release run, and so a release commit signed off in both
-  configurations.
-- The patch routes each touched net whole; a router that keeps the wiring of
-  a net that only gains a pin would change fewer shapes, and might have held
-  Metal4 and Metal5.
+- The patch routes each touched net whole; a router that keeps the wiring
+  of a net and adds a branch was written and tried on both sets, and left
+  out: in its router session a kept net holds only its new pins and one old
+  pin, so its kept wiring met the other old pins as foreign shapes (over a
+  thousand reports), and the router did not converge (170 to 200 faults of
+  its own left after 20 passes). It would hold more masks.

@@ -51,3 +51,5 @@ patch_eco_split_2,patch,-0.152,-0.19,0.162,,,,804b9be,"working state before this
 patch_1_3_frozen_b,patch,0.174,0.00,0.042,,,,804b9be,"patch stage timing, frozen set: 143 spares, 398 nets routed again, three reading flags read inverted; no pin over a slew, capacitance or fanout limit"
 patch_1_3_eco_b,patch,0.186,0.00,0.162,,,,804b9be,"patch stage timing, ECO set: macro rule and five reading-flag nets of lane 1 read through spare copies; 158 spares, 415 nets routed again; no pin over a limit"
 signoff_1_3_frozen_main,9_route,0.399,0.00,0.093,,0,1035034,804b9be,"whole sign-off on the main checkout: 31 checks pass; electrical failed only on its stale pending row (removed after); power 21.79 mW; record 18/18"
+release_1_3_frozen,patch,0.399,0.00,0.093,,0,1035034,83e0cd4,"make signoff SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 32 checks; power 21.8 mW; 143 spares used, 398 nets routed again, Metal1 to Metal5 changed; mutants 30/30"
+release_1_3_eco,patch,0.228,0.00,0.081,,0,1054518,83e0cd4,"make signoff SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 31 checks; power 22.4 mW; 158 spares used, 415 nets routed again, Metal1 to Metal5 changed; no withdrawn cell"
