@@ -453,6 +453,8 @@ The block's power on the workload (the bench's ``workload`` run, all 84 DS1s
 at full STS-3 load, in ``func`` mode at the typical corner, 1.20 V and 25 C)
 comes from the whole sign-off runs of release 1.2, with the activity of a
 gate-level simulation and extracted parasitics. Glitch power is not counted.
+The release 1.3 runs give 21.79 mW (frozen) and 22.38 mW (ECO) in all; the
+breakdown below is release 1.2's.
 
 .. list-table::
    :header-rows: 1

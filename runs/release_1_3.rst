@@ -326,7 +326,7 @@ It rebuilt release 1.2 from
 542e6f2 and matched both databases to ``patch/base.sha256``, synthesized the
 fixed RTL for both kits, made the patch on both databases (the same gates
 and routes as above), and signed both off side by side, 113 minutes after
-it started:
+it started; the whole run ended with status 0 after 149 minutes:
 
 .. code-block:: text
 
@@ -495,10 +495,15 @@ cell area), clock latency (``clk`` 1.615 ns mean, ports within 0.147 ns;
 ``pclk`` 1.670 ns, ports within 0.036 ns), SRAM clock lead (0.695 to 0.807 ns
 slow, 0.290 to 0.362 ns fast), reset domains on the synthesized and patched
 netlists, and the spare cells of both layouts (143 and 158 used as listed,
-every kind left within 374.8 and 338.5 um of every site) all pass. The rest of the run (the bench at depths 8, 16 and 24, the
-headroom run, both scan chain descriptions, both power breakdowns and the
-timing model check on the hand-off views) was still running when this record
-was committed.
+every kind left within 374.8 and 338.5 um of every site) all pass, and so do the rest: all eleven bench runs at depths 8, 16 and 24
+(33 passing), the headroom run (no slip, fill 44 to 233 bits of 256), both
+scan chain descriptions against the shift simulation (9,728 elements in
+place in each), both power breakdowns (21.786 mW in 50,680 instances and
+22.384 mW in 54,004, equal to sign-off's reports), and the timing model check
+of both hand-off view sets (model slack within -0.080 and -0.064 ns of
+sign-off's, against 0.147). ``make handoff`` wrote both view sets; the spare
+lists hold 2,188 (frozen) and 2,173 (ECO) spares, the used ones left out.
+The run ended with status 0 after 149 minutes (8,933 s).
 
 Not done
 --------

@@ -23,8 +23,8 @@ patch-picture`).*
 ## Targets and results
 
 Figures of release 1.3 come from `make signoff SIGNOFF_FLAGS=--release` run
-once from a clean checkout of commit 83e0cd4 with an empty `build/`,
-described in [runs/release_1_3.rst](runs/release_1_3.rst), unless
+once from a clean checkout of commit 83e0cd4 with an empty `build/` (149
+minutes, status 0), described in [runs/release_1_3.rst](runs/release_1_3.rst), unless
 another run is named. The other run records are in [runs/](runs/).
 
 | Target | Specification | Measured | Run |
@@ -33,8 +33,8 @@ another run is named. The other run records are in [runs/](runs/).
 | Hold, every corner and mode | 0.05 ns uncertainty | +0.093 ns (frozen), +0.081 ns (ECO), fast corner | sign-off, 83e0cd4 |
 | APB clock | 50 MHz, asynchronous | met in both modes | sign-off, 83e0cd4 |
 | Scan shift | 25 MHz, eight balanced chains, lockup latches | chains of 1,216 and 1,215 flops as in release 1.2, no spare flop used; shift simulation passes every chain | `make check-scan-shift`, 83e0cd4 |
-| Throughput | all 84 DS1s at full STS-3 load, at any `BITBUF_DEPTH` from 8 to 24 | 84 DS1s bit-exact, no slip, also under 8-cycle request bursts, at depths 8, 16 and 24 | bench `workload` and `burst` in sign-off and `make bench-depths` at depth 8, 83e0cd4; depths 16 and 24 in CI, 804b9be |
-| Slip at a granted refill | the DS1 restarts with AIS and one slip is counted | `+test=flush +slip_at_grant` passes at depths 8, 16 and 24; the release 1.2 condition, planted as a fault, fails it | sign-off bench and faults and depth 8, 83e0cd4; depths 16 and 24 in CI, 804b9be |
+| Throughput | all 84 DS1s at full STS-3 load, at any `BITBUF_DEPTH` from 8 to 24 | 84 DS1s bit-exact, no slip, also under 8-cycle request bursts, at depths 8, 16 and 24 | bench `workload` and `burst`, `make bench-depths`, 83e0cd4 |
+| Slip at a granted refill | the DS1 restarts with AIS and one slip is counted | `+test=flush +slip_at_grant` passes at depths 8, 16 and 24; the release 1.2 condition, planted as a fault, fails it | bench and sign-off faults, `make bench-depths`, 83e0cd4 |
 | DS3 request latency | at most 4 cycles | 2 cycles | bench `workload`, 83e0cd4 |
 | Power | at most 30.0 mW on `workload` at the typical corner (the chip's budget for one slice) | 21.8 mW frozen, 22.4 mW ECO | sign-off, 83e0cd4 |
 | Size | about 30,000 cells (60,000 in the limits); depth set nearest the plan | 35,486 cells at synthesis of the fixed RTL, 9,726 registers; the layout keeps release 1.2's cells | sign-off, 83e0cd4 |
@@ -74,13 +74,13 @@ release 1.2.
 Sign-off of release 1.3: `make signoff SIGNOFF_FLAGS=--release`, run once
 from a clean checkout of 83e0cd4 with an empty `build/` and the lock
 beside it, rebuilt release 1.2 byte for byte, made the patch on both
-databases and signed both off side by side in 113 minutes: SIGNOFF PASS
-m13_slice (32 checks passed) and SIGNOFF PASS m13_slice_eco (31 checks
-passed). The project's own checks of that run pass (scan shift, reset,
-hold buffers, clock latency, SRAM clock lead, reset domains, spare cells).
-The rest of that `make signoff` (the bench at three depths, the headroom
-run, the scan chain descriptions, the power breakdowns and the timing model
-check on the hand-off views) was still running when this was committed.
+databases, signed both off side by side (SIGNOFF PASS m13_slice, 32 checks
+passed, and SIGNOFF PASS m13_slice_eco, 31 checks passed), and ended with
+status 0 after 149 minutes. Every own check of that run passed: scan shift,
+reset, hold buffers, clock latency, SRAM clock lead, reset domains, spare
+cells, all 33 bench runs at depths 8, 16 and 24, the headroom run, both scan
+chain descriptions, both power breakdowns and the timing model check of both
+hand-off view sets. Release 1.3 is signed off at 83e0cd4.
 
 On the updated kit the first plans missed setup by 0.29 to
 1.1 ns: lane 1's accumulator store lies between the lane's reading flags and
@@ -102,9 +102,8 @@ the project's own checks (scan shift through all eight chains and against the
 scan chain description, four-state reset simulation on RTL and netlists,
 hold-buffer area, clock latency and SRAM clock lead on the extracted layout,
 reset domains, spare cells with the used ones listed, stuffing headroom), the
-hand-off views and spare lists of both patched databases
-([doc/handoff.rst](doc/handoff.rst); their timing model check and power
-breakdowns are steps of the release run that had not ended at this commit),
+hand-off views, spare lists (2,188 and 2,173 spares), timing model check and
+power breakdowns of both patched databases ([doc/handoff.rst](doc/handoff.rst)),
 and the ECO on the updated kit.
 
 Open:
