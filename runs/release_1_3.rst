@@ -356,6 +356,11 @@ it started; the whole run ended with status 0 after 149 minutes:
      - 21.8
      - 22.34
      - 22.4
+   * - Worst IR drop, VDD and VSS (mV)
+     - ir passed; the figure was not kept
+     - 0.43, 0.42 (0.04%)
+     - ir passed; the figure was not kept
+     - 0.46, 0.45 (0.04%)
    * - Synthesized cells
      - 35,418
      - 35,486
