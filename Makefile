@@ -31,9 +31,6 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tools/own_checks.mk
 -include eco/eco.mk
--include patch/base.mk
--include patch/route.mk
--include patch/patch.mk
 -include flow/handoff.mk
 -include tb/depths.mk
 -include model/model.mk
@@ -56,27 +53,21 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT)
 
-all: synth equivalence $(FLOW_TARGETS) layout patch
+all: synth equivalence $(FLOW_TARGETS) layout
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR)
 
 # SIGN-OFF
-# The release is the metal-only patch on the release 1.2 databases: the frozen layout on the current kit
-# and the ECO layout on the updated kit. Both are signed off side by side, since each spends most of its
-# time in one DRC thread. The project's own checks of what sign-off doesn't measure follow, on the
-# patched frozen layout, and then the hand-off views of both with their timing model and scan chain checks.
+# The whole sign-off runs of the routed layout and of the ECO layout on the updated kit, side by side since
+# each spends most of its time in one DRC thread, then the project's own checks of what they don't measure,
+# and the hand-off views with their timing model and scan chain checks.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=                         # --record writes the runs' figures to runs/signoff.csv
-RELEASE_CHECKS = LAYOUT_DEF=$(PATCH_DIR)/frozen/patched.def SCAN_NETLIST=$(PATCH_DIR)/frozen/patched.v \
-  SCAN_CHAINS=$(BASE_DIR)/src/build/flow/scan_chains.rpt MACRO_LEAD_DEF=$(PATCH_DIR)/frozen/patched.def \
-  MACRO_LEAD_SPEF=$(PATCH_DIR)/frozen/patched.timing.spef \
-  SPARE_DEFS="$(PATCH_DIR)/frozen/patched.def $(PATCH_DIR)/eco/patched.def" \
-  SPARE_USED="$(PATCH_DIR)/frozen/used_spares.txt $(PATCH_DIR)/eco/used_spares.txt"
 
-signoff: base synth $(EQ_DIR)/synth/pass eco-synth patch equivalence-patch
+signoff: synth equivalence layout eco eco-synth
 	$(MAKE) -j 2 signoff-frozen eco-signoff
-	$(MAKE) own-checks $(RELEASE_CHECKS)
+	$(MAKE) own-checks
 	$(MAKE) bench-depths
 	$(MAKE) model-headroom
 	$(MAKE) check-scan-description
@@ -99,9 +90,9 @@ picture: $(LAYOUT_PICTURE) $(SPARE_PICTURE)
 
 # CONTINUOUS INTEGRATION
 # Function, bench, mutants and coverage on the RTL at the shipped bit-buffer depth, the bench at depths 16 and 24,
-# the fault cases that need no layout (among them the patch router's small cases), the flow through placement
-# with its floorplan and scan check, the early sign-off check of the constraints on the placed layout, the
-# equivalence of the placed netlist, and the reset domains of the synthesized and placed netlists.
+# the fault cases that need no layout, the flow through placement with its floorplan and scan check, the
+# early sign-off check of the constraints on the placed layout, the equivalence of the placed netlist, and the reset
+# domains of the synthesized and placed netlists.
 SIGNOFF_OUT := build/signoff
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CORES ?= 8
@@ -109,7 +100,7 @@ CI_CORES ?= 8
 ci:
 	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) bench-depths BENCH_DEPTHS="16 24"
-	$(MAKE) channel-report-fault check-spares-fault check-spares-used-fault patch-route-faults
+	$(MAKE) channel-report-fault check-spares-fault check-spares-used-fault
 	$(MAKE) flow
 	$(MAKE) equivalence
 	$(MAKE) check-reset-domains

@@ -56,7 +56,7 @@ eco-synth: $(ECO_KIT)/layer_caps.tcl
 	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) KIT_UPDATE_CELLS=1 \
 	  CELL_LIB=$(ECO_KIT)/sg13g2_stdcell_slow_1p08V_125C.lib TECH_LEF=$(ECO_KIT)/sg13g2_tech.lef
 
-eco-signoff: patch-eco eco-synth
+eco-signoff: $(ECO_DIR)/eco.gds eco-synth
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(ECO_DIR)/signoff
 
 .PHONY: kit-update kit-check-fault eco eco-synth eco-signoff

@@ -174,6 +174,58 @@ detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom_
 set violations [regexp -all {violation type} [read [open $build_dir/eco_drc.rpt]]]
 puts "router violations: $violations"
 check_antennas -report_file $build_dir/eco_antennas.rpt
+write_db $build_dir/eco_routed.db
+
+# POST-ROUTE REPAIR
+# A replaced gate can come out on a longer wire than its global route, so
+# setup is repaired once more on the extracted wires, to the same margin. Only
+# new and resized cells move, and the nets on changed cells are routed again.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/eco_routed.spef
+read_spef $build_dir/eco_routed.spef
+timing_summary "routed, extracted"
+if {[sta::worst_slack -max] < $eco_setup_margin} {
+  set routed [dict create]
+  foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+  lock_frozen LOCKED
+  detailed_placement
+  lock_frozen PLACED
+  check_placement -verbose
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "post-route repair: wires removed from [dict size $touched] nets"
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+  set violations [regexp -all {violation type} [read [open $build_dir/eco_drc.rpt]]]
+  puts "router violations after the post-route repair: $violations"
+  check_antennas -report_file $build_dir/eco_antennas.rpt
+}
 
 write_db $build_dir/eco.db
 write_def $build_dir/eco.def

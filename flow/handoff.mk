@@ -57,9 +57,8 @@ handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP),.gds .v .lef _scan.t
 	@cd $(HANDOFF_DIR)/$(1) && ls -l $$(notdir $$^)
 endef
 
-# The views are those of the two patched databases.
-$(eval $(call handoff_views,frozen,$(PATCH_DIR)/frozen/patched.db,$(PATCH_DIR)/frozen/patched.v,$(PATCH_DIR)/frozen/patched.gds,))
-$(eval $(call handoff_views,eco,$(PATCH_DIR)/eco/patched.db,$(PATCH_DIR)/eco/patched.v,$(PATCH_DIR)/eco/patched.gds,$(ECO_KIT)))
+$(eval $(call handoff_views,frozen,$(FLOW_DIR)/9_route.db,$(FLOW_DIR)/9_route.v,$(FLOW_DIR)/9_route.gds,))
+$(eval $(call handoff_views,eco,$(ECO_DIR)/eco.db,$(ECO_DIR)/eco.v,$(ECO_DIR)/eco.gds,$(ECO_KIT)))
 
 .PRECIOUS: $(HANDOFF_DIR)/%.lib $(HANDOFF_DIR)/%.spef $(HANDOFF_DIR)/%/inputs.sha256
 
@@ -68,10 +67,10 @@ handoff: handoff-frozen handoff-eco
 # SPARE CELLS
 # Every spare of each set with its place, for metal-only changes on that database. After a patch, the
 # list of the spares it used leaves them out.
-SPARE_LIST_DB_frozen ?= $(PATCH_DIR)/frozen/patched.db
-SPARE_LIST_DB_eco ?= $(PATCH_DIR)/eco/patched.db
-SPARE_USED_frozen ?= $(PATCH_DIR)/frozen/used_spares.txt
-SPARE_USED_eco ?= $(PATCH_DIR)/eco/used_spares.txt
+SPARE_LIST_DB_frozen ?= $(FLOW_DIR)/9_route.db
+SPARE_LIST_DB_eco ?= $(ECO_DIR)/eco.db
+SPARE_USED_frozen ?=
+SPARE_USED_eco ?=
 
 # The list is stamped by its own inputs, since its database and used spares can be set apart from the views.
 $(HANDOFF_DIR)/%/spares.sha256: FORCE

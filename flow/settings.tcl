@@ -200,10 +200,10 @@ set hold_limit 0.08                     ;# hold buffer area over cell area
 # Metal4 only the outer margins and the central channel to cross it.
 set grt_layer_adjustments {Metal1 0.3 Metal2 0.15 Metal3 0.3 Metal4 0.05 Metal5 0.1}
 set grt_congestion_iterations 50
-# The route leaves a few single tracks over the adjusted capacity at the
-# mouths of the margins, which move with the placement. The stage stops
-# above this many.
-set grt_overflow_limit 10
+# The route leaves single tracks over the adjusted capacity at the mouths of
+# the margins, which move with the placement, and detailed routing clears
+# them. The stage stops above this many.
+set grt_overflow_limit 30
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30                   ;# percent below the allowed ratio
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance that

@@ -1,21 +1,11 @@
 include = "signoff/m13_slice.limits.toml"
 design = "design.json"
 
-# The release 1.2 routed layout with the metal-only patch of make patch, its GDS with the kit's cell and
-# SRAM layouts, and the fixed RTL synthesized as its reference.
+# The routed layout of make layout, and its GDS with the kit's cell and SRAM layouts.
 [files]
 synth = "build/synth/m13_slice.v"
-def = "build/patch/frozen/patched.def"
-gds = "build/patch/frozen/patched.gds"
-
-# FROZEN LAYOUT
-# Release 1.2 rebuilt from its own commit, byte for byte (make base). The patch connects spare cells and
-# routes the touched nets again on Metal1 to Metal5, so only those masks and the vias between them change.
-[frozen]
-start = "build/base/src/build/flow/9_route.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "metal-only change: the slip-at-grant fix on spare cells, with every instance where release 1.2 placed it"
+def = "build/flow/9_route.def"
+gds = "build/flow/9_route.gds"
 
 # FAULTS
 # The slip rule as it stood in release 1.2, which loads a refill granted in the slip cycle
