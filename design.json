@@ -37,7 +37,7 @@
     "seconds": 45,
     "plusargs": ["+test=workload", "+test=slip", "+test=reset_core", "+test=reset_apb", "+test=regs",
                  "+test=ais_rate", "+test=burst +seed=3", "+test=underflow", "+test=flush",
-                 "+test=flush +slip_at_grant", "+test=leak"]
+                 "+test=flush +slip_at_grant", "+test=leak", "+test=mframe_fields"]
   },
   "spec": "doc/spec.rst",
   "model": "model/m13_model_pkg.sv",

@@ -132,7 +132,9 @@ Registers
      - ``STATUS``
      - RO
      - 0
-     - bit 0: core shadow loaded; bit 1: configuration words waiting to be sent
+     - bit 0: core shadow loaded, 0 from a core reset until the last word of
+       the replay has reached the core; bit 1: configuration words waiting to
+       be sent
    * - 0x008
      - ``IRQ_STATUS``
      - W1C
@@ -180,9 +182,17 @@ register file.
 Macro words: ``VT_CFG`` t is word t, ``LANE_CFG`` l is word 84 + l, and the
 status of tributary t is word 128 + t (``VT_STAT_HI`` in bits 63:32).
 
-Configuration takes effect in the core once the word has crossed, a few cycles
-of each clock after the write completes. Until its word has arrived after a core
-reset, a tributary sends AIS and a lane sends X = 1 with FEAC and FEBE force off.
+A written configuration word is sent to the core when the sender reaches it.
+The sender steps through the 87 configuration words one per ``pclk`` cycle, so
+a single write with no other word waiting reaches the core within one pass of
+the sender (about 90 ``pclk`` cycles) and a few cycles of each clock to cross.
+Each word waiting ahead of it adds its own transfer. A ``VT_CFG`` word takes
+effect when it arrives. ``LANE_CFG`` settings take effect from the next M-frame
+(X bit, FEBE force) or the next FEAC code word, M-frames 8 to 15 of the 16-frame
+pattern (FEAC enable and code), so every M-frame carries one X value and equal
+FEBE bits and every code word one code. Until its word has arrived after a core
+reset, a tributary sends AIS. A lane sends X = 1 with FEBE force off until the
+M-frame after its word has arrived, and FEAC off until the code word after it.
 
 Meetings on one resource
 ------------------------
@@ -241,12 +251,14 @@ Resets at the ports
      - Ports
    * - ``rst_n`` low
      - drop bus ignored, no DS3 strobe; APB keeps working and shows the last
-       alarm state and counts
+       alarm state and counts, with ``STATUS`` bit 0 at 0
    * - ``rst_n`` released
      - DS3 requests ignored up to edge 9 of ``clk``; every DS1 sends AIS until its
        VT pointer is accepted, its configuration word has arrived and its store
        has filled to the centre; every configuration word is replayed from the
-       first, and each VT's alarm bits read LOP-V until its pointer is accepted
+       first, each VT's alarm bits read LOP-V until its pointer is accepted,
+       and ``STATUS`` bit 0 reads 0 until the replay's last word has reached
+       the core
    * - ``presetn`` low
      - no APB transfer is accepted (``pready`` low); DS3 ports keep running
    * - ``presetn`` released

@@ -575,7 +575,7 @@ subframes 5 to 7. The values sent:
    * - Bit
      - Value
    * - X1, X2
-     - the lane's X bit (1, or 0 to send RDI)
+     - the lane's X bit (1, or 0 to send RDI), both from one copy
    * - P1, P2
      - parity of all 4,704 information bits of the previous M-frame, 1 when
        odd; 0 in the first M-frame after reset
@@ -590,7 +590,7 @@ subframes 5 to 7. The values sent:
    * - C bits of subframe 3
      - CP bits, equal to P
    * - C bits of subframe 4
-     - FEBE: 1, 1, 1, or 0, 0, 0 while the lane's FEBE force bit is set
+     - FEBE: 1, 1, 1, or 0, 0, 0 when the lane's FEBE force bit is set
    * - C bits of subframes 5 to 7
      - 1, 1, 1 (the data link is idle)
 
@@ -603,6 +603,16 @@ successive M-frames send the 16-bit pattern 1, 1, 1, 1, 1, 1, 1, 1, 0, c0, c1,
 c2, c3, c4, c5, 0 over and over, where c5 to c0 is the lane's FEAC code. The
 pattern position is a count of M-frames from the core reset, so the first
 pattern bit goes out in M-frames whose number is a multiple of 16.
+
+The lane's settings reach the core's shadow register in any cycle, so the M23
+takes a copy of them where each field starts and builds the whole field from
+it. X and FEBE force are copied as the last bit of an M-frame is built and
+apply to the next M-frame. FEAC enable and code are copied in the same way at
+the end of M-frame 7 of the pattern and apply from the code word (M-frames 8 to
+15) to the end of the pattern. A changed setting therefore takes effect from the
+next M-frame (X, FEBE) or the next code word (FEAC). After a core reset the
+copies hold the lane's reset value (X = 1, FEAC and FEBE force off) until the
+first such copy is taken.
 
 The M23 builds its DS3 one bit per cycle into a queue of two bytes and answers
 each request with the byte at the head of the queue. Bit 7 of each byte is sent
@@ -669,7 +679,10 @@ side always arrives before a pointer or toggle that the reset has changed.
        running. Its side of the crossings is held in reset for at least six
        ``pclk`` cycles, which takes its copy of the level low, so it always sees
        the level rise again and replays every configuration word from the
-       first. The last word of the replay clears the level. After the crossing
+       first. The last word of the replay clears the level. ``STATUS`` bit 0
+       reads 0 from the crossing reset until that clear has crossed back,
+       because the APB side counts the shadow as unloaded until its five-cycle
+       hold-off after the crossing reset has ended. After the crossing
        leaves reset the core reports the alarm state of every VT (LOP, since
        every VT restarts there), and every later change, so the alarm bits are
        true again once the pointers are accepted.

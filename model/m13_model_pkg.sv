@@ -722,8 +722,110 @@ package m13_model_pkg;
     endfunction
   endclass
 
+  // LANE SETTINGS
+  // Value of a LANE_CFG bit in the DS3 under `word`: 0 X, 1 FEAC in M-frame `k` of the 16-frame pattern, 2 FEBE
+  function automatic bit lane_bit(bit [8:0] word, int which, int k = 0);
+    case (which)
+      0: return word[0];
+      1: begin
+        if (!word[1] || k < 8) return 1;
+        if (k == 8 || k == 15) return 0;
+        return word[2 + k - 9];
+      end
+      default: return ~word[8];
+    endcase
+  endfunction
+
+  // FEAC bits of M-frames 8 to 15 of the pattern, the first in bit 7
+  function automatic bit [7:0] code_word(bit [8:0] word);
+    bit [7:0] bits;
+    for (int k = 8; k < 16; k++)
+      bits[15 - k] = lane_bit(word, 1, k);
+    return bits;
+  endfunction
+
+  // Words the core's shadow of one LANE_CFG can hold. Each write is loaded at some cycle from `opens` to
+  // `closes` - 1, and a later write of the word is never loaded before an earlier one.
+  class lane_shadow;
+    bit [8:0] settled = 9'h001;   // held before the windows still listed
+    bit [8:0] word [$];
+    longint   opens [$];
+    longint   closes [$];
+
+    // After a core reset the shadow holds the reset word until the replay loads `value`
+    function void restart(bit [8:0] value, longint first, longint last);
+      settled = 9'h001;
+      word.delete();
+      opens.delete();
+      closes.delete();
+      write(value, first, last);
+    endfunction
+
+    function void write(bit [8:0] value, longint first, longint last);
+      word.push_back(value);
+      opens.push_back(first);
+      closes.push_back(last);
+    endfunction
+
+    function bit [8:0] newest();
+      return word.size() > 0 ? word[word.size() - 1] : settled;
+    endfunction
+
+    // All words written are in the shadow from cycle `at` on
+    function void settle(longint at);
+      foreach (closes[k]) begin
+        if (closes[k] > at)
+          closes[k] = at;
+        if (opens[k] > at)
+          opens[k] = at;
+      end
+    endfunction
+
+    // Words that a copy made at some cycle from `first` to `last` can hold, oldest first. Windows closed by
+    // `first` are dropped, so calls must come with `first` never decreasing.
+    function void copy(longint first, longint last, output bit [8:0] held [$]);
+      int loaded = -1;
+      int reached = -1;
+      foreach (closes[k])
+        if (closes[k] <= first)
+          loaded = k;
+      for (int k = 0; k <= loaded; k++) begin
+        settled = word[0];
+        word.delete(0);
+        opens.delete(0);
+        closes.delete(0);
+      end
+      foreach (opens[k])
+        if (opens[k] <= last)
+          reached = k;
+      held = '{settled};
+      for (int k = 0; k <= reached; k++)
+        if (word[k] != held[held.size() - 1])
+          held.push_back(word[k]);
+    endfunction
+  endclass
+
+  // Whether the words of `held` all give the same value for a lane bit
+  function automatic bit lane_bit_known(bit [8:0] held [$], int which, int k = 0);
+    foreach (held[n])
+      if (lane_bit(held[n], which, k) != lane_bit(held[0], which, k))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string word_list(bit [8:0] held [$]);
+    string text = "";
+    foreach (held[n])
+      text = {text, n == 0 ? "" : " or ", $sformatf("0x%03h", held[n])};
+    return text;
+  endfunction
+
   // DS3 DEFRAMER
-  // The first byte after the core reset starts an M-frame, so the frame position is known without a hunt.
+  // The first byte after the core reset starts an M-frame, so the frame position is known without a hunt, and
+  // the F and M bits of each M-frame confirm it. X and FEBE of an M-frame come from one copy of LANE_CFG made
+  // as the M23 builds the last bit of the M-frame before, and the FEAC code word from the copy made at the end of
+  // M-frame 7 of the pattern. The receiver places a copy after the send of the byte two bytes ahead of the last
+  // byte of the M-frame, since the M23 queues two bytes, and before the send of the last byte.
   class ds3_receiver;
     int          lane;
     m12_receiver ds2 [7];
@@ -733,16 +835,23 @@ package m13_model_pkg;
     bit          parity;
     bit          last_parity;
     bit          have_parity;
-    bit [8:0]    config_word;
-    bit [8:0]    config_before;
-    longint      config_since;   // either word is accepted until this cycle
+    lane_shadow  shadow;
+    bit [8:0]    frame_held [$];   // words the copy for this M-frame can hold
+    bit [8:0]    code_held [$];    // words the copy for this FEAC code word can hold
+    longint      sent [4];         // cycle of each of the last four bytes
+    bit          x_first;
+    bit [2:0]    febe;
+    bit [7:0]    code;
+    bit          x_sent [$];       // X of each M-frame since the core reset
+    bit          febe_sent [$];    // FEBE bit of each M-frame
+    bit [7:0]    codes_sent [$];   // FEAC bits of M-frames 8 to 15 of each pattern
 
     function new(int lane);
       this.lane = lane;
       for (int n = 0; n < 7; n++)
         ds2[n] = new(lane, n);
-      config_word = 9'h001;
-      config_before = 9'h001;
+      shadow = new();
+      restart();
     endfunction
 
     function void restart();
@@ -750,44 +859,61 @@ package m13_model_pkg;
       mframes = 0;
       parity = 0;
       have_parity = 0;
+      frame_held = '{9'h001};
+      code_held = '{9'h001};
+      x_sent.delete();
+      febe_sent.delete();
+      codes_sent.delete();
       foreach (ds2[n])
         ds2[n].restart();
     endfunction
 
-    function void expect_config(bit [8:0] word, bit [8:0] previous, longint grace_until);
-      config_word = word;
-      config_before = previous;
-      config_since = grace_until;
+    // A LANE_CFG write that the core loads at some cycle from `first` to `last` - 1
+    function void expect_config(bit [8:0] word, longint first, longint last);
+      shadow.write(word, first, last);
     endfunction
 
-    function bit feac_bit(bit [8:0] word);
-      int k = int'(mframes % 16);
-      if (!word[1] || k < 8) return 1;
-      if (k == 8 || k == 15) return 0;
-      return word[2 + k - 9];
+    // A core reset, after which the replay loads `word`
+    function void reset_config(bit [8:0] word, longint first, longint last);
+      shadow.restart(word, first, last);
     endfunction
 
-    function bit lane_bit(int which, bit [8:0] word);
-      case (which)
-        0: return word[0];
-        1: return feac_bit(word);
-        default: return ~word[8];
-      endcase
+    // All words written are in the core from cycle `at` on
+    function void config_settled(longint at);
+      shadow.settle(at);
     endfunction
 
-    function void check_lane_bit(int which, bit value, string name);
-      if (value == lane_bit(which, config_word))
-        return;
-      if (now < config_since && value == lane_bit(which, config_before))
-        return;
-      fail($sformatf("DS3 %0d M-frame %0d: %s bit is %0b with LANE_CFG 0x%03h", lane + 1, mframes, name, value,
-                     config_word));
+    function void check_field(int which, bit value, string name);
+      foreach (frame_held[n])
+        if (value == lane_bit(frame_held[n], which))
+          return;
+      fail($sformatf("DS3 %0d M-frame %0d: %s is %0b, LANE_CFG %s", lane + 1, mframes, name, value,
+                     word_list(frame_held)));
+    endfunction
+
+    function void check_code();
+      foreach (code_held[n])
+        if (code == code_word(code_held[n]))
+          return;
+      fail($sformatf("DS3 %0d M-frames %0d to %0d: FEAC code word %08b, LANE_CFG %s sends %s", lane + 1,
+                     mframes - 7, mframes, code, word_list(code_held), code_held.size() == 1 ?
+                     $sformatf("%08b", code_word(code_held[0])) : "one of its words"));
     endfunction
 
     function void put_byte(bit [7:0] value);
+      sent[bytes % 4] = now;
       bytes++;
       for (int i = 7; i >= 0; i--)
         put_bit(value[i]);
+    endfunction
+
+    // The copies for the next M-frame, once its last bit is in. A margin of four cycles covers the port's
+    // pipeline.
+    function void end_frame();
+      longint first = bytes >= 3 ? sent[(bytes - 3) % 4] - 4 : 0;
+      shadow.copy(first, now, frame_held);
+      if (mframes % 16 == 7)
+        code_held = frame_held;
     endfunction
 
     function void put_bit(bit value);
@@ -806,6 +932,7 @@ package m13_model_pkg;
       end
       position++;
       if (position == DS3_FRAME) begin
+        end_frame();
         position = 0;
         mframes++;
         last_parity = parity;
@@ -814,12 +941,33 @@ package m13_model_pkg;
       end
     endfunction
 
+    // The eight ones before the code word follow from any copy, the code word from one
+    function void feac(bit value);
+      int k = int'(mframes % 16);
+      if (k < 8) begin
+        if (value != 1)
+          fail($sformatf("DS3 %0d M-frame %0d: FEAC bit is 0 in M-frame %0d of the pattern", lane + 1, mframes, k));
+        return;
+      end
+      code[15 - k] = value;
+      if (k < 15)
+        return;
+      check_code();
+      codes_sent.push_back(code);
+    endfunction
+
     function void overhead(int subframe, int block, bit value);
       bit p = have_parity ? last_parity : 1'b0;
       string label = $sformatf("DS3 %0d M-frame %0d subframe %0d", lane + 1, mframes, subframe + 1);
       case (block)
         0: case (subframe)
-          0, 1: check_lane_bit(0, value, $sformatf("X%0d", subframe + 1));
+          0: x_first = value;
+          1: begin
+            if (value != x_first)
+              fail($sformatf("DS3 %0d M-frame %0d: X1 is %0b and X2 %0b", lane + 1, mframes, x_first, value));
+            check_field(0, value, "X");
+            x_sent.push_back(value);
+          end
           2, 3: if (value != p) fail($sformatf("%s: P bit is %0b, parity of the last frame %0b", label, value, p));
           default: if (value != (subframe == 5))
             fail($sformatf("%s: M%0d bit is %0b", label, subframe - 3, value));
@@ -827,10 +975,18 @@ package m13_model_pkg;
         1, 7: if (value != 1) fail($sformatf("%s: F%0d bit is 0", label, block == 1 ? 1 : 4));
         3, 5: if (value != 0) fail($sformatf("%s: F%0d bit is 1", label, block == 3 ? 2 : 3));
         default: case (subframe)
-          0: if (block == 6) check_lane_bit(1, value, "FEAC");
+          0: if (block == 6) feac(value);
              else if (value != 1) fail($sformatf("%s: %s bit is 0", label, block == 2 ? "AIC" : "Na"));
           2: if (value != p) fail($sformatf("%s: CP bit is %0b, parity of the last frame %0b", label, value, p));
-          3: check_lane_bit(2, value, "FEBE");
+          3: begin
+            febe[3 - block / 2] = value;
+            if (block == 6) begin
+              if (febe != 3'b000 && febe != 3'b111)
+                fail($sformatf("DS3 %0d M-frame %0d: FEBE bits are %03b", lane + 1, mframes, febe));
+              check_field(2, value, "FEBE");
+              febe_sent.push_back(value);
+            end
+          end
           default: if (value != 1) fail($sformatf("%s: C bit %0d is 0", label, block / 2));
         endcase
       endcase

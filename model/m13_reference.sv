@@ -31,6 +31,7 @@ package m13_reference_pkg;
   localparam int OWN_FIXED  = -1;
   localparam int OWN_CONFIG = -2;   // X, FEAC and FEBE bits follow LANE_CFG
   localparam int OWN_PARITY = -3;
+  localparam int OWN_OPEN   = -4;   // X, FEAC or FEBE bit of a copy made while the shadow could hold either word
 
   // DROP RECEIVER
   // Position of each STS-1 as the drop receiver tracks it
@@ -842,12 +843,16 @@ package m13_reference_pkg;
   endclass
 
   // M23 MULTIPLEXER AND BYTE PORT
-  // One DS3 bit per cycle into a queue of two bytes, while the queue has room for a bit.
+  // One DS3 bit per cycle into a queue of two bytes, while the queue has room for a bit. X and FEBE of an
+  // M-frame come from a copy of the lane's shadow word made with the last bit of the M-frame before, and FEAC
+  // enable and code from a copy made with the last bit of M-frame 7 of the pattern, which covers the code word.
   class reference_m23;
     int            lane;
     reference_m12  ds2 [7];
-    bit [8:0]      config_word = 9'h001;
-    longint        config_until;     // LANE_CFG bits may still show the old word until this cycle
+    lane_shadow    shadow;           // in lane cycles, as the model counts them
+    bit [8:0]      frame_held [$];   // words the copy for this M-frame can hold
+    bit [8:0]      code_held [$];    // words the copy for this FEAC pattern can hold
+    longint        mframes;          // of the M-frame under way, from 0 at the core reset
     int            subframe;
     int            block;
     int            block_bit;
@@ -867,10 +872,14 @@ package m13_reference_pkg;
 
     function new(int lane);
       this.lane = lane;
+      shadow = new();
       restart_core();
     endfunction
 
     function void restart_core();
+      frame_held = '{9'h001};
+      code_held = '{9'h001};
+      mframes = 0;
       subframe = 0;
       block = 0;
       block_bit = 0;
@@ -886,15 +895,24 @@ package m13_reference_pkg;
       bytes = 0;
     endfunction
 
-    function bit feac_bit();
-      int k = frame_index;
-      if (!config_word[1] || k < 8) return 1;
-      if (k == 8 || k == 15) return 0;
-      return config_word[2 + k - 9];
+    // Bit `which` of lane_bit() from the copy behind it, owned by OWN_OPEN where the copy's words disagree
+    function bit config_bit(int which, output int owner);
+      bit [8:0] held [$];
+      if (which == 1)
+        held = code_held;
+      else
+        held = frame_held;
+      owner = lane_bit_known(held, which, frame_index) ? OWN_CONFIG : OWN_OPEN;
+      return lane_bit(held[held.size() - 1], which, frame_index);
     endfunction
 
-    // Returns the DS2 whose bit it took, or -1
-    function int cycle(bit req);
+    // Bits built so far in the M-frame under way
+    function int frame_bits();
+      return 680 * subframe + 85 * block + block_bit;
+    endfunction
+
+    // Returns the DS2 whose bit it took, or -1. `at` is the model's count of lane edges.
+    function int cycle(bit req, longint at);
       int  taken = -1;
       bit  overhead = block_bit == 0;
       bit  stuff_slot = block == 7 && !overhead && block_bit <= 7 && tributary == subframe;
@@ -919,10 +937,7 @@ package m13_reference_pkg;
       if (overhead)
         case (block)
           0: case (subframe)
-            0, 1: begin
-              value = config_word[0];
-              owner = OWN_CONFIG;
-            end
+            0, 1: value = config_bit(0, owner);
             2, 3: begin
               value = parity_bit;
               owner = OWN_PARITY;
@@ -932,19 +947,15 @@ package m13_reference_pkg;
           1, 7: value = 1;
           3, 5: value = 0;
           default: case (subframe)
-            0: begin
-              value = block != 6 || feac_bit();
-              if (block == 6)
-                owner = OWN_CONFIG;
-            end
+            0: if (block == 6)
+                 value = config_bit(1, owner);
+               else
+                 value = 1;
             2: begin
               value = parity_bit;
               owner = OWN_PARITY;
             end
-            3: begin
-              value = !config_word[8];
-              owner = OWN_CONFIG;
-            end
+            3: value = config_bit(2, owner);
             default: value = 1;
           endcase
         endcase
@@ -959,7 +970,11 @@ package m13_reference_pkg;
       if (subframe == 6 && block == 7 && block_bit == 84) begin
         parity_bit = parity_run ^ value;
         parity_run = 0;
+        shadow.copy(at, at, frame_held);
+        if (frame_index == 7)
+          code_held = frame_held;
         frame_index = (frame_index + 1) % 16;
+        mframes++;
       end else if (!overhead)
         parity_run ^= value;
       if (!overhead)
@@ -1100,7 +1115,7 @@ package m13_reference_pkg;
         m12[n].restart_core();
       foreach (m23[l]) begin
         m23[l].restart_core();
-        m23[l].config_until = grace;
+        m23[l].shadow.restart(m23[l].shadow.newest(), 0, grace);
       end
       foreach (lanes[l]) begin
         foreach (lanes[l].enabled[d])
@@ -1122,8 +1137,7 @@ package m13_reference_pkg;
           lanes[l].uncertain_last = edges;
       end
       foreach (m23[l])
-        if (m23[l].config_until > edges)
-          m23[l].config_until = edges;
+        m23[l].shadow.settle(edges);
     endfunction
 
     // A VT_CFG write, which reaches the core within `grace` cycles
@@ -1143,9 +1157,9 @@ package m13_reference_pkg;
       lane.set_enable(d, enable);
     endfunction
 
-    function void set_lane(int lane, bit [8:0] word, longint grace);
-      m23[lane].config_word = word;
-      m23[lane].config_until = edges + grace;
+    // A LANE_CFG write that reaches the core's shadow from `first` to `last` - 1 cycles from now
+    function void set_lane(int lane, bit [8:0] word, longint first, longint last);
+      m23[lane].shadow.write(word, edges + first, edges + last);
     endfunction
 
     // One rising clk edge: the cycle before it, then the inputs it samples
@@ -1156,7 +1170,7 @@ package m13_reference_pkg;
         return;
 
       for (int l = 0; l < LANES; l++)
-        taken[l] = m23[l].cycle(req[l]);
+        taken[l] = m23[l].cycle(req[l], edges);
       if (edges == CORE_EDGE)
         foreach (m12[n])
           m12[n].build();

@@ -22,7 +22,8 @@ module apb_regs
   output logic [CFG_DATA_BITS-1:0] send_data,
   output logic                     send_last,
   input  logic                     send_ready,
-  input  logic                     shadow_unloaded_sync
+  input  logic                     shadow_unloaded_sync,
+  input  logic                     shadow_loaded
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4D13_0100;
@@ -544,7 +545,7 @@ module apb_regs
     if (sel_id) begin
       local_data = BLOCK_ID;
     end else if (sel_status) begin
-      local_data[0] = ~shadow_unloaded_sync;
+      local_data[0] = shadow_loaded;
       local_data[1] = (dirty != '0) | send_valid | (op == OP_SEND && seq_state != SEQ_IDLE);
     end else if (sel_irq_status) begin
       local_data[3:0] = irq_status;

@@ -10,6 +10,7 @@ module cdc_config
   input  logic                     send_last,
   output logic                     send_ready,
   output logic                     shadow_unloaded_sync,
+  output logic                     shadow_loaded,
   input  logic                     clk,
   input  logic                     rst_core_n,
   input  logic                     rst_cross_core_n,
@@ -47,6 +48,10 @@ module cdc_config
   end
 
   assign send_ready = (holdoff_count == 3'(HOLDOFF_CYCLES)) & (ack_seen == req);
+
+  // The crossing's reset clears this side's copy of the level, and a core reset holds it. Until the
+  // hold-off ends the copy may still be the cleared one, so the shadow counts as unloaded until then.
+  assign shadow_loaded = (holdoff_count == 3'(HOLDOFF_CYCLES)) & ~shadow_unloaded_sync;
   assign send_take = send_valid & send_ready;
 
   always_ff @(posedge pclk or negedge rst_cross_apb_n) begin

@@ -160,6 +160,7 @@ module m13_slice
   logic [VT_COUNT-1:0]      cfg_vt_enable;
   logic [CFG_DATA_BITS-1:0] cfg_lane [STS_COUNT];
   logic                     shadow_unloaded_sync;
+  logic                     shadow_loaded;
   logic                     send_valid;
   logic [6:0]               send_addr;
   logic [CFG_DATA_BITS-1:0] send_data;
@@ -175,6 +176,7 @@ module m13_slice
     .send_last            (send_last),
     .send_ready           (send_ready),
     .shadow_unloaded_sync (shadow_unloaded_sync),
+    .shadow_loaded        (shadow_loaded),
     .clk                  (clk),
     .rst_core_n           (rst_core_n),
     .rst_cross_core_n     (rst_cross_core_n),
@@ -391,7 +393,8 @@ module m13_slice
     .send_data            (send_data),
     .send_last            (send_last),
     .send_ready           (send_ready),
-    .shadow_unloaded_sync (shadow_unloaded_sync)
+    .shadow_unloaded_sync (shadow_unloaded_sync),
+    .shadow_loaded        (shadow_loaded)
   );
 
   // Chains are stitched after placement; until then the scan outputs are held low.

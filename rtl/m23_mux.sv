@@ -1,5 +1,7 @@
 // M23 multiplexer: seven DS2s into a C-bit parity DS3, served a byte at a time.
-module m23_mux (
+module m23_mux
+  import m13_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
@@ -24,6 +26,12 @@ module m23_mux (
   logic       parity_run;    // information bits of this M-frame so far
   logic       parity_bit;    // P and CP of this M-frame
   logic [3:0] frame_index;   // M-frames since reset, modulo 16
+
+  // SETTINGS IN FORCE
+  logic       frame_x;
+  logic       frame_febe_force;
+  logic       word_feac_en;
+  logic [5:0] word_feac_code;
 
   // BYTE QUEUE
   logic [7:0] queue_entry [2];
@@ -65,13 +73,12 @@ module m23_mux (
                     && (block_bit <= 7'd7)
                     && (tributary == subframe);
 
-  // The lane settings are read as each bit is built, so a change reaches the line within the two
-  // queued bytes, and the bits of one M-frame can straddle it.
+  // OVERHEAD VALUE
   always_comb begin
     case (block)
       3'd0: begin
         case (subframe)
-          3'd0, 3'd1: overhead_value = cfg_x;
+          3'd0, 3'd1: overhead_value = frame_x;
           3'd2, 3'd3: overhead_value = parity_bit;
           3'd5:       overhead_value = 1'b1;
           default:    overhead_value = 1'b0;
@@ -83,7 +90,7 @@ module m23_mux (
         case (subframe)
           3'd0:    overhead_value = (block != 3'd6) || feac_bit;
           3'd2:    overhead_value = parity_bit;
-          3'd3:    overhead_value = !cfg_febe_force;
+          3'd3:    overhead_value = !frame_febe_force;
           default: overhead_value = 1'b1;
         endcase
       end
@@ -157,17 +164,17 @@ module m23_mux (
   always_comb begin
     case (frame_index)
       4'd8, 4'd15: feac_pattern = 1'b0;
-      4'd9:        feac_pattern = cfg_feac_code[0];
-      4'd10:       feac_pattern = cfg_feac_code[1];
-      4'd11:       feac_pattern = cfg_feac_code[2];
-      4'd12:       feac_pattern = cfg_feac_code[3];
-      4'd13:       feac_pattern = cfg_feac_code[4];
-      4'd14:       feac_pattern = cfg_feac_code[5];
+      4'd9:        feac_pattern = word_feac_code[0];
+      4'd10:       feac_pattern = word_feac_code[1];
+      4'd11:       feac_pattern = word_feac_code[2];
+      4'd12:       feac_pattern = word_feac_code[3];
+      4'd13:       feac_pattern = word_feac_code[4];
+      4'd14:       feac_pattern = word_feac_code[5];
       default:     feac_pattern = 1'b1;
     endcase
   end
 
-  assign feac_bit = !cfg_feac_en || feac_pattern;
+  assign feac_bit = !word_feac_en || feac_pattern;
 
   // PARITY AND FRAME COUNT
   always_ff @(posedge step_clk or negedge rst_n) begin
@@ -182,6 +189,25 @@ module m23_mux (
         frame_index <= frame_index + 4'd1;
       end else if (!overhead) begin
         parity_run <= parity_run ^ line_bit;
+      end
+    end
+  end
+
+  // SETTINGS IN FORCE
+  // The shadow word can change in any cycle, so X and FEBE are taken for a whole M-frame, and the
+  // FEAC enable and code for a whole pattern from its code word on, so that no field mixes two words.
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_x          <= CFG_LANE_RESET[0];
+      frame_febe_force <= CFG_LANE_RESET[8];
+      word_feac_en     <= CFG_LANE_RESET[1];
+      word_feac_code   <= CFG_LANE_RESET[7:2];
+    end else if (frame_end) begin
+      frame_x          <= cfg_x;
+      frame_febe_force <= cfg_febe_force;
+      if (frame_index == 4'd7) begin
+        word_feac_en   <= cfg_feac_en;
+        word_feac_code <= cfg_feac_code;
       end
     end
   end

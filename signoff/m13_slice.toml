@@ -13,6 +13,16 @@ gds = "build/flow/9_route.gds"
 patch = "tests/faults/slip_at_grant_restored.patch"
 fails = "bench"
 
+# Lane settings read as each bit is built, so X1 and X2, the FEBE bits or a FEAC code word can mix two words
+[[fault]]
+patch = "tests/faults/lane_settings_live.patch"
+fails = "bench"
+
+# STATUS bit 0 from the APB side's copy of the level alone, which reads loaded during a core reset
+[[fault]]
+patch = "tests/faults/status_loaded_in_reset.patch"
+fails = "bench"
+
 # MODES
 
 [[mode]]

@@ -129,6 +129,7 @@ module m13_tb;
   int             apb_waits_max;
   realtime        clk_rise;
   realtime        pclk_rise;
+  longint         pclk_edges;
   real            core_reset_phase [2];   // ns after a rising pclk edge at which rst_n fell and rose
   bit             core_reset_done;
   int             traffic_step;
@@ -428,8 +429,10 @@ module m13_tb;
   endfunction
 
   // DS3 PORT MONITOR
-  always @(posedge pclk)
+  always @(posedge pclk) begin
     pclk_rise = $realtime;
+    pclk_edges++;
+  end
 
   always @(posedge clk) begin
     now = now + 1;
@@ -440,6 +443,8 @@ module m13_tb;
       monitor();
   end
 
+  // The DS3 receivers take each byte before the model compares it, so that a broken M-frame field is reported
+  // by its own rule. On the model alone the receivers take the model's bytes.
   function automatic void monitor();
     bit       req [LANES] = '{ds3_1_req, ds3_2_req, ds3_3_req};
     bit       strobe [LANES] = '{ds3_1_strobe, ds3_2_strobe, ds3_3_strobe};
@@ -448,13 +453,14 @@ module m13_tb;
       reset_seen = 1;
     if (!reset_seen)
       return;
-    if (rst_n)
+    if (rst_n && loopback)
       run_reference(req, strobe, data);
 
     if (!rst_n) begin
       core_was_reset = 1;
       reference.reset_core(CONFIG_GRACE);
       for (int p = 0; p < LANES; p++) begin
+        receiver[p].reset_config(lane_word[p], now, now + CONFIG_GRACE);
         if (strobe[p])
           fail($sformatf("DS3 %0d: strobe while rst_n is low", p + 1));
         pending[p].delete();
@@ -494,12 +500,14 @@ module m13_tb;
         void'(pending_early[p].pop_front());
       end
     end
+    if (!loopback)
+      run_reference(req, strobe, data);
   endfunction
 
   // REFERENCE MODEL
   // The model runs beside the design from every core reset on, and each DS3 port must give the model's strobes
-  // and bytes. Bits that follow LANE_CFG are left out while a new word may still be on its way, and so are the
-  // bits of a DS1 whose enable may have changed at another cycle in the design.
+  // and bytes. Bits that follow LANE_CFG are left out where their copy was made while a new word could be
+  // arriving, and so are the bits of a DS1 whose enable may have changed at another cycle in the design.
   localparam longint CONFIG_GRACE = 10000;   // cycles for a replay of every configuration word
   localparam longint WRITE_GRACE  = 3000;    // cycles for one word written alone
   longint compared [LANES];
@@ -537,7 +545,7 @@ module m13_tb;
     for (int i = 0; i < 8; i++) begin
       int owner;
       owner = model.data_owner[i];
-      if ((owner == OWN_CONFIG && reference.edges < model.config_until) || (owner == OWN_PARITY && lane_unchecked) ||
+      if (owner == OWN_OPEN || (owner == OWN_PARITY && lane_unchecked) ||
           (owner >= 0 && reference.unchecked(owner)))
         mask[7 - i] = 0;
     end
@@ -669,14 +677,14 @@ module m13_tb;
   endtask
 
   // CONFIGURATION
-  // A write reaches the core a few cycles later, so the DS3 checks accept either value for a short while.
+  // A write reaches the core within WRITE_GRACE cycles, and the DS3 checks accept either value in a field whose
+  // copy is made in that time.
   task automatic set_lane(input int lane, input bit [8:0] word);
-    bit [8:0] previous = lane_word[lane];
     lane_word[lane] = word;
-    reference.set_lane(lane, word, WRITE_GRACE);
+    reference.set_lane(lane, word, 0, WRITE_GRACE);
+    receiver[lane].expect_config(word, now, now + WRITE_GRACE);
     if (!loopback)
       apb_write(lane_cfg(lane), 32'(word));
-    receiver[lane].expect_config(word, previous, now + 3000);
   endtask
 
   task automatic set_vt(input int trib, input bit enable);
@@ -867,8 +875,6 @@ module m13_tb;
         repeat (cycles) @(posedge clk);
         hold_core_reset = 0;
         wait (rst_n);
-        foreach (receiver[l])
-          receiver[l].expect_config(lane_word[l], 9'h001, now + 10000);
         note($sformatf("%s: rst_n low %0d cycles, from %.2f to %.2f ns after a rising pclk edge", name, cycles,
                        core_reset_phase[0], core_reset_phase[1]));
         core_reset_done = 1;
@@ -968,11 +974,11 @@ module m13_tb;
     vt_enabled = '{default: 1};
     lane_word = '{default: 9'h001};
     foreach (receiver[l])
-      receiver[l].expect_config(9'h001, receiver[l].config_word, now + 10000);
+      receiver[l].expect_config(9'h001, now, now + CONFIG_GRACE);
     for (int t = 0; t < TRIBUTARIES; t++)
       reference.set_enable(t, 1, CONFIG_GRACE);
     foreach (reference.m23[l])
-      reference.set_lane(l, 9'h001, CONFIG_GRACE);
+      reference.set_lane(l, 9'h001, 0, CONFIG_GRACE);
   endfunction
 
   task automatic poll_status(input bit loaded, output longint seen);
@@ -2768,6 +2774,254 @@ module m13_tb;
     #1;
   endtask
 
+  // LANE SETTINGS IN THE M-FRAME
+  // X and FEBE of an M-frame come from one copy of LANE_CFG made as the M23 builds the last bit of the M-frame
+  // before, and the FEAC code word from one copy made at the end of M-frame 7 of its pattern. Each port requests
+  // once in eight cycles, so each M23 builds one bit a cycle and the model's count of bits built tells where a
+  // load falls. The sender walks through the 87 configuration words one per pclk cycle, on from the word after the
+  // last one it sent. A word written again after its own send is therefore loaded a whole round later, 247 to 250
+  // lane cycles after the write's access ends at all phases of the two clocks seen, and the window allows ten
+  // more on either side.
+  localparam int LOAD_FIRST = 237;
+  localparam int LOAD_LAST  = 261;
+  localparam int LOAD_HALF  = (LOAD_LAST - LOAD_FIRST) / 2;
+  localparam int WRITE_LEAD = 9;      // lane cycles from the start of an APB write to the end of its access
+  localparam int PRIME_LEAD = LOAD_LAST + 40;
+  localparam int X2_BIT     = 680;
+  localparam int FEAC_BIT   = 510;    // in each M-frame of the pattern
+  localparam int FEBE_FIRST = 2210;
+  localparam int FEBE_LAST  = 2550;
+  localparam int AIMS       = 8;
+
+  bit [8:0] first_word [LANES] = '{default: 9'h001};   // in force before the first aimed word
+  longint   aimed_frame [LANES][AIMS];                   // M-frame in which each aimed word was loaded
+  bit [8:0] aimed_word [LANES][AIMS];
+  int       aimed [LANES];
+
+  // Bits that the M23 of DS3 l has built since the core reset
+  function automatic longint built(int l);
+    return reference.m23[l].mframes * DS3_FRAME + reference.m23[l].frame_bits();
+  endfunction
+
+  // Writes LANE_CFG l so that the middle of its load window falls on bit `centre` of M-frame `frame`, and returns
+  // once the window has closed. The M23 must have built bit `first_bit` of the M-frame before the window opened and
+  // not yet bit `last_bit` when it closed, so a missed aim fails the run. The word is first written again with
+  // its present value, so that the aimed write starts the sender's walk right after its own word.
+  task automatic aim_lane(input int l, input bit [8:0] word, input longint frame, input int centre, input int first_bit,
+                          input int last_bit, input string field);
+    longint start = frame * DS3_FRAME + centre - LOAD_FIRST - LOAD_HALF - WRITE_LEAD;
+    longint done, opened, closed;
+    while (built(l) < start - PRIME_LEAD)
+      next_edge();
+    if (built(l) > start - PRIME_LEAD + 8)
+      fail($sformatf("DS3 %0d: too late to aim LANE_CFG 0x%03h at M-frame %0d", l + 1, word, frame));
+    apb_write(lane_cfg(l), 32'(lane_word[l]));
+    while (built(l) < start)
+      next_edge();
+    lane_word[l] = word;
+    apb_write(lane_cfg(l), 32'(word));
+    done = reference.edges;
+    reference.set_lane(l, word, LOAD_FIRST, LOAD_LAST);
+    receiver[l].expect_config(word, now + LOAD_FIRST, now + LOAD_LAST);
+    while (reference.edges < done + LOAD_FIRST - 1)
+      next_edge();
+    opened = built(l) - frame * DS3_FRAME;
+    while (reference.edges < done + LOAD_LAST)
+      next_edge();
+    closed = built(l) - frame * DS3_FRAME;
+    note($sformatf("DS3 %0d M-frame %0d: LANE_CFG 0x%03h loaded while bits %0d to %0d were built, %s", l + 1, frame,
+                   word, opened, closed, field));
+    if (opened <= first_bit || closed > last_bit)
+      fail($sformatf("DS3 %0d M-frame %0d: the load window of LANE_CFG 0x%03h missed %s (bits %0d to %0d)", l + 1,
+                     frame, word, field, first_bit, last_bit));
+    aimed_frame[l][aimed[l]] = frame;
+    aimed_word[l][aimed[l]] = word;
+    aimed[l]++;
+  endtask
+
+  // Word whose X and FEBE M-frame m carries; for the first M-frame of a code word, the word of its code
+  function automatic bit [8:0] word_for(int l, longint m);
+    bit [8:0] word = first_word[l];
+    for (int k = 0; k < aimed[l]; k++)
+      if (aimed_frame[l][k] < m)
+        word = aimed_word[l][k];
+    return word;
+  endfunction
+
+  // Each field that DS3 l has sent since the core reset changes in the M-frame or code word after the load of an
+  // aimed word, and only there
+  function automatic void expect_fields(int l);
+    ds3_receiver port = receiver[l];
+    foreach (port.x_sent[m])
+      if (port.x_sent[m] != lane_bit(word_for(l, m), 0))
+        fail($sformatf("DS3 %0d M-frame %0d: X is %0b, expected %0b", l + 1, m, port.x_sent[m],
+                       lane_bit(word_for(l, m), 0)));
+    foreach (port.febe_sent[m])
+      if (port.febe_sent[m] != lane_bit(word_for(l, m), 2))
+        fail($sformatf("DS3 %0d M-frame %0d: FEBE bits are %0b, expected %0b", l + 1, m, port.febe_sent[m],
+                       lane_bit(word_for(l, m), 2)));
+    foreach (port.codes_sent[n])
+      if (port.codes_sent[n] != code_word(word_for(l, 16 * n + 8)))
+        fail($sformatf("DS3 %0d: FEAC code word of pattern %0d is %08b, expected %08b", l + 1, n, port.codes_sent[n],
+                       code_word(word_for(l, 16 * n + 8))));
+    note($sformatf("DS3 %0d: X, FEBE and FEAC fields of %0d M-frames and %0d code words as expected", l + 1,
+                   port.x_sent.size(), port.codes_sent.size()));
+  endfunction
+
+  // STATUS OVER A CORE RESET
+  localparam int STATUS_REACH = 4;
+  localparam int REPLAY_LEAST = 87;
+
+  longint rst_fell;   // pclk edges before rst_n last fell
+  longint rst_rose;
+
+  always @(negedge rst_n)
+    rst_fell = pclk_edges;
+
+  always @(posedge rst_n)
+    rst_rose = pclk_edges;
+
+  // STATUS bit 0 must read 0 from a core reset until the replay's last word is in the core. It is read back to
+  // back from the fall of rst_n, which comes early in a pclk cycle, with the first read started so that it is
+  // sampled STATUS_REACH pclk edges after the fall. Bit 0 must
+  // stay clear until the replay has shown words waiting in bit 1 and sent them all, and for at least
+  // REPLAY_LEAST edges after the rise, since the sender takes one word an edge at most. From the read that shows
+  // it set, the model and the receivers take the replayed words as loaded: X = 0 on DS3 1, FEBE force on DS3 2
+  // and FEAC code 0x2A on DS3 3. The first M-frame after the reset must carry the reset word, and the later
+  // M-frames and the first code word the replayed ones. Every port requests at half the DS3 rate from the reset
+  // until then, so DS3 1's replayed X arrives between X1 and X2 of that first M-frame. Before the reset the words are written after
+  // the FEBE bits of an M-frame, so that they load after its last field.
+  //
+  // Then X toggles on DS3 1 load between X1 and X2, FEBE force toggles on DS3 2 between the first and last FEBE
+  // bits, and code 0x15 loads on DS3 3 between bits c2 and c3 of the second code word. The loads fall at the
+  // start, middle and end of each field. Two toggles load just ahead of the copy at the end of an M-frame and must
+  // show in the next M-frame, and the loads at the start of a field must not show in their own M-frame, which
+  // checks the load window in this run.
+  task automatic test_mframe_fields();
+    int x_start = 32 + LOAD_HALF;
+    int x_end = X2_BIT - 16 - LOAD_HALF;
+    int febe_start = FEBE_FIRST + 16 + LOAD_HALF;
+    int febe_end = FEBE_LAST - 16 - LOAD_HALF;
+    int frame_end = DS3_FRAME - 40 - LOAD_HALF;
+    string x_field = "X1 to X2";
+    string febe_field = "the FEBE bits";
+    string copy_field = "the copy at the end of the M-frame";
+    bit [31:0] value;
+    bit [8:0]  words [LANES] = '{9'h000, 9'h101, 9'h0AB};
+    int        reads_low = 0;
+    int        reads_after = 0;
+    int        waiting = 0;
+    longint    sent_all = -1;
+    longint    sampled;
+    longint    first_sample = -1;
+    longint    span;
+    longint    x_built;
+    cycle_limit = 335000;
+    spread(60.0);
+    build();
+    acquire_all();
+    foreach (tributary[t])
+      tributary[t].strict = 0;
+    foreach (requester[l])
+      requester[l].full_rate();
+    ready = 1;
+    power_up();
+    if (loopback)
+      fail("the M-frame field test needs the design");
+    wait_loaded();
+    while (built(1) < FEBE_LAST + 16)
+      next_edge();
+    foreach (words[l])
+      set_lane(l, words[l]);
+    wait_loaded();
+    wait_mframes(2, 2);
+
+    // pclk edges from just after one to the sample of a STATUS read started there
+    @(posedge pclk);
+    #1;
+    span = pclk_edges;
+    apb_expect(STATUS, 1);
+    span = pclk_edges - span;
+
+    // STATUS and the fields over a core reset
+    foreach (requester[l])
+      requester[l].set_ppm(-500000.0);
+    start_core_reset(2.0, 400, "core reset");
+    wait (!rst_n);
+    while (pclk_edges < rst_fell + STATUS_REACH - span) begin
+      @(posedge pclk);
+      #1;
+    end
+    forever begin
+      bit after_rise;
+      apb_read(STATUS, value);
+      sampled = pclk_edges;
+      if (first_sample < 0)
+        first_sample = sampled - rst_fell;
+      after_rise = rst_n && rst_rose < sampled;
+      if (value[0] && (!after_rise || sampled - rst_rose < REPLAY_LEAST))
+        fail($sformatf("STATUS reads 0x%08h %0d pclk edges after rst_n %s", value,
+                       after_rise ? sampled - rst_rose : sampled - rst_fell, after_rise ? "rose" : "fell"));
+      if (!after_rise) begin
+        reads_low++;
+        continue;
+      end
+      if (reads_after++ == 0)
+        note($sformatf("first STATUS read after rst_n rose, %0d pclk edges after it: 0x%08h", sampled - rst_rose,
+                       value));
+      waiting += value[1];
+      if (!value[1] && waiting > 0 && sent_all < 0)
+        sent_all = sampled - rst_rose;
+      if (value[0])
+        break;
+      if (reads_after > 2000)
+        fail($sformatf("STATUS stays 0x%08h after the core reset", value));
+    end
+    x_built = built(0);
+    note($sformatf("STATUS: %0d reads during the reset, the first sampled %0d pclk edges after rst_n fell",
+                   reads_low, first_sample));
+    note($sformatf("STATUS: bit 1 set in %0d reads after rst_n rose and clear from %0d pclk edges, bit 0 set from %0d",
+                   waiting, sent_all, sampled - rst_rose));
+    if (value != 1 || waiting == 0)
+      fail($sformatf("STATUS reads 0x%08h with the shadow loaded again, after %0d reads with words waiting", value,
+                     waiting));
+    if (x_built < 1 || x_built > X2_BIT)
+      fail($sformatf("DS3 1 had built %0d bits of its first M-frame when the replay ended, not between X1 and X2",
+                     x_built));
+    reference.config_settled();
+    foreach (receiver[l]) begin
+      receiver[l].config_settled(now);
+      aimed_frame[l][0] = 0;
+      aimed_word[l][0] = words[l];
+      aimed[l] = 1;
+    end
+
+    // Loads aimed inside each field, at the full rate again
+    foreach (requester[l])
+      requester[l].full_rate();
+    aim_lane(0, 9'h001, 2, x_start, 0, X2_BIT, x_field);
+    aim_lane(1, 9'h001, 2, febe_start, FEBE_FIRST, FEBE_LAST, febe_field);
+    aim_lane(0, 9'h000, 3, x_end, 0, X2_BIT, x_field);
+    aim_lane(1, 9'h101, 3, febe_end, FEBE_FIRST, FEBE_LAST, febe_field);
+    aim_lane(0, 9'h001, 4, X2_BIT / 2, 0, X2_BIT, x_field);
+    aim_lane(1, 9'h001, 4, (FEBE_FIRST + FEBE_LAST) / 2, FEBE_FIRST, FEBE_LAST, febe_field);
+    aim_lane(1, 9'h101, 5, febe_start, FEBE_FIRST, FEBE_LAST, febe_field);
+    aim_lane(0, 9'h000, 5, frame_end, FEBE_LAST, DS3_FRAME - 1, copy_field);
+    aim_lane(0, 9'h001, 6, x_end, 0, X2_BIT, x_field);
+    aim_lane(0, 9'h000, 7, x_start, 0, X2_BIT, x_field);
+    aim_lane(1, 9'h001, 7, frame_end, FEBE_LAST, DS3_FRAME - 1, copy_field);
+    aim_lane(1, 9'h101, 8, febe_start, FEBE_FIRST, FEBE_LAST, febe_field);
+    aim_lane(0, 9'h001, 9, X2_BIT / 2, 0, X2_BIT, x_field);
+    aim_lane(2, 9'h057, 27, 2000, FEAC_BIT, DS3_FRAME + FEAC_BIT, "FEAC bits c2 to c3 of the code word");
+
+    // The code word of the third pattern carries the new code
+    while (receiver[2].codes_sent.size() < 3)
+      wait_cycles(1000);
+    foreach (receiver[l])
+      expect_fields(l);
+    finish_run(0, 0);
+  endtask
+
   // RUN SELECTION
   initial begin
     ready = 0;
@@ -2792,6 +3046,7 @@ module m13_tb;
       "underflow":  test_underflow();
       "flush":      test_flush();
       "leak":       test_leak();
+      "mframe_fields": test_mframe_fields();
       default:      fail($sformatf("unknown test %s", test));
     endcase
   end
