@@ -109,7 +109,8 @@ The slave follows AMBA APB3. Every access takes at least one wait state:
 register-file macro can wait longer, and the sweep after an APB reset holds
 ``pready`` low on every access until it is done (about 260 cycles of ``pclk``).
 ``pslverr`` is high with ``pready`` on a read or write of an unmapped address
-and on a write to a read-only register. Reads of unmapped addresses return 0.
+and on a write to ``ID`` or ``STATUS``. A write to ``PARITY_COUNT``,
+``VT_STAT_LO`` or ``VT_STAT_HI`` clears and is no error. Reads of unmapped addresses return 0.
 ``paddr[1:0]`` is ignored.
 
 Registers
@@ -176,8 +177,12 @@ Registers
 Tributary ``t`` is VT ``t mod 28`` of STS-1 ``t / 28 + 1`` and DS1 ``t mod 28``
 of DS3 ``t / 28 + 1``. All counters saturate. A write of any value to
 ``VT_STAT_LO`` or ``VT_STAT_HI`` clears all four counters of the tributary and
-keeps its alarm bits. ``IRQ_STATUS`` bits are set by the events that reach the
-register file.
+keeps its alarm bits. Bits that the table does not list read 0.
+
+``IRQ_STATUS`` bit 0 is set by an alarm report that changes the VT's stored
+alarm bits, the report of every VT after either reset included. Bit 1 is set by
+an increment, a decrement or an NDF. A pointer accepted from three candidates
+is no pointer event. Bit 2 is set by a slip and bit 3 by a drop parity error.
 
 Macro words: ``VT_CFG`` t is word t, ``LANE_CFG`` l is word 84 + l, and the
 status of tributary t is word 128 + t (``VT_STAT_HI`` in bits 63:32).

@@ -93,28 +93,35 @@ Position tracking, for each STS-1 separately:
 - ``drop_spe`` is high on every SPE byte, so the STS pointer and its
   justifications are already resolved upstream. The receiver counts SPE bytes of
   each STS-1 in SPE columns 1 to 87 and rows 1 to 9.
-- ``drop_c1j1v1`` with ``drop_spe`` high on an SPE byte whose predecessor in
-  the same STS-1 was unmarked marks J1: column and row restart at 1, wherever
+- ``drop_c1j1v1`` with ``drop_spe`` high on an SPE byte whose previous SPE
+  byte in the same STS-1 was unmarked marks J1: column and row restart at 1, wherever
   the count stood.
 - ``drop_c1j1v1`` with ``drop_spe`` high in SPE column 2 of row 1, directly
   after J1, marks the V1 bytes: this frame is the first of the VT superframe.
   Without the marker, the superframe phase advances by one at every J1.
 - A marker that directly follows another marker anywhere else is ignored.
 
-V1 always directly follows J1, so it is never taken for J1. After reset the
-receiver has seen no predecessor, so a marker on the first SPE byte is not
-taken. When traffic starts just before a V1 row, J1 and V1 are both skipped,
+V1 always directly follows J1, so it is never taken for J1. The receiver's
+registers leave reset at edge 2 (cycle timing below), so the first drop byte
+used is the one sampled at edge 3. Bytes sampled at edges 1 and 2 are not
+checked for parity and their markers are not seen. After reset the receiver has
+seen no previous SPE byte, so a marker on the first SPE byte is not taken. When traffic starts just before a V1 row, J1 and V1 are both skipped,
 and the next J1 is taken.
 
-A J1 that comes early or late, because upstream moved the STS pointer or cut an
-SPE short, restarts the count at once, and the superframe phase advances as
-after a full SPE. The short superframes of the testbench (a J1 on every row)
-rely on this. The VTs of that STS-1 see their bytes out of place for the rest of
-the superframe, and each VT's pointer interpreter treats what follows as it
+A J1 that comes early, because upstream moved the STS pointer or cut an SPE
+short, restarts the count at once, and the superframe phase advances as after a
+full SPE. The short superframes of the testbench (a J1 on every row) rely on
+this. An SPE longer than 783 bytes, with no J1 after row 9, column 87 (as after
+a pointer jump to a later position), wraps to row 1, column 1 and the phase
+advances there. The late J1 then restarts the count and advances the phase
+again, so that SPE advances it twice, where G.707's H4 sequence advances once
+per SPE. The phase is then one frame ahead until the next V1 marker sets it.
+In both cases the VTs of that STS-1 see their bytes out of place for the rest
+of the superframe, and each VT's pointer interpreter treats what follows as it
 treats any pointer change.
 
 An STS-1 delivers VT bytes once both J1 and the V1 marker have been seen after
-reset. SPE column 1 carries the path overhead and columns 30 and 59 carry fixed
+reset. The marked V1 byte is itself delivered, as V1 of VT 0. SPE column 1 carries the path overhead and columns 30 and 59 carry fixed
 stuff. The other 84 columns hold the 28 VT1.5s, three columns each:
 
 .. list-table::
@@ -177,6 +184,7 @@ VT in LOP. At V2 the received pair is classified:
      - Decrement: V3 carries data in this superframe and the active pointer
        becomes one lower (0 wraps to 103).
    * - NDF normal, size 11, pointer 0 to 103 and different from the active one
+       (in LOP or AIS no pointer is active, so every such pointer is a candidate)
      - A candidate. The same value three times in a row is accepted and the
        state becomes NORM.
    * - Anything else
@@ -235,7 +243,10 @@ follows the three C2 copies (bit 6) alike. The overhead bytes V5, J2, N2 and K4
 and the O bits are not processed.
 
 Each VT byte gives up to 8 bits (1 to 3 at offset 79), which the demapper hands
-to the lane of that STS-1 together with the pointer events of the slot.
+to the lane of that STS-1 together with the pointer events of the slot. An
+increment goes with the byte after V3, a decrement with V3, and an NDF and an
+alarm change with V2. The desynchronizer and the counters both take them from
+that byte.
 
 Elastic store and bit buffers
 -----------------------------
@@ -286,7 +297,8 @@ is running: it asks for its first nibble and carries data from that nibble on.
 A chunk that would take the store above 256 bits, or a bit taken from an empty
 bit buffer after the DS1's first nibble has landed, is a slip: the DS1 is
 emptied, a slip event is counted, and it restarts from the centre. A start
-never slips while its first nibble waits. The limit of 256 bits counts the store
+never slips while its first nibble waits. A chunk whose DS1 is flushed between
+its lookup and its commit is dropped, not written into the emptied store. The limit of 256 bits counts the store
 alone, so a DS1 holds up to 256 + ``BITBUF_DEPTH`` bits before it overflows, and
 the fill at which a chunk overflows depends on the depth and on how full the
 buffer is at that moment.
@@ -398,7 +410,10 @@ byte is sampled.
      - DS1 ``j`` mod 28. Slots 0 to 27 sweep the macro and read nothing.
    * - Fill and running state used by the update of slot ``j`` + 1
      - as they stand in slot cycle 6 of slot ``j``, or in slot cycle 5 when
-       the lane's chunk lookup or commit takes slot cycle 6
+       the lane's chunk lookup or commit takes slot cycle 6. Every VT byte of
+       the lane's STS-1 has a lookup at E + 9. Only a chunk that writes bits to
+       the store (it carries bits, its DS1 is in service and it does not
+       overflow) has a commit, at E + 11
    * - Pointer event taken by the update of slot ``j``
      - its chunk in slot cycle 0 of slot ``j`` or earlier; one in slot cycle 1
        waits for the next update
@@ -406,11 +421,15 @@ byte is sampled.
      - from slot cycle 5 of slot ``j``
    * - Chunk of the drop byte in its lane: lookup, pointer event, and the VT's
        NORM, LOP or AIS state as the store sees it
-     - E + 9
+     - E + 9. A DS1 whose VT enters LOP or AIS with that byte is empty from
+       E + 10, and a take in E + 9 still takes a data bit
    * - The chunk's bits in the fill, or the DS1 emptied by its overflow
      - from E + 12
    * - DS3 bit built by the M23
-     - every cycle in which its queue holds fewer than two whole bytes
+     - every cycle in which its queue holds fewer than two whole bytes. An
+       answered byte counts as queued until the edge that raises its strobe,
+       so with two bytes queued the M23 builds no bit in the cycle after the
+       edge that samples the request
    * - Next bit built by an M12
      - the cycle after the M23 took its last bit; every M12 builds its first
        bit in cycle 2
@@ -441,9 +460,11 @@ leak out at the leak rate. The fill takes several milliseconds to settle after a
 start, so the step is not visible in a run of a few milliseconds. ``S`` starts
 from the last fill before the start, up to one chunk below the centre, and trails
 the fill while stuffing lifts it by about one bit per M-frame, so a DS1 is stuffed
-in every M-frame for 7 to 21 M-frames after its start (headroom run below). A
-pointer event in that time shows at the ports only through the M-frame in which
-the stuffing first stops.
+in a run of M-frames after its start. The first M-frame after a start can be
+left unstuffed when its stuff decision falls between the start and the DS1's
+first running update, since the request is then still the one that the last
+update before the start cleared. A pointer event in that time shows at the
+ports only through the M-frame in which the stuffing first stops.
 
 Headroom run
 ~~~~~~~~~~~~
@@ -539,8 +560,9 @@ turn:
 The M12 samples the stuff request of DS1 #i once, at the M bit of subframe
 ``i``, ahead of that DS1's first C bit. The one sample sets all three C bits
 (111 for stuff, 000 for none) and the use of the stuff slot, the first DS1 #i
-position after F1 in subframe ``i``. A stuffed slot carries 0 and takes no DS1
-bit. DS1 #2 and #4 are inverted. A DS1 thus gives 288 bits per M-frame, or 287
+position after F1 in subframe ``i``. A stuffed slot carries 0 on the line, for
+DS1 #2 and #4 as well, and takes no DS1 bit. The data bits of DS1 #2 and #4
+are inverted. A DS1 thus gives 288 bits per M-frame, or 287
 when stuffed.
 
 Because the request flop can change every 196 cycles while C1 of a DS1 is sent
