@@ -68,7 +68,7 @@ SIGNOFF_FLAGS ?=                         # --record writes the runs' figures to 
 signoff: synth equivalence layout eco eco-synth
 	$(MAKE) -j 2 signoff-frozen eco-signoff
 	$(MAKE) own-checks
-	$(MAKE) bench-depths
+	$(MAKE) -j 3 bench-depths BENCH_JOBS=4
 	$(MAKE) model-headroom
 	$(MAKE) check-scan-description
 	$(MAKE) power-breakdown
@@ -99,7 +99,7 @@ CI_CORES ?= 8
 
 ci:
 	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
-	$(MAKE) bench-depths BENCH_DEPTHS="16 24"
+	$(MAKE) -j 2 bench-depths BENCH_DEPTHS="16 24" BENCH_JOBS=4
 	$(MAKE) channel-report-fault check-spares-fault check-spares-used-fault
 	$(MAKE) flow
 	$(MAKE) equivalence
