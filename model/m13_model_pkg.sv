@@ -840,7 +840,7 @@ package m13_model_pkg;
     bit [8:0]    code_held [$];    // words the copy for this FEAC code word can hold
     longint      sent [4];         // cycle of each of the last four bytes
     bit          x_first;
-    bit [2:0]    febe;
+    bit          febe_first;
     bit [7:0]    code;
     bit          x_sent [$];       // X of each M-frame since the core reset
     bit          febe_sent [$];    // FEBE bit of each M-frame
@@ -891,12 +891,17 @@ package m13_model_pkg;
                      word_list(frame_held)));
     endfunction
 
-    function void check_code();
+    // The code word's bits up to M-frame k of the pattern must agree with one word of its copy
+    function void check_code(int k);
+      bit [7:0] part = 8'hFF << (15 - k);
+      string    bits = "";
       foreach (code_held[n])
-        if (code == code_word(code_held[n]))
+        if (((code ^ code_word(code_held[n])) & part) == 0)
           return;
-      fail($sformatf("DS3 %0d M-frames %0d to %0d: FEAC code word %08b, LANE_CFG %s sends %s", lane + 1,
-                     mframes - 7, mframes, code, word_list(code_held), code_held.size() == 1 ?
+      for (int b = 7; b >= 15 - k; b--)
+        bits = {bits, code[b] ? "1" : "0"};
+      fail($sformatf("DS3 %0d M-frames %0d to %0d: FEAC code word begins %s, LANE_CFG %s sends %s", lane + 1,
+                     mframes - k + 8, mframes, bits, word_list(code_held), code_held.size() == 1 ?
                      $sformatf("%08b", code_word(code_held[0])) : "one of its words"));
     endfunction
 
@@ -950,10 +955,9 @@ package m13_model_pkg;
         return;
       end
       code[15 - k] = value;
-      if (k < 15)
-        return;
-      check_code();
-      codes_sent.push_back(code);
+      check_code(k);
+      if (k == 15)
+        codes_sent.push_back(code);
     endfunction
 
     function void overhead(int subframe, int block, bit value);
@@ -979,13 +983,14 @@ package m13_model_pkg;
              else if (value != 1) fail($sformatf("%s: %s bit is 0", label, block == 2 ? "AIC" : "Na"));
           2: if (value != p) fail($sformatf("%s: CP bit is %0b, parity of the last frame %0b", label, value, p));
           3: begin
-            febe[3 - block / 2] = value;
-            if (block == 6) begin
-              if (febe != 3'b000 && febe != 3'b111)
-                fail($sformatf("DS3 %0d M-frame %0d: FEBE bits are %03b", lane + 1, mframes, febe));
+            if (block == 2) begin
+              febe_first = value;
               check_field(2, value, "FEBE");
+            end else if (value != febe_first)
+              fail($sformatf("DS3 %0d M-frame %0d: FEBE bit %0d is %0b and bit 1 %0b", lane + 1, mframes, block / 2,
+                             value, febe_first));
+            if (block == 6)
               febe_sent.push_back(value);
-            end
           end
           default: if (value != 1) fail($sformatf("%s: C bit %0d is 0", label, block / 2));
         endcase

@@ -2883,14 +2883,14 @@ module m13_tb;
 
   // STATUS bit 0 must read 0 from a core reset until the replay's last word is in the core. It is read back to
   // back from the fall of rst_n, which comes early in a pclk cycle, with the first read started so that it is
-  // sampled STATUS_REACH pclk edges after the fall. Bit 0 must
-  // stay clear until the replay has shown words waiting in bit 1 and sent them all, and for at least
-  // REPLAY_LEAST edges after the rise, since the sender takes one word an edge at most. From the read that shows
-  // it set, the model and the receivers take the replayed words as loaded: X = 0 on DS3 1, FEBE force on DS3 2
-  // and FEAC code 0x2A on DS3 3. The first M-frame after the reset must carry the reset word, and the later
-  // M-frames and the first code word the replayed ones. Every port requests at half the DS3 rate from the reset
-  // until then, so DS3 1's replayed X arrives between X1 and X2 of that first M-frame. Before the reset the words are written after
-  // the FEBE bits of an M-frame, so that they load after its last field.
+  // sampled STATUS_REACH pclk edges after the fall. Bit 0 must stay clear until the replay has shown words waiting
+  // in bit 1 and sent them all, and for at least REPLAY_LEAST edges after the rise, since the sender takes one
+  // word an edge at most. From the read that shows it set, the model and the receivers take the replayed words as
+  // loaded: X = 0 on DS3 1, FEBE force on DS3 2 and FEAC code 0x2A on DS3 3. The first M-frame after the reset
+  // must carry the reset word, and the later M-frames and the first code word the replayed ones. Every port
+  // requests at half the DS3 rate from the reset until then, so DS3 1's replayed X arrives between X1 and X2 of
+  // that first M-frame. Before the reset the words are written after the FEBE bits of an M-frame, so that they
+  // load after its last field.
   //
   // Then X toggles on DS3 1 load between X1 and X2, FEBE force toggles on DS3 2 between the first and last FEBE
   // bits, and code 0x15 loads on DS3 3 between bits c2 and c3 of the second code word. The loads fall at the
