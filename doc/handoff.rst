@@ -3,11 +3,10 @@ Hand-off views of the slice
 
 The slice is handed to chip integration as one hardened block, ``m13_slice``,
 1990.08 um wide and 1254.96 um tall, with the seven SRAMs inside it. It is handed
-off in two layouts. The frozen one is the routed layout of release 1.2 on the
+off in two layouts. The frozen one is the routed layout of release 1.4 on the
 installed kit. The ECO one is the same layout after the withdrawn cells were
-replaced, routed and timed on the updated kit. Both carry the metal-only change
-of release 1.3 (below), and both are signed off with it. Chip integration
-should take the ECO views.
+replaced, routed and timed on the updated kit. Chip integration should take the
+ECO views.
 
 Views
 -----
@@ -100,18 +99,18 @@ The elements of a chain follow its header in shift order. The flop at position
 0 takes ``scan_in`` and the flop at position ``length - 1`` drives ``scan_out``,
 so a bit applied at ``scan_in`` reaches position p after p + 1 rising edges and
 appears at ``scan_out`` after ``length`` edges. The segment list gives each run
-of flops on one clock as clock and count (``clk:201,pclk:429,clk:586``). A
+of flops on one clock as clock and count (``clk:156,pclk:429,clk:635``). A
 lockup latch sits at every change of clock. Its clock is that of the segment
 before it, and the latch is open while that clock is low, so it takes no shift
 cycle. Instance names are those of the netlist view without the Verilog escape.
 Around the first lockup latch of chain 0 the frozen set reads::
 
-    chain 0 in scan_in[0] out scan_out[0] length 1216 lockups 2 segments clk:201,pclk:429,clk:586
-    flop 0 clk g_m12[18].u_m12.frame_count[3]$_DFF_PP0_
+    chain 0 in scan_in[0] out scan_out[0] length 1220 lockups 2 segments clk:156,pclk:429,clk:635
+    flop 0 clk g_m12[15].u_m12.block_bit[0]$_DFF_PP0_
     ...
-    flop 200 clk u_event_fifo.u_rd_gray_sync.stage2[4]$_DFF_PP0_
-    lockup 200 clk scan_lockup_0_0
-    flop 201 pclk u_regs.event_dec$_DFF_P_
+    flop 155 clk u_events.g_pending[82].flags[3]$_DFF_PP0_
+    lockup 155 clk scan_lockup_0_0
+    flop 156 pclk u_regs.u_rf.read_data[40]$_DFF_P_
 
 ``make handoff`` traced the same chains in both sets:
 
@@ -123,15 +122,11 @@ Around the first lockup latch of chain 0 the frozen set reads::
      - Lockup latches
      - Segments
    * - 0
-     - 1,216
+     - 1,220
      - 2
-     - ``clk`` 201, ``pclk`` 429, ``clk`` 586
-   * - 1 to 5
-     - 1,216
-     - 0
-     - ``clk``
-   * - 6 and 7
-     - 1,215
+     - ``clk`` 156, ``pclk`` 429, ``clk`` 635
+   * - 1 to 7
+     - 1,219
      - 0
      - ``clk``
 
@@ -139,7 +134,7 @@ Around the first lockup latch of chain 0 the frozen set reads::
 simulation of its netlist view. Every chain must carry a pseudo-random stream
 from ``scan_in`` to ``scan_out`` after exactly its described length, and every
 described flop and lockup latch must hold the bit of its position over the last
-16 shift cycles. Both sets pass, with all 9,728 elements in place.
+16 shift cycles. Both sets pass, with all 9,755 elements in place.
 ``make check-scan-description-fault`` must see the check fail on two edited
 descriptions of the frozen set, one with two neighbouring flops of chain 3
 traded and one with the last flop of chain 1 moved to the head of chain 2.
@@ -187,8 +182,9 @@ The signal pins of release 1.1 are those of release 1.0, in place and order.
 Its ``VDD`` and ``VSS`` pins are release 1.0's full-height straps. Release 1.0
 also had seven short ``VDD`` segments on the straps at x = 17.88 and 1,958.16 um,
 over rows in the outer margins that the floorplan now removes, and three ``VSS``
-straps of release 1.1 start 0.41 um higher. Release 1.2 keeps release 1.1's
-outline and pins exactly: the pin section of its routed DEF is unchanged.
+straps of release 1.1 start 0.41 um higher. Releases 1.2 and 1.4 keep release
+1.1's outline and pins exactly: the pin section of the routed DEF of release
+1.4 equals that of release 1.2 byte for byte.
 
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so the top can
 route across the block only on TopMetal2. The signal pins carry the block's
@@ -198,9 +194,9 @@ Clock latency
 -------------
 
 The port delays of the constraints are counted from a register whose clock
-arrives at the mean latency of its clock (``at_mean_arrival``). The whole
-sign-off runs of release 1.2 (``make signoff`` at commit 542e6f2) measured
-these means at the slow corner:
+arrives at the mean latency of its clock (``at_mean_arrival``). The sign-off
+runs of release 1.4 (the layout of commit 9123f78) measured these means at the
+slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -209,16 +205,16 @@ these means at the slow corner:
      - Frozen (ns)
      - ECO (ns)
    * - ``clk``
-     - 1.635
-     - 1.710
+     - 1.403
+     - 1.477
    * - ``pclk``
-     - 1.621
-     - 1.670
+     - 1.372
+     - 1.419
 
 The models carry the block's own tree as its clock tree path. The top's tree
 must allow for this latency, so it reaches the block's clock pins that much
 earlier than its own registers. The SRAM clock pins lead the block's registers
-by design, by 0.687 to 0.796 ns at the slow corner on the frozen layout
+by design, by 0.556 to 0.743 ns at the slow corner on the frozen layout
 (``make check-macro-lead`` on the extracted routed layout).
 
 The models are written from a copy of the constraints in which ``clk`` and
@@ -234,8 +230,9 @@ puts each set's slow model in a top of its own, drives ``clk`` and every input
 with the cells of the set's sign-off run, counts the port budget from the
 block's mean clock arrival, and times every drop-bus and request input. Against
 the slack that the set's sign-off reads on the block, the models must agree
-within 0.147 ns (2% of the period). In ``make signoff`` at commit 542e6f2 the
-frozen model differs by -0.074 ns and the ECO model by -0.063 ns. Release 1.1's
+within 0.147 ns (2% of the period). For release 1.4 the frozen model differs
+by -0.076 ns and the ECO model by -0.036 ns, against the slack runs of the
+layout of commit 9123f78. Release 1.1's
 check had left ``clk`` undriven at its top, which cost every input the
 driver's 0.16 ns and failed the check.
 
@@ -284,38 +281,44 @@ by two allowed cells and repaired timing with the unchanged cells locked.
      - Instances
      - Replaced by
    * - XOR2
-     - 662
+     - 619
      - NOR2 and A21OI
    * - XNOR2
-     - 796
+     - 832
      - NAND2 and O21AI
    * - NAND4
-     - 1,200
+     - 1,183
      - AND3 and NAND2
    * - NOR4
-     - 374
+     - 303
      - OR3 and NOR2
    * - AND4
-     - 199
+     - 206
      - AND3 and AND2
    * - Total
-     - 3,231
+     - 3,143
      -
 
-No delay cell was in the frozen layout, so none was replaced. The repair added
-90 buffers for slew and load, resized 598 cells for setup and added 3 hold
-buffers. Sign-off counts 6,555 cells added, 3,231 removed, 519 resized and 193 moved, and 17,668 nets rerouted. Outline, pins, pin order, the clock
-tree and the 2,331 spare cells are unchanged.
+No delay cell was in the frozen layout, so none was replaced. The repair on
+the global route added 61 buffers for slew and load, resized 1,122 cells,
+inserted 140 buffers and removed 121 for setup, and added 1 hold buffer. After
+detailed routing the ECO extracts the wires and repairs setup once more to the
+same margin, because a replaced gate can land on a longer wire than its global
+route. In release 1.4 that resized one cell, the NAND2 of a replaced NAND4 on a
+191 fF wire in lane 2, and routed three nets again. Sign-off counts 6,482
+cells added, 3,258 removed, 770 resized and 302 moved, and 17,863 nets
+rerouted. Outline, pins, pin order, the clock tree and the 2,331 spare cells
+are unchanged.
 
-The ECO keeps 47,449 of the frozen instances (every instance of the frozen
-layout but its fill cells and the 3,231 withdrawn ones). At least 90% of them
-must stay where they were placed, so at most 4,744 may move, which the ECO
-configuration holds as its goal on ``cells_moved``. The ECO moved 193, and
-99.59% stayed in place.
+The ECO keeps 48,392 of the frozen instances (every instance of the frozen
+layout but its fill cells and the withdrawn ones). At least 90% of them must
+stay where they were placed, so at most 4,839 may move, which the ECO
+configuration holds as its goal on ``cells_moved``. The ECO moved 302, and
+99.38% stayed in place.
 
-On the updated kit, sign-off reads +0.486 ns of setup slack and +0.084 ns of
+On the updated kit, sign-off reads +0.172 ns of setup slack and +0.078 ns of
 hold slack. The run records are ``runs/eco_first.rst`` and
-``runs/release_1_2.rst``.
+``runs/release_1_4.rst``.
 
 Spare cells
 -----------
@@ -389,61 +392,21 @@ kit update and ECO replaced and moved none of them. Spares are named
 ``spare_gCC_RR_KIND_N`` by their lattice column and row, and their ties
 ``spare_gCC_RR_tie_N`` on the nets ``spare_gCC_RR_zero_N``.
 
-A metal-only change is made as release 1.3 made its own, in the steps of the
-next section, and sign-off is then run again with its frozen-placement and
-equivalence checks. The base layers stay as they are because no instance is
-added, removed, moved or resized: the spares and their ties are already in
-place, a tie left with fewer loads stays, and the fill cells stay. Only wires
-and vias from Metal1 up change.
+A metal-only change is made in the steps that release 1.3 took on the
+release 1.2 databases, and sign-off is then run again with its
+frozen-placement and equivalence checks. The base layers stay as they are
+because no instance is added, removed, moved or resized: the spares and their
+ties are already in place, a tie left with fewer loads stays, and the fill
+cells stay. Only wires and vias from Metal1 up change.
 
-Metal-only change of release 1.3
---------------------------------
-
-Release 1.3 is the release 1.2 databases with a metal-only change that makes
-a flush withdraw a refill granted in its cycle (the specification's refill
-rule). ``make base`` rebuilds both release 1.2 databases from commit 542e6f2
-and checks them byte for byte against ``patch/base.sha256``, and ``make
-patch`` makes the change on each of them:
-
-1. The fixed RTL is synthesized for the set's kit, and ``patch/find_patch.py``
-   simulates that netlist and the release 1.2 one from the same random
-   register values. Every register whose next state differs gets a
-   substitution in its cone: a net of the release 1.2 netlist, and-ed or
-   or-ed with the reading flag of the register's DS1, on the pins that lead
-   only to changed registers. A substitution is taken on the early side of
-   the decode where one serves.
-2. ``patch/plan_patch.py`` maps each substitution onto spare kinds (an AND2,
-   an OR2, or a NAND2 or NOR2 with an inverter, where an inverter may also
-   be a NAND2 or NOR2 with its inputs joined) and takes the nearest free
-   spares, halfway between the gate's loads and the driver of the net that
-   it reads. On the updated kit a spare with an SRAM between it and a cell
-   that it joins counts as 500 um farther (100 um from a reading flag's
-   driver), and five reading-flag nets of lane 1 are read through a spare
-   buffer or inverter pair beside their driver (``PATCH_SPLIT_eco``), so
-   that their own loads, on the arbiter's paths, see no longer wire.
-3. ``patch/edit.tcl`` clears ``dont_touch`` on each spare used, moves its
-   inputs from the tie net to the functional nets and its output onto a new
-   net, moves the loads, and sets ``dont_touch`` again. No instance is added,
-   removed, moved or resized.
-4. ``make patch-route`` (``flow/patch_route.tcl``) routes the touched nets,
-   and only those, up to Metal5: every other net is held as fixed shapes. Its
-   report lists the nets, their length before and after, and the layers with
-   a changed shape.
-5. ``patch/timing.tcl`` times the patched database at the slow and fast
-   corners in both modes, with the extracted capacitance scaled as sign-off
-   scales it, and fails on any negative slack and on any pin over Liberty's
-   slew, capacitance or fanout limit.
-
-The changed layers are Metal1 to Metal5 and Via1 to Via4. TopMetal1,
-TopMetal2, TopVia1 and TopVia2, and every base layer, are those of release
-1.2. The spare list of each set (``m13_slice_spares.csv``) leaves out the
-spares used, and ``make check-spares`` checks the used ones against the
-patch's list. A next metal-only change starts from the patched database of
-its set, ``build/patch/SET/patched.db``, with its list of used spares, in
-the same steps. Lane 1's accumulator store lies between its reading flags and
-its fetch decode, and the spares nearest the decode were the ones that
-release 1.3 used, so a next change that touches lane 1's decode has to reach
-farther or round the store. The figures of this change are in
+The scripts of that change stay in ``patch/`` (with ``flow/patch_route.tcl``),
+outside the build, and run as they stand at commit 9e268a7, where ``make
+base`` rebuilds release 1.2 and ``make patch`` connects the spares, routes
+the touched nets alone and times the result by corner. Release 1.4 is a new
+layout of the RTL, so its databases carry no used spare. A change on them
+starts from ``build/flow/9_route.db`` and ``build/eco/eco.db``, with the
+substitutions, spare plan and lists of nets to avoid or copy made anew for
+that change. The figures of the release 1.3 change are in
 ``runs/release_1_3.rst``.
 
 Power
@@ -451,10 +414,9 @@ Power
 
 The block's power on the workload (the bench's ``workload`` run, all 84 DS1s
 at full STS-3 load, in ``func`` mode at the typical corner, 1.20 V and 25 C)
-comes from the whole sign-off runs of release 1.2, with the activity of a
-gate-level simulation and extracted parasitics. Glitch power is not counted.
-The release 1.3 runs give 21.79 mW (frozen) and 22.38 mW (ECO) in all; the
-breakdown below is release 1.2's.
+comes from the sign-off runs of release 1.4 (the layout of commit 9123f78,
+``--record`` runs), with the activity of a gate-level simulation and extracted
+parasitics. Glitch power is not counted. ``make power-breakdown`` splits it:
 
 .. list-table::
    :header-rows: 1
@@ -463,23 +425,23 @@ breakdown below is release 1.2's.
      - Frozen
      - ECO
    * - Registers
-     - 5.39
-     - 5.41
+     - 5.44
+     - 5.46
    * - Clock tree and clock gates
-     - 12.79
-     - 13.17
+     - 12.39
+     - 12.75
    * - Logic
-     - 1.71
-     - 1.90
+     - 1.75
+     - 1.91
    * - SRAM macros
      - 1.86
      - 1.86
    * - Total
-     - 21.75
-     - 22.34
+     - 21.44
+     - 21.98
    * - Internal, switching
-     - 15.20, 6.54
-     - 15.22, 7.11
+     - 15.07, 6.36
+     - 15.07, 6.90
 
 Leakage is small at every corner. ``make handoff`` reports it for each corner
 from the views' own session:
@@ -491,18 +453,18 @@ from the views' own session:
      - Frozen
      - ECO
    * - slow, 1.08 V, 125 C
-     - 0.062
-     - 0.063
+     - 0.0635
+     - 0.0645
    * - typical, 1.20 V, 25 C
-     - 0.014
-     - 0.014
+     - 0.0139
+     - 0.0141
    * - fast, 1.32 V, -40 C
-     - 0.030
-     - 0.031
+     - 0.0308
+     - 0.0312
 
 The chip budgets 30.0 mW for the slice on this workload. Both supplies enter
-on the TopMetal1 pins, and sign-off reads a static drop of 0.035% (frozen) and
-0.038% (ECO) at this power.
+on the TopMetal1 pins, and sign-off reads a static drop of 0.033% (frozen) and
+0.035% (ECO) at this power.
 
 Caveats
 -------
@@ -511,5 +473,6 @@ Caveats
   ``-to``, so the models can be tighter than the block.
 - The models cover func mode only. Shift is timed at the top from the netlist,
   SPEF and ``m13_slice_shift.sdc``.
-- The views were written by ``make signoff`` from a clean checkout of commit
-  542e6f2, whose whole sign-off runs are recorded in ``runs/release_1_2.rst``.
+- The views were written by ``make handoff`` on the main checkout from the
+  databases of commit 9123f78, whose sign-off runs are recorded in
+  ``runs/release_1_4.rst``.

@@ -53,3 +53,10 @@ patch_1_3_eco_b,patch,0.186,0.00,0.162,,,,804b9be,"patch stage timing, ECO set: 
 signoff_1_3_frozen_main,9_route,0.399,0.00,0.093,,0,1035034,804b9be,"whole sign-off on the main checkout: 31 checks pass; electrical failed only on its stale pending row (removed after); power 21.79 mW; record 18/18"
 release_1_3_frozen,patch,0.399,0.00,0.093,,0,1035034,83e0cd4,"make signoff SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 32 checks; power 21.8 mW; 143 spares used, 398 nets routed again, Metal1 to Metal5 changed; mutants 30/30"
 release_1_3_eco,patch,0.228,0.00,0.081,,0,1054518,83e0cd4,"make signoff SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 31 checks; power 22.4 mW; 158 spares used, 415 nets routed again, Metal1 to Metal5 changed; no withdrawn cell"
+synth_1_4,synthesis,,,,,,,d7d4a7b,"35,399 cells at sign-off's count, 9,753 registers; M23 settings copied once per field (27 flops)"
+layout_1_4_grt,8_grt,,,,26,,,1840c7c,"working state before this commit: global route of the new netlist, 19 tracks at the east margin's mouth; detailed route 0 violations, routed wns 0.866 ns"
+layout_1_4_m23_regions,4_place,,,,,,,1840c7c,"working state before this commit: an inclusive region per M23 under its DS3 pins; the placer took them as fences and raised its target density to 0.61; stopped at placement, not kept"
+eco_1_4_no_post_route,eco,-0.181,-0.32,0.078,,0,,1840c7c,"working state before this commit, sign-off --only slack,electrical: a replaced NAND4's NAND2_1 on a 191 fF wire in lane 2's fetch decode; flow's extracted wns 0.130 ns"
+eco_1_4,eco,0.172,0.00,0.078,,0,1067600,1840c7c,"sign-off --only slack,electrical after the post-route repair round (1 resize, 3 nets); flow's extracted wns 0.505 ns"
+release_1_4_frozen,9_route,0.820,0.00,0.085,26,0,1050500,f2c4734,"--record runs and the whole run on the main checkout, the whole run unfinished at landing with every finished check passing; power 21.44 mW; 1,417 hold buffers"
+release_1_4_eco,eco,0.172,0.00,0.078,,0,1067600,f2c4734,"--record runs and the whole run on the main checkout, unfinished at landing; power 21.98 mW; 302 of 48,392 kept cells moved, 3,143 withdrawn cells replaced"
