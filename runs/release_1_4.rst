@@ -64,6 +64,15 @@ depth 8 (the bench's own build, not sign-off):
     [142104] DS3 3 M-frame 27: LANE_CFG 0x057 loaded while bits 1990 to 2015 were built, FEAC bits c2 to c3 of the code word
     [236103] DS3 1: X, FEBE and FEAC fields of 48 M-frames and 3 code words as expected
 
+Weaknesses of the run: the allowance of four ``pclk`` edges for the reset to
+reach ``STATUS`` was probed at one phase of ``rst_n`` against ``pclk``; the
+load window of 237 to 261 cycles was measured on this RTL for a write that
+follows a send of the same word, so a change of the sender makes the aimed
+writes miss (and fail, not pass); and the last replayed word reaches no M-frame
+copy near it, so a ``STATUS`` that rose slightly early would be seen through
+bit 1 only. The run takes 9 to 10 s, since three FEAC patterns need 48
+M-frames.
+
 Two faults in sign-off's configuration restore the old reads: the M23 reading
 the shadow bit by bit, and ``STATUS`` bit 0 from the copy alone. Each must fail
 the bench.
