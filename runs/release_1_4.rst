@@ -131,70 +131,62 @@ Sign-off
 
 ``--record`` runs of the checks that carry recorded figures (bench, size,
 placement, routing, constraints, slack, gate-level simulation and power) wrote
-``runs/signoff.csv`` on the main checkout (f2c4734). The whole runs of both
-configurations then ran side by side on the same checkout
-(``make -j 2 signoff-frozen eco-signoff``, four threads each):
+``runs/signoff.csv`` on the main checkout (f2c4734). ``--release`` takes no
+``--record``, so the release run came after them, as
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 2813d7b with
+an empty ``build/``. It rebuilt both databases from the RTL, ran the whole
+sign-off runs side by side, then the own checks, the bench at three depths and
+the hand-off views, and ended with status 0 after 6,112 s:
 
-- The whole runs had not ended when release 1.4 was landed, and no verdict
-  was read. Every check that had finished passed: lock, design, size,
-  structure, placement, crossings, equiv, antenna and grid in both runs, and
-  rtl, parasitics, electrical, corners, slack and LVS in the frozen one.
-- Earlier runs on the same databases passed the other physical checks of both
-  configurations: DRC (3 of 3, 51 minutes each with both running), IR
-  (0.40 mV frozen, 0.42 mV ECO), routing, macros, clocks, constraints, SDC,
-  exceptions and the ECO's frozen placement (5 of 5). Their goals check could
-  not be judged there, because bench and power were left out of those runs.
-- The ``--record`` runs passed bench (16 of 16), gate-level simulation (24 of
-  24), power, slack, routing and the constraint checks of both configurations.
-- The faults check, with the two new faults, has not run to the end in any run
-  of release 1.4. The bench built on the release 1.3 RTL fails
-  ``mframe_fields`` (``ERROR STATUS reads 0x00000001 4 pclk edges after rst_n
-  fell``), and with the fixed ``STATUS`` and the old live lane reads it fails
-  with ``ERROR DS3 1 M-frame 0: X1 is 1 and X2 0``, which are the two faults as
-  planted.
+::
 
-A clean-checkout ``make signoff SIGNOFF_FLAGS="--release --record"`` was
-started and stopped at once: sign-off takes no ``--record`` in a release run.
-There was no time in this session for the record runs followed by a
-clean-checkout release run, so release 1.4 has no ``--release`` run.
+    PASS  drc          3 of 3 items passed, 1493 s
+    PASS  faults       3 of 3 items passed, 589 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS m13_slice: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  mutants      2 of 2 items passed, 4995 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS m13_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Mutants: 29 of 30, and 20 of 20 in control logic, in CI's sign-off run on a clean clone of 9123f78 (coverage 99.7% of lines, 98.8% of branches). The survivor makes the register file's
+Every figure of the rebuilt databases equals the record's: setup +0.820 and
++0.172 ns, hold +0.085 and +0.078 ns, 21.44 and 21.98 mW, IR drop 0.40 and
+0.42 mV, no DRC violation, LVS 12 of 12 on each. The faults check planted the
+slip-at-grant condition of release 1.2 and the two faults of release 1.3 (the
+M23 reading the shadow bit by bit, ``STATUS`` bit 0 from the copy alone), and
+the bench failed on each.
+
+Mutants: 29 of 30, and 20 of 20 in control logic, in both sign-off runs of the release run (coverage 99.7% of lines, 98.8% of branches). The survivor makes the register file's
 read-output flag ``enable & ~write`` read ``enable``, so the read data register
 also loads on a write cycle. The macro drives ``A_DOUT`` from its output
 register, which only a read (``A_REN``) changes, so the register loads the word
 that it already holds and no test at the ports can see the change. It is listed
 as a miss, not removed.
 
-Own checks on the main checkout (``make own-checks``, ``make
+Own checks in the release run (``make own-checks``, ``make
 check-scan-description``, ``make model-headroom``, ``make check-timing-model``
-against the slack runs' timing reports, ``make power-breakdown`` of the record
+against the sign-off runs' timing reports, ``make power-breakdown`` of both
 runs), all passing:
 
 ::
 
-    PASS scan shift: 8 chains, every bit intact after its chain length, 1732 cycles; 9753 flops, chain 0: 2 lockups (clk/pclk); 9_route.v, 6 s
+    PASS scan shift: 8 chains, every bit intact after its chain length, 1732 cycles; 9753 flops, chain 0: 2 lockups (clk/pclk); 9_route.v, 4 s
     PASS hold buffers: 1417 hold buffers, 10952 um2, 1.04% of 1050496 um2 of standard cells (limit 8%) in 9_route.def
     PASS clock latency: clk 1.411 ns mean, skew 0.293 (ports 0.047); pclk 1.414 ns mean, skew 0.162 (ports 0.019) at the slow corner on 9_route.def
     PASS macro clock lead: slow 0.556 to 0.743 ns, fast 0.257 to 0.344 ns on 9_route.def
     PASS spare cells: 2331 spares in 111 groups, 0 used, 2.90% of standard-cell area, every kind left unused within 135.3 um of every site (limit 150.0 um) in 9_route.def
+    PASS spare cells: 2331 spares in 111 groups, 0 used, 2.85% of standard-cell area, every kind left unused within 135.3 um of every site (limit 150.0 um) in eco.def
+    PASS headroom: no slip, fill from 44 to 233 bits of 256
+    PASS power breakdown: 21.437 mW in 51,650 instances, 0.0000 % off report.json, 3.0 s
+    PASS power breakdown: 21.983 mW in 54,874 instances, 0.0000 % off report.json, 3.1 s
     PASS timing model: 15 inputs, model slack within -0.076 ns of sign-off's (at most 0.147) in m13_slice_slow.lib
     PASS timing model: 15 inputs, model slack within -0.036 ns of sign-off's (at most 0.147) in m13_slice_slow.lib
-    PASS headroom: no slip, fill from 44 to 233 bits of 256
-    PASS power breakdown: 21.437 mW in 51,650 instances, 0.0000 % off report.json, 4.1 s
-    PASS power breakdown: 21.983 mW in 54,874 instances, 0.0000 % off report.json, 5.0 s
 
 The four-state reset simulation passed on the RTL and the synthesized netlist,
-the reset domains on the synthesized and routed netlists, and the spare cells
-on the ECO database too. Both scan chain descriptions passed with 9,755
-elements in place.
+and the reset domains on the synthesized and routed netlists. Both scan chain
+descriptions passed with 9,755 elements in place.
 
-The bench at depth 8 ran in sign-off. At depths 16 and 24 it was built and run
-with the commands of ``make bench-depths`` in a folder of its own, on the
-bench of 917a86d: all twelve runs pass at both depths (``mframe_fields`` 8.6 s
-and 10.3 s). ``make bench-depths`` itself ran at depth 8 only, on the bench
-before its receiver checked FEBE and FEAC bit by bit.
+The bench ran at depth 8 in sign-off and at depths 8, 16 and 24 in ``make
+bench-depths``: all twelve runs pass at each depth.
 
-CI (``.ci/run`` on a clean clone of 9123f78 with an empty HOME) passed
-sign-off's design, bench (16 of 16), coverage and mutant checks and was then
-stopped by hand in its bench builds at depths 16 and 24, to give the machine to
-the sign-off runs. It was not run on the final commit.
+CI (``.ci/run`` on a clean checkout of 2813d7b with an empty HOME) passed in
+49 minutes.

@@ -60,3 +60,5 @@ eco_1_4_no_post_route,eco,-0.181,-0.32,0.078,,0,,1840c7c,"working state before t
 eco_1_4,eco,0.172,0.00,0.078,,0,1067600,1840c7c,"sign-off --only slack,electrical after the post-route repair round (1 resize, 3 nets); flow's extracted wns 0.505 ns"
 release_1_4_frozen,9_route,0.820,0.00,0.085,26,0,1050500,f2c4734,"--record runs and the whole run on the main checkout, the whole run unfinished at landing with every finished check passing; power 21.44 mW; 1,417 hold buffers"
 release_1_4_eco,eco,0.172,0.00,0.078,,0,1067600,f2c4734,"--record runs and the whole run on the main checkout, unfinished at landing; power 21.98 mW; 302 of 48,392 kept cells moved, 3,143 withdrawn cells replaced"
+release_1_4_frozen_release,9_route,0.820,0.00,0.085,26,0,1050500,2813d7b,"make signoff SIGNOFF_FLAGS=--release on a clean checkout, databases rebuilt (design of f2c4734): SIGNOFF PASS m13_slice, 31 passed, record 18 of 18, faults 3 of 3; power 21.44 mW; IR 0.40 mV; 6,112 s for the whole make signoff"
+release_1_4_eco_release,eco,0.172,0.00,0.078,,0,1067600,2813d7b,"same run: SIGNOFF PASS m13_slice_eco, 31 passed, record 18 of 18; power 21.98 mW; IR 0.42 mV; 302 of 48,392 kept cells moved"

@@ -18,36 +18,37 @@ cells ([doc/spares.png](doc/spares.png)).*
 
 ## Targets and results
 
-Figures of release 1.4 come from the whole sign-off runs of both databases on
-the main checkout at commit f2c4734 (`make -j 2 signoff-frozen eco-signoff`, after
-`--record` runs that wrote `runs/signoff.csv`), and the project's own checks on
-the same databases, described in [runs/release_1_4.rst](runs/release_1_4.rst),
-unless another run is named. A `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout was not run for release 1.4. The other run records are in
-[runs/](runs/).
+Figures of release 1.4 come from one `make signoff SIGNOFF_FLAGS=--release`
+run on a clean checkout of commit 2813d7b with an empty `build/` (design, flow
+and sign-off configurations are those of f2c4734, whose `--record` runs wrote
+`runs/signoff.csv`), described in
+[runs/release_1_4.rst](runs/release_1_4.rst), unless another run is named. It
+rebuilt both databases, ran both whole sign-off runs, the project's own checks,
+the bench at depths 8, 16 and 24 and the hand-off views, and ended with status
+0 after 102 minutes. The other run records are in [runs/](runs/).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 136.08 MHz (7.348 ns), 0.22 ns setup uncertainty, 5% OCV | setup slack +0.820 ns (frozen), +0.172 ns (ECO), extracted | sign-off, f2c4734 |
-| Hold, every corner and mode | 0.05 ns uncertainty | +0.085 ns (frozen), +0.078 ns (ECO), fast corner | sign-off, f2c4734 |
-| APB clock | 50 MHz, asynchronous | met in both modes | sign-off, f2c4734 |
-| Scan shift | 25 MHz, eight balanced chains, lockup latches | chains of 1,220 and 1,219 flops (9,753), no spare flop on a chain; shift simulation passes every chain, and both scan chain descriptions (9,755 elements) | `make check-scan-shift`, f2c4734 |
-| Throughput | all 84 DS1s at full STS-3 load, at any `BITBUF_DEPTH` from 8 to 24 | 84 DS1s bit-exact, no slip, also under 8-cycle request bursts, at depths 8, 16 and 24 | bench `workload` and `burst` in sign-off (depth 8) and at depths 16 and 24 (the commands of `make bench-depths`), f2c4734 |
-| Lane settings and `STATUS` over a core reset | X1 = X2, equal FEBE bits and one code per FEAC code word; `STATUS` bit 0 clear from a core reset until the replay is in the core | `+test=mframe_fields` passes at depths 8, 16 and 24 (13 loads aimed inside the fields, 48 M-frames of each lane); the release 1.3 RTL, planted as two faults, fails it | sign-off bench and faults (depth 8), the bench at depths 16 and 24, f2c4734 |
-| Slip at a granted refill | the DS1 restarts with AIS and one slip is counted | `+test=flush +slip_at_grant` passes at depths 8, 16 and 24; the release 1.2 condition, planted as a fault, fails it | sign-off bench and faults (depth 8), the bench at depths 16 and 24, f2c4734 |
-| DS3 request latency | at most 4 cycles | 2 cycles | bench `workload`, f2c4734 |
-| Power | at most 30.0 mW on `workload` at the typical corner (the chip's budget for one slice) | 21.4 mW frozen, 22.0 mW ECO | sign-off, f2c4734 |
-| Size | about 30,000 cells (60,000 in the limits); depth set nearest the plan | 35,399 cells at synthesis, 9,753 registers | sign-off, f2c4734 |
-| Spare cells | a few dozen gates anywhere, every kind within 150 um of every site | 2,331 placed, none used; every kind within 135.3 um of every site in both databases | `make check-spares`, f2c4734 |
-| Outline | at most 2,500,000 um2, fixed since RTL freeze | 1,990.08 x 1,254.96 um (2,497,471 um2) | sign-off, f2c4734 |
-| Signal and grid layers | Metal1 to Metal5; grid on Metal5 and TopMetal1 | no wire on TopMetal1 or TopMetal2 | sign-off, f2c4734 |
-| Hold buffers | under 8% of cell area | 1,417 buffers, 1.04% | `make check-hold-buffers`, f2c4734 |
-| DRC, LVS, antenna | clean, no waiver | clean on both databases, LVS 12 of 12 | sign-off, f2c4734 |
-| Equivalence | the layout equals the RTL | both routed netlists equal the RTL synthesized for their kit, and the RTL | sign-off `equiv` and `rtl`, f2c4734 |
-| Coverage | 90% of lines and branches | lines 99.7%, branches 98.8% | sign-off, f2c4734 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 in control logic; the survivor is listed under Open | sign-off, f2c4734 |
-| ECO: withdrawn cells | none left | none in the ECO database | ECO sign-off on the updated kit, f2c4734 |
-| ECO: placement kept | at least 90% of kept instances unmoved | 302 of 48,392 moved (at most 4,839) | ECO sign-off, f2c4734 |
+| Core clock, slow corner (1.08 V, 125 C) | 136.08 MHz (7.348 ns), 0.22 ns setup uncertainty, 5% OCV | setup slack +0.820 ns (frozen), +0.172 ns (ECO), extracted | sign-off, release run |
+| Hold, every corner and mode | 0.05 ns uncertainty | +0.085 ns (frozen), +0.078 ns (ECO), fast corner | sign-off, release run |
+| APB clock | 50 MHz, asynchronous | met in both modes | sign-off, release run |
+| Scan shift | 25 MHz, eight balanced chains, lockup latches | chains of 1,220 and 1,219 flops (9,753), no spare flop on a chain; shift simulation passes every chain, and both scan chain descriptions (9,755 elements) | `make check-scan-shift`, release run |
+| Throughput | all 84 DS1s at full STS-3 load, at any `BITBUF_DEPTH` from 8 to 24 | 84 DS1s bit-exact, no slip, also under 8-cycle request bursts, at depths 8, 16 and 24 | sign-off bench `workload` and `burst` (depth 8) and `make bench-depths` (8, 16, 24), release run |
+| Lane settings and `STATUS` over a core reset | X1 = X2, equal FEBE bits and one code per FEAC code word; `STATUS` bit 0 clear from a core reset until the replay is in the core | `+test=mframe_fields` passes at depths 8, 16 and 24 (13 loads aimed inside the fields, 48 M-frames of each lane); the release 1.3 RTL, planted as two faults, fails it | sign-off bench and faults (depth 8), `make bench-depths` (8, 16, 24), release run |
+| Slip at a granted refill | the DS1 restarts with AIS and one slip is counted | `+test=flush +slip_at_grant` passes at depths 8, 16 and 24; the release 1.2 condition, planted as a fault, fails it | sign-off bench and faults (depth 8), `make bench-depths` (8, 16, 24), release run |
+| DS3 request latency | at most 4 cycles | 2 cycles | bench `workload`, release run |
+| Power | at most 30.0 mW on `workload` at the typical corner (the chip's budget for one slice) | 21.4 mW frozen, 22.0 mW ECO | sign-off, release run |
+| Size | about 30,000 cells (60,000 in the limits); depth set nearest the plan | 35,399 cells at synthesis, 9,753 registers | sign-off, release run |
+| Spare cells | a few dozen gates anywhere, every kind within 150 um of every site | 2,331 placed, none used; every kind within 135.3 um of every site in both databases | `make check-spares`, release run |
+| Outline | at most 2,500,000 um2, fixed since RTL freeze | 1,990.08 x 1,254.96 um (2,497,471 um2) | sign-off, release run |
+| Signal and grid layers | Metal1 to Metal5; grid on Metal5 and TopMetal1 | no wire on TopMetal1 or TopMetal2 | sign-off, release run |
+| Hold buffers | under 8% of cell area | 1,417 buffers, 1.04% | `make check-hold-buffers`, release run |
+| DRC, LVS, antenna | clean, no waiver | clean on both databases, LVS 12 of 12 | sign-off, release run |
+| Equivalence | the layout equals the RTL | both routed netlists equal the RTL synthesized for their kit, and the RTL | sign-off `equiv` and `rtl`, release run |
+| Coverage | 90% of lines and branches | lines 99.7%, branches 98.8% | sign-off, release run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 in control logic; the survivor is listed under Open | sign-off, release run |
+| ECO: withdrawn cells | none left | none in the ECO database | ECO sign-off on the updated kit, release run |
+| ECO: placement kept | at least 90% of kept instances unmoved | 302 of 48,392 moved (at most 4,839) | ECO sign-off, release run |
 
 ## Status
 
@@ -69,7 +70,13 @@ not carried over. Its scripts (`patch/`, with `flow/patch_route.tcl` and its
 test cases) stay in the tree outside the build and CI, and run as they stand
 at commit 9e268a7.
 
-Sign-off of release 1.4: the whole runs of both configurations on the main checkout (f2c4734) were still running when release 1.4 was landed, so release 1.4 has no SIGNOFF PASS verdict yet. Every check that had finished passed: lock, design, size, structure, placement, crossings, equiv, antenna and grid in both runs, and rtl, parasitics, electrical, corners, slack and LVS in the frozen one. Earlier runs on the same databases passed every other physical check of both configurations (DRC, IR, routing, macros, clocks, constraints, SDC, exceptions, the ECO's frozen placement), and the `--record` runs passed bench, gate-level simulation and power. The mutant and coverage checks passed in CI's run of 9123f78. The faults check, which plants the two new faults, and the goals and record checks have not run to the end in any run of release 1.4. The bench built on the release 1.3 RTL fails `mframe_fields` (STATUS reads 0x1 four pclk edges after `rst_n` falls), and on the fixed `STATUS` with the old live lane reads it fails on the first M-frame after the core reset (X1 = 1, X2 = 0).
+Release 1.4 is signed off in both configurations: SIGNOFF PASS m13_slice
+(31 checks passed; frozen, rebuilt and levels not applicable) and SIGNOFF PASS
+m13_slice_eco (31 passed; rebuilt, levels and faults not applicable), both
+with `--release` and a record check of 18 of 18, in the release run named
+above. Its faults check caught all three planted faults, the two of release
+1.4 among them. Every own check of that run passed, and all twelve bench runs
+passed at depths 8, 16 and 24.
 
 Closed: the full RTL and its specification, the cycle-level reference model and
 the self-checking testbench (twelve runs, each comparing every DS3 byte with
@@ -87,12 +94,7 @@ of both databases ([doc/handoff.rst](doc/handoff.rst)).
 
 Open:
 
-- Release 1.4 is not signed off: its whole sign-off runs had not ended at
-  landing (the faults, goals and record checks among those left), and no
-  `make signoff SIGNOFF_FLAGS=--release` from a clean checkout was run.
-  The bench at depths 16 and 24 ran from its own build folder, not through
-  `make signoff`.
-- Mutant 17 survives (29 of 30, CI run of 9123f78): `write` stuck at 0 in the register file's read-output flag, so the read data register also loads on a write cycle. The macro's output register changes only on a read, so the register reloads the word it already holds and no test at the ports can see it. It stays as a listed miss.
+- Mutant 17 survives (29 of 30 in the release run): `write` stuck at 0 in the register file's read-output flag, so the read data register also loads on a write cycle. The macro's output register changes only on a read, so the register reloads the word it already holds and no test at the ports can see it. It stays as a listed miss.
 - Global route of release 1.4 leaves 26 tracks over the adjusted capacity, 19
   at the mouth of the east margin beside lane 2's accumulator store, against 2
   in release 1.2. Detailed routing clears them with no violation, and the
@@ -124,8 +126,7 @@ Open:
 - The cycle-timing table of the specification that the reference model follows
   was written from the RTL's schedule, so the model and the RTL share it.
 
-`signoff/pending` is empty; no sign-off check has failed on release 1.4, and the
-checks named above as unfinished are open until a whole run ends.
+`signoff/pending` is empty.
 
 ## Releases
 
@@ -135,7 +136,7 @@ checks named above as unfinished are open until a whole run ends.
 | 1.1 | f34b1eb | SIGNOFF PASS m13_slice and m13_slice_eco, whole and `--release` | +0.155 / +0.079 frozen, +0.212 / +0.065 ECO | 35,418 | 15.5 frozen, 16.0 ECO | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 542e6f2 | SIGNOFF PASS m13_slice and m13_slice_eco, whole with `--release` | +0.748 / +0.093 frozen, +0.486 / +0.084 ECO | 35,418 and 2,331 spares | 21.7 frozen, 22.3 ECO | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 83e0cd4 | SIGNOFF PASS m13_slice and SIGNOFF PASS m13_slice_eco, whole with `--release` | +0.399 / +0.093 frozen, +0.228 / +0.081 ECO | release 1.2's 35,418, with 143 and 158 spares used | 21.8 frozen, 22.4 ECO | [runs/release_1_3.rst](runs/release_1_3.rst) |
-| 1.4 | f2c4734 | not signed off at landing: whole runs unfinished, every finished check passing | +0.820 / +0.085 frozen, +0.172 / +0.078 ECO | 35,399 and 2,331 spares | 21.4 frozen, 22.0 ECO | [runs/release_1_4.rst](runs/release_1_4.rst) |
+| 1.4 | f2c4734 | SIGNOFF PASS m13_slice and SIGNOFF PASS m13_slice_eco, whole with `--release` (run on 2813d7b) | +0.820 / +0.085 frozen, +0.172 / +0.078 ECO | 35,399 and 2,331 spares | 21.4 frozen, 22.0 ECO | [runs/release_1_4.rst](runs/release_1_4.rst) |
 
 A release is named by its commit; the repository holds no release tag.
 Release 1.3 mended the slip-at-grant fault by a metal-only change on the
