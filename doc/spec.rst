@@ -104,7 +104,11 @@ Position tracking, for each STS-1 separately:
 V1 always directly follows J1, so it is never taken for J1. The receiver's
 registers leave reset at edge 2 (cycle timing below), so the first drop byte
 used is the one sampled at edge 3. Bytes sampled at edges 1 and 2 are not
-checked for parity and their markers are not seen. After reset the receiver has
+checked for parity and their markers are not seen. After a core reset alone, a
+parity error is counted in ``PARITY_COUNT`` and sets ``IRQ_STATUS`` bit 3 from
+the byte sampled at edge 14: the event collector's parity count is held in the
+crossing reset up to edge 18 (Resets, below), and an error that reaches it
+before then is discarded. After reset the receiver has
 seen no previous SPE byte, so a marker on the first SPE byte is not taken. When traffic starts just before a V1 row, J1 and V1 are both skipped,
 and the next J1 is taken.
 
