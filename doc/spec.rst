@@ -98,7 +98,8 @@ Position tracking, for each STS-1 separately:
   the count stood.
 - ``drop_c1j1v1`` with ``drop_spe`` high in SPE column 2 of row 1, directly
   after J1, marks the V1 bytes: this frame is the first of the VT superframe.
-  Without the marker, the superframe phase advances by one at every J1.
+  Without the marker, the superframe phase advances by one at each new SPE
+  (below).
 - A marker that directly follows another marker anywhere else is ignored.
 
 V1 always directly follows J1, so it is never taken for J1. The receiver's
@@ -112,17 +113,22 @@ before then is discarded. After reset the receiver has
 seen no previous SPE byte, so a marker on the first SPE byte is not taken. When traffic starts just before a V1 row, J1 and V1 are both skipped,
 and the next J1 is taken.
 
+The superframe phase advances once for each SPE, as G.707's H4 sequence does.
 A J1 that comes early, because upstream moved the STS pointer or cut an SPE
-short, restarts the count at once, and the superframe phase advances as after a
-full SPE. The short superframes of the testbench (a J1 on every row) rely on
-this. An SPE longer than 783 bytes, with no J1 after row 9, column 87 (as after
-a pointer jump to a later position), wraps to row 1, column 1 and the phase
-advances there. The late J1 then restarts the count and advances the phase
-again, so that SPE advances it twice, where G.707's H4 sequence advances once
-per SPE. The phase is then one frame ahead until the next V1 marker sets it.
-In both cases the VTs of that STS-1 see their bytes out of place for the rest
-of the superframe, and each VT's pointer interpreter treats what follows as it
-treats any pointer change.
+short, restarts the count at once, and the phase advances as after a full SPE.
+The short superframes of the testbench (a J1 on every row) rely on this. The
+VT bytes cut off are lost. When an SPE runs longer than 783 bytes, with no J1
+after row 9, column 87 (as after a pointer jump to a later position), the count
+wraps to row 1, column 1 and the phase advances there. The receiver keeps, for
+each STS-1, whether its count has wrapped since the last J1. The late J1 ends
+such a count: it restarts the count at row 1, column 1 and keeps the phase that
+the wrap set, so the SPE that starts at the late J1 is the next frame of the
+superframe. The bytes between the wrap and the late J1 are taken as the first
+bytes of that frame, and a VT byte among them reaches its VT out of place; from
+the late J1 on, every VT byte is in place. A count that wraps again before its
+J1 advances the phase at each wrap, and the J1 keeps the phase of the last one.
+Each VT's pointer interpreter treats a byte out of place as it treats any
+other.
 
 An STS-1 delivers VT bytes once both J1 and the V1 marker have been seen after
 reset. The marked V1 byte is itself delivered, as V1 of VT 0. SPE column 1 carries the path overhead and columns 30 and 59 carry fixed

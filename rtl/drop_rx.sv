@@ -72,6 +72,7 @@ module drop_rx
   logic [STS_COUNT-1:0] j1_seen;
   logic [STS_COUNT-1:0] v1_seen;
   logic [STS_COUNT-1:0] last_unmarked;          // last SPE byte was seen and carried no marker
+  logic [STS_COUNT-1:0] wrapped;                // count has passed row 9, column 87 since the last J1
 
   // STATE SELECT
   // The state of the byte's STS-1 is registered before it is updated, to keep the select mux out of
@@ -88,6 +89,7 @@ module drop_rx
   logic       select_j1_seen;
   logic       select_v1_seen;
   logic       select_last_unmarked;
+  logic       select_wrapped;
   logic       select_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,6 +123,7 @@ module drop_rx
         select_j1_seen       <= j1_seen[1];
         select_v1_seen       <= v1_seen[1];
         select_last_unmarked <= last_unmarked[1];
+        select_wrapped       <= wrapped[1];
       end
       2'd2: begin
         select_column        <= column[2];
@@ -129,6 +132,7 @@ module drop_rx
         select_j1_seen       <= j1_seen[2];
         select_v1_seen       <= v1_seen[2];
         select_last_unmarked <= last_unmarked[2];
+        select_wrapped       <= wrapped[2];
       end
       default: begin
         select_column        <= column[0];
@@ -137,6 +141,7 @@ module drop_rx
         select_j1_seen       <= j1_seen[0];
         select_v1_seen       <= v1_seen[0];
         select_last_unmarked <= last_unmarked[0];
+        select_wrapped       <= wrapped[0];
       end
     endcase
   end
@@ -146,11 +151,13 @@ module drop_rx
   logic [3:0] step_row;
   logic       is_j1;
   logic       is_v1;
+  logic       is_wrap;
   logic [6:0] new_column;
   logic [3:0] new_row;
   logic [1:0] new_frame;
   logic       new_j1_seen;
   logic       new_v1_seen;
+  logic       new_wrapped;
 
   always_comb begin
     if (select_column == LAST_COLUMN) begin
@@ -167,13 +174,17 @@ module drop_rx
   // directly follows J1 and so is never taken for it.
   assign is_j1 = select_marker & select_last_unmarked;
   assign is_v1 = select_marker & select_j1_seen & step_column == 7'd2 & step_row == 4'd1;
+  assign is_wrap = step_column == 7'd1 & step_row == 4'd1;
 
+  // A new SPE advances the superframe phase once. A J1 starts one unless the count has wrapped past
+  // row 9, column 87 since the last J1: the wrap then started the frame, and the late J1 only
+  // restarts the count. Each wrap without a J1 starts a frame of its own.
   always_comb begin
     new_column = is_j1 ? 7'd1 : step_column;
     new_row    = is_j1 ? 4'd1 : step_row;
     if (is_v1) begin
       new_frame = 2'd0;
-    end else if (new_column == 7'd1 && new_row == 4'd1) begin
+    end else if (is_j1 ? ~select_wrapped : is_wrap) begin
       new_frame = select_frame + 2'd1;
     end else begin
       new_frame = select_frame;
@@ -182,6 +193,7 @@ module drop_rx
 
   assign new_j1_seen = select_j1_seen | is_j1;
   assign new_v1_seen = select_v1_seen | is_v1;
+  assign new_wrapped = ~is_j1 & (select_wrapped | is_wrap);
 
   for (genvar s = 0; s < STS_COUNT; s++) begin : g_position
     logic       position_clk;
@@ -191,6 +203,7 @@ module drop_rx
     logic       sts_j1_seen;
     logic       sts_v1_seen;
     logic       sts_last_unmarked;
+    logic       sts_wrapped;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -207,6 +220,7 @@ module drop_rx
         sts_j1_seen       <= 1'b0;
         sts_v1_seen       <= 1'b0;
         sts_last_unmarked <= 1'b0;
+        sts_wrapped       <= 1'b0;
       end else begin
         sts_column        <= new_column;
         sts_row           <= new_row;
@@ -214,6 +228,7 @@ module drop_rx
         sts_j1_seen       <= new_j1_seen;
         sts_v1_seen       <= new_v1_seen;
         sts_last_unmarked <= ~select_marker;
+        sts_wrapped       <= new_wrapped;
       end
     end
 
@@ -223,6 +238,7 @@ module drop_rx
     assign j1_seen[s]       = sts_j1_seen;
     assign v1_seen[s]       = sts_v1_seen;
     assign last_unmarked[s] = sts_last_unmarked;
+    assign wrapped[s]       = sts_wrapped;
   end
 
   // BYTE REGISTERS
