@@ -171,9 +171,10 @@ module drop_rx
 
   // Every marker that follows an unmarked SPE byte is J1, wherever the count stands, so a J1 that an
   // upstream pointer moves restarts the count at once. V1, the only other SPE marker, always
-  // directly follows J1 and so is never taken for it.
+  // directly follows J1 and so is never taken for it. A late J1 one byte after a wrap also stands
+  // at row 1, column 2, so V1 must follow a marked byte.
   assign is_j1 = select_marker & select_last_unmarked;
-  assign is_v1 = select_marker & select_j1_seen & step_column == 7'd2 & step_row == 4'd1;
+  assign is_v1 = select_marker & ~select_last_unmarked & select_j1_seen & step_column == 7'd2 & step_row == 4'd1;
   assign is_wrap = step_column == 7'd1 & step_row == 4'd1;
 
   // A new SPE advances the superframe phase once. A J1 starts one unless the count has wrapped past
