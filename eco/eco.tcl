@@ -123,13 +123,32 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 timing_summary "cells replaced, global route"
 
+# TEST CONTROL NETS
+# Each mode holds scan_en and scan_mode constant, so the repair sees no slew on
+# their buffer trees, which sign-off checks all the same. Slew and load are
+# repaired with both ports free, and the modes' values are set again after.
+proc repair_test_nets_free {} {
+  global timing_modes repair_slew_margin repair_cap_margin
+  set ports [get_ports {scan_en scan_mode}]
+  foreach mode $timing_modes {
+    set_mode $mode
+    unset_case_analysis $ports
+  }
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin {*}[tool_options repair_design]
+  foreach mode $timing_modes {
+    set_mode $mode
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] $ports
+  }
+  set_mode [lindex $timing_modes 0]
+}
+
 # REPAIR
 # Delay cells are gone from the kit, so hold is mended with buffers only.
 # Sign-off read the frozen layout 0.2 ns worse than the flow's extraction, and
 # the replaced gates load wires that the estimates see only in part, so setup
 # is repaired to a margin.
 set eco_setup_margin 0.4
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_test_nets_free
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 lock_frozen LOCKED
@@ -177,21 +196,37 @@ check_antennas -report_file $build_dir/eco_antennas.rpt
 write_db $build_dir/eco_routed.db
 
 # POST-ROUTE REPAIR
-# A replaced gate can come out on a longer wire than its global route, so
-# setup is repaired once more on the extracted wires, to the same margin. Only
-# new and resized cells move, and the nets on changed cells are routed again.
+# A replaced gate, or a buffer tree on the updated kit's heavier wires, can come
+# out on a longer wire than its global route, so slew, load and setup are
+# repaired once more on the extracted wires, to the same margins. Only new and
+# resized cells move, and the nets on changed cells are routed again.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/eco_routed.spef
 read_spef $build_dir/eco_routed.spef
 timing_summary "routed, extracted"
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_test_nets_free
 if {[sta::worst_slack -max] < $eco_setup_margin} {
-  set routed [dict create]
-  foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
-  }
-  remove_fillers
-  global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name] || [dict get $routed $name] ne [list [$inst getMaster] {*}[$inst getLocation]]} {
+    incr changed
+  }
+}
+puts "post-route repair: $changed cells new or changed"
+if {$changed == 0} {
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+} else {
   lock_frozen LOCKED
   detailed_placement
   lock_frozen PLACED

@@ -29,7 +29,7 @@ estimate_parasitics -global_routing
 timing_summary "global route"
 for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
   global_route -start_incremental
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin {*}[tool_options repair_design]
   repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $max_utilization
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
   detailed_placement

@@ -89,7 +89,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 # scan_en and scan_mode are held by case analysis in func, and still get
 # their own buffer trees.
-repair_design -case_ports
+repair_design {*}[tool_options repair_design]
 detailed_placement
 estimate_parasitics -placement
 timing_summary "after repair_design"
