@@ -304,6 +304,8 @@ package m13_model_pkg;
   // An STS-1 with short superframes carries a J1 marker on every SPE row and a V1 marker on every fourth,
   // so the slice sees a VT superframe of four rows (7,560 cycles). Only V1 to V4 and three data bytes of
   // each VT then reach the demapper, which is enough to drive its pointer interpreter.
+  // Bytes put in late_bytes lengthen the SPE in progress. They go out as unmarked SPE noise just before the
+  // STS-1's next J1, and that J1 and everything after it move back by as many bytes without stepping a mapper.
   class drop_generator;
     ds1_source source [TRIBUTARIES];
     vt_mapper  mapper [TRIBUTARIES];
@@ -314,6 +316,7 @@ package m13_model_pkg;
     int        superframes [LANES];   // V1 rows passed, per STS-1
     bit        short_frames [LANES];
     int        short_phase [LANES] = '{3, 3, 3};
+    int        late_bytes [LANES];    // still to send before the next J1, per STS-1
 
     function new(real ppm [TRIBUTARIES], int pointer [TRIBUTARIES]);
       for (int t = 0; t < TRIBUTARIES; t++) begin
@@ -328,14 +331,19 @@ package m13_model_pkg;
       int     index = byte_index;
       longint at_frame = frame;
       int     phase_of [LANES] = short_phase;
+      int     offset_of [LANES] = j1_offset;
+      int     late_of [LANES] = late_bytes;
       for (int k = 0; k < limit; k++) begin
         int row = index / ROW_BYTES;
         int column = index % ROW_BYTES;
         int sts = column % 3;
         int sts_column = column / 3;
         if (sts_column >= 3) begin
-          longint envelope = at_frame * SPE_BYTES + row * 87 + (sts_column - 3) - j1_offset[sts];
-          if (envelope >= 0) begin
+          longint envelope = at_frame * SPE_BYTES + row * 87 + (sts_column - 3) - offset_of[sts];
+          if (late_of[sts] > 0 && envelope >= 0 && envelope % SPE_BYTES == 0) begin
+            late_of[sts]--;
+            offset_of[sts]++;
+          end else if (envelope >= 0) begin
             int spe_index = int'(envelope % SPE_BYTES);
             int spe_row = spe_index / 87;
             int spe_column = spe_index % 87 + 1;
@@ -382,7 +390,10 @@ package m13_model_pkg;
       end else begin
         longint envelope = frame * SPE_BYTES + row * 87 + (sts_column - 3) - j1_offset[sts];
         spe = 1;
-        if (envelope >= 0) begin
+        if (late_bytes[sts] > 0 && envelope >= 0 && envelope % SPE_BYTES == 0) begin
+          late_bytes[sts]--;
+          j1_offset[sts]++;
+        end else if (envelope >= 0) begin
           longint spe_frame = envelope / SPE_BYTES;
           int spe_index = int'(envelope % SPE_BYTES);
           int spe_row = spe_index / 87;

@@ -44,6 +44,8 @@ package m13_reference_pkg;
     bit       j1_seen [LANES];
     bit       v1_seen [LANES];
     bit       last_unmarked [LANES];
+    bit       after_j1 [LANES];  // last SPE byte was taken as J1
+    bit       wrapped [LANES];   // count has passed row 9, column 87 since the last J1
 
     function void restart();
       c1_seen = 0;
@@ -54,6 +56,8 @@ package m13_reference_pkg;
       j1_seen = '{default: 0};
       v1_seen = '{default: 0};
       last_unmarked = '{default: 0};
+      after_j1 = '{default: 0};
+      wrapped = '{default: 0};
     endfunction
 
     function new();
@@ -65,7 +69,7 @@ package m13_reference_pkg;
       bit c1 = marker && !spe;
       bit is_spe = spe && c1_seen;
       int step_column, step_row, block;
-      bit is_j1, is_v1;
+      bit is_j1, is_v1, is_wrap;
       sts = (c1 || sts_last == 2) ? 0 : sts_last + 1;
       sts_last = sts;
       if (c1)
@@ -77,16 +81,27 @@ package m13_reference_pkg;
       step_column = column[sts] == 87 ? 1 : column[sts] + 1;
       step_row = column[sts] != 87 ? row[sts] : row[sts] == 9 ? 1 : row[sts] + 1;
       is_j1 = marker && last_unmarked[sts];
-      is_v1 = marker && j1_seen[sts] && step_column == 2 && step_row == 1;
+
+      // A late J1 one byte after a wrap also stands at column 2 of row 1, so V1 is told by the J1 before it
+      is_v1 = marker && after_j1[sts] && step_column == 2 && step_row == 1;
+      is_wrap = step_column == 1 && step_row == 1;
       column[sts] = is_j1 ? 1 : step_column;
       row[sts] = is_j1 ? 1 : step_row;
+
+      // A J1 that ends a count which has already wrapped keeps the phase, since the wrap began the frame
       if (is_v1)
         frame[sts] = 0;
-      else if (column[sts] == 1 && row[sts] == 1)
+      else if ((is_j1 && !wrapped[sts]) || (!is_j1 && is_wrap))
         frame[sts] = (frame[sts] + 1) % 4;
+      if (is_j1)
+        wrapped[sts] = 0;
+      else if (is_wrap)
+        wrapped[sts] = 1;
+
       j1_seen[sts] |= is_j1;
       v1_seen[sts] |= is_v1;
       last_unmarked[sts] = !marker;
+      after_j1[sts] = is_j1;
       if (!j1_seen[sts] || !v1_seen[sts] || column[sts] == 1 || column[sts] == 30 || column[sts] == 59)
         return 0;
       block = column[sts] < 30 ? 0 : column[sts] < 59 ? 1 : 2;

@@ -23,6 +23,16 @@ fails = "bench"
 patch = "tests/faults/status_loaded_in_reset.patch"
 fails = "bench"
 
+# Every J1 advances the superframe phase, so a late J1 after a wrap advances it a second time
+[[fault]]
+patch = "tests/faults/late_j1_double_advance.patch"
+fails = "bench"
+
+# A late J1 one byte after a wrap taken for V1, which sets phase 0
+[[fault]]
+patch = "tests/faults/late_j1_taken_for_v1.patch"
+fails = "bench"
+
 # MODES
 
 [[mode]]

@@ -277,6 +277,40 @@ module m13_tb;
     void'(generator.mapper[VT_PER_LANE * move_sts + vt].byte_at(27 * phase + 3 * row + block, now));
   endfunction
 
+  // LATE J1
+  // Upstream makes one SPE of an STS-1 LATE_BYTES longer, as after a pointer jump to a later position. It is the SPE
+  // in frame 0 of a superframe, and the extra bytes go out just before the J1 that starts frame 1, so the count
+  // wraps past row 9, column 87 before that J1 comes. The V1 marker stays directly after the J1 of the next frame 0.
+  // late_mapped keeps how many source bits had been mapped when frames 1 and 2 had gone.
+  localparam int     LATE_BYTES = 1;
+  localparam longint LATE_SPAN = 2 * FRAME_BYTES * SLOT_CYCLES;
+  int     late_sts = -1;
+  longint late_after = 0;
+  longint late_cycle = -1;
+  longint late_mapped [TRIBUTARIES] = '{default: -1};
+
+  always @(posedge clk)
+    if (late_sts >= 0 && late_cycle < 0 && now >= late_after)
+      lengthen_spe();
+    else if (late_cycle >= 0 && now == late_cycle + LATE_SPAN)
+      for (int t = VT_PER_LANE * late_sts; t < VT_PER_LANE * (late_sts + 1); t++)
+        late_mapped[t] = generator.source[t].mapped;
+
+  function automatic void lengthen_spe();
+    int     row = generator.byte_index / ROW_BYTES;
+    int     column = generator.byte_index % ROW_BYTES;
+    longint envelope = generator.frame * SPE_BYTES + row * SPE_COLUMNS + column / 3 - 3 -
+                       generator.j1_offset[late_sts];
+    int     phase = int'(envelope / SPE_BYTES % 4);
+    string  unit = LATE_BYTES == 1 ? "byte" : "bytes";
+    if (column % 3 != late_sts || column / 3 < 3 || envelope < 0 || phase != 1 || envelope % SPE_BYTES != 0)
+      return;
+    generator.late_bytes[late_sts] = LATE_BYTES;
+    late_cycle = now;
+    note($sformatf("SPE of STS-1 %0d made %0d %s longer, the late J1 starts frame %0d of superframe %0d",
+                   late_sts + 1, LATE_BYTES, unit, phase, generator.superframes[late_sts] - 1));
+  endfunction
+
   // DROP BUS AND DS3 REQUESTS
   // Inputs change on the falling edge; between valid slots the drop bus carries noise.
   always @(negedge clk) begin
@@ -2044,10 +2078,14 @@ module m13_tb;
   // cycles. Every VT starts with an NDF in superframe 0, six take a justification in superframe 1, and traffic runs
   // for 110,000 cycles after every DS1 has locked. Between V2 and V3 of superframe 1 the SPE of STS-1 1 moves, so
   // that its next J1 comes part-way through a row. Its VTs keep their pointers, its DS1s lose the bits cut off and
-  // must carry bit-exact again, and the other two STS-1s must not notice. The DS1 checkers stay lenient until the
-  // end, so that a slip is read from its counter before the data is judged.
+  // must carry bit-exact again, and the other two STS-1s must not notice. The first SPE of STS-1 3 in frame 0 of
+  // a superframe after every DS1 has locked runs one byte long. Its count wraps before the late J1, which starts
+  // frame 1, and the V1 marker keeps its place. The extra byte is taken as path overhead, so every DS1 of STS-1 3
+  // must stay bit-exact, and each must have been checked past frame 2 of that superframe by the end. The DS1
+  // checkers stay lenient until the end, so that a slip is read from its counter before the data is judged.
   task automatic test_burst();
     localparam int MOVED = 0;
+    localparam int LATE = 2;
     bit none [TRIBUTARIES] = '{default: 0};
     int ndf [TRIBUTARIES];
     int justified [int] = '{3: SF_INCREMENT, 17: SF_DECREMENT, 38: SF_DECREMENT, 50: SF_INCREMENT,
@@ -2058,6 +2096,8 @@ module m13_tb;
     int marks [TRIBUTARIES];
     int lost = 0;
     int unlocked = 0;
+    int unchecked = 0;
+    longint late_margin = 1 << 30;
     longint locked_out, justified_out;
     cycle_limit = 200000;
     spread(130.0);
@@ -2082,6 +2122,8 @@ module m13_tb;
       apb_write(IRQ_STATUS, 32'hF);
     move_sts = MOVED;
     move_after = locked_out;
+    late_sts = LATE;
+    late_after = locked_out;
     wait_after_v3(1);
     justified_out = now;
 
@@ -2121,6 +2163,24 @@ module m13_tb;
     check_counts(ndf, none);
     if (!loopback)
       apb_expect(IRQ_STATUS, 0, 32'h5);
+
+    // A DS1 of the lengthened STS-1 is judged with the unmoved ones below, so its checker must by now have passed
+    // the bits of frames 1 and 2 after the late J1. The bits of frame 3 may still be in the slice.
+    if (late_cycle < 0)
+      fail($sformatf("no SPE of STS-1 %0d was made longer", LATE + 1));
+    if (generator.late_bytes[LATE] != 0)
+      fail($sformatf("STS-1 %0d: %0d bytes of the longer SPE never sent", LATE + 1, generator.late_bytes[LATE]));
+    for (int t = VT_PER_LANE * LATE; t < VT_PER_LANE * (LATE + 1); t++) begin
+      if (late_mapped[t] < 0 || tributary[t].index < late_mapped[t])
+        unchecked++;
+      else if (tributary[t].index - late_mapped[t] < late_margin)
+        late_margin = tributary[t].index - late_mapped[t];
+    end
+    if (unchecked > 0)
+      fail($sformatf("DS1s of STS-1 %0d not checked past frame 2 after the late J1: %0d", LATE + 1, unchecked));
+    else
+      note($sformatf("STS-1 %0d: every DS1 checked past frame 2 after the late J1, the least by %0d bits", LATE + 1,
+                     late_margin));
 
     // A DS1 of the moved STS-1 is clean when it was clean before the move and from 30,000 cycles after it
     foreach (tributary[t])
