@@ -62,3 +62,6 @@ release_1_4_frozen,9_route,0.820,0.00,0.085,26,0,1050500,f2c4734,"--record runs 
 release_1_4_eco,eco,0.172,0.00,0.078,,0,1067600,f2c4734,"--record runs and the whole run on the main checkout, unfinished at landing; power 21.98 mW; 302 of 48,392 kept cells moved, 3,143 withdrawn cells replaced"
 release_1_4_frozen_release,9_route,0.820,0.00,0.085,26,0,1050500,2813d7b,"make signoff SIGNOFF_FLAGS=--release on a clean checkout, databases rebuilt (design of f2c4734): SIGNOFF PASS m13_slice, 31 passed, record 18 of 18, faults 3 of 3; power 21.44 mW; IR 0.40 mV; 6,112 s for the whole make signoff"
 release_1_4_eco_release,eco,0.172,0.00,0.078,,0,1067600,2813d7b,"same run: SIGNOFF PASS m13_slice_eco, 31 passed, record 18 of 18; power 21.98 mW; IR 0.42 mV; 302 of 48,392 kept cells moved"
+release_1_5_frozen_release,9_route,0.570,0.00,0.084,1,0,1043510,327189f,"make signoff SIGNOFF_FLAGS=--release on a clean checkout: SIGNOFF PASS m13_slice, 31 passed, record 18 of 18, faults 5 of 5; power 21.90 mW; IR 0.62 mV; 1,302 hold buffers; 7,886 s for the whole make signoff"
+release_1_5_eco_release,eco,0.422,0.00,0.077,,0,1061530,327189f,"same run: SIGNOFF PASS m13_slice_eco, 31 passed, record 18 of 18; power 22.47 mW; IR 0.66 mV; 3,281 withdrawn cells replaced, 192 of 48,047 kept cells moved"
+eco_1_5_case_held,eco,0.437,0.00,0.073,,0,,af5e14f,"working state before b6c1bc8, sign-off --only slack,electrical: electrical failed, 7 pins of a scan_en buffer tree at 2.837 ns against 2.507"
