@@ -188,11 +188,13 @@ VT in LOP. At V2 the received pair is classified:
    * - NDF normal, size 11, in NORM, at least three I bits inverted against
        the active pointer and at most two D bits
      - Increment: the byte after V3 carries no data in this superframe and
-       the active pointer becomes one higher (103 wraps to 0).
+       the active pointer becomes one higher (103 wraps to 0) where the
+       justification takes effect, below.
    * - NDF normal, size 11, in NORM, at least three D bits inverted and at most
        two I bits
      - Decrement: V3 carries data in this superframe and the active pointer
-       becomes one lower (0 wraps to 103).
+       becomes one lower (0 wraps to 103) where the justification takes
+       effect, below.
    * - NDF normal, size 11, pointer 0 to 103 and different from the active one
        (in LOP or AIS no pointer is active, so every such pointer is a candidate)
      - A candidate. The same value three times in a row is accepted and the
@@ -203,6 +205,14 @@ VT in LOP. At V2 the received pair is classified:
 Eight consecutive V2s that are neither the active pointer, a justification, an
 accepted NDF nor an AIS indication put the VT in LOP. Accepting a pointer clears
 the count. The spacing of justifications is not policed.
+
+An increment or decrement classified at V2 takes effect later: an increment at
+the byte after V3 and a decrement at V3, as below. A V2 that comes before then,
+as when a late J1 repeats the first columns of a frame (Drop receiver, above),
+is classified against the pointer as it stands, and its outcome replaces the
+pending justification. The justification stays pending until the next V2, so a
+V3 or byte after V3 that a late J1 repeats before then applies it a second
+time.
 
 A pointer accepted at V2 applies from the byte that follows V2. The 104 bytes
 from the byte after V2 onwards (V3 and V4 excluded, V1 and V2 of the next

@@ -117,7 +117,13 @@ Open:
 - The `burst` run drives one SPE longer than 783 bytes, by one byte, at one
   point of the superframe. It judges the DS1 bits of frames 1 and 2 after the
   late J1, since those of frame 3 leave the slice after its last check, and no
-  run drives a longer SPE whose extra bytes land on VT positions.
+  run drives a longer SPE whose extra bytes land on VT positions. So no run
+  drives a V2, V3 or byte after V3 that a late J1 repeats.
+- A justification stays pending until the next V2, so where a late J1 repeats
+  the V3, or the byte after V3, of a VT with one pending, its pointer moves
+  twice (specification, Pointer interpretation); in G.707 a justification
+  moves the pointer once. This was found by reading the RTL, not by a run, and
+  the RTL is unchanged.
 - The bench check takes 14 to 40 minutes of a loaded sign-off run, most of it compiling the bench, against the 40 s
   guidance, and each build of the bench at another depth takes about 13
   minutes to compile.
