@@ -210,9 +210,8 @@ An increment or decrement classified at V2 takes effect later: an increment at
 the byte after V3 and a decrement at V3, as below. A V2 that comes before then,
 as when a late J1 repeats the first columns of a frame (Drop receiver, above),
 is classified against the pointer as it stands, and its outcome replaces the
-pending justification. The justification stays pending until the next V2, so a
-V3 or byte after V3 that a late J1 repeats before then applies it a second
-time.
+pending justification. A justification takes effect once: a V3 or byte after
+V3 that a late J1 repeats after that is taken as in a superframe without one.
 
 A pointer accepted at V2 applies from the byte that follows V2. The 104 bytes
 from the byte after V2 onwards (V3 and V4 excluded, V1 and V2 of the next

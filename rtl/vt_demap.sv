@@ -500,11 +500,15 @@ module vt_demap
       end
     endcase
 
+    // A late J1 can repeat V3 or the byte after V3 before the next V2, so each justification
+    // clears its flag where it takes effect.
     if (s3_v3 && s3_state.dec_pending) begin
       data_next.pointer = (s3_state.pointer == 7'd0) ? POINTER_MAX : s3_state.pointer - 7'd1;
+      data_next.dec_pending = 1'b0;
     end
     if (skip_after_v3) begin
       data_next.pointer = (s3_state.pointer == POINTER_MAX) ? 7'd0 : s3_state.pointer + 7'd1;
+      data_next.inc_pending = 1'b0;
     end
   end
 
