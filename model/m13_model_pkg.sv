@@ -306,6 +306,8 @@ package m13_model_pkg;
   // each VT then reach the demapper, which is enough to drive its pointer interpreter.
   // Bytes put in late_bytes lengthen the SPE in progress. They go out as unmarked SPE noise just before the
   // STS-1's next J1, and that J1 and everything after it move back by as many bytes without stepping a mapper.
+  // With late_copy set they are instead the first bytes of the next SPE, which its mappers give once, and the
+  // same bytes follow again from its J1 on.
   class drop_generator;
     ds1_source source [TRIBUTARIES];
     vt_mapper  mapper [TRIBUTARIES];
@@ -317,6 +319,9 @@ package m13_model_pkg;
     bit        short_frames [LANES];
     int        short_phase [LANES] = '{3, 3, 3};
     int        late_bytes [LANES];    // still to send before the next J1, per STS-1
+    bit        late_copy [LANES];
+    bit [7:0]  copied [LANES][87];    // first bytes of the next SPE, sent early
+    int        copies [LANES];        // of them, still to send again
 
     function new(real ppm [TRIBUTARIES], int pointer [TRIBUTARIES]);
       for (int t = 0; t < TRIBUTARIES; t++) begin
@@ -375,6 +380,18 @@ package m13_model_pkg;
       return -1;
     endfunction
 
+    // A VT byte from its mapper; path overhead and fixed stuff keep `filler`
+    function bit [7:0] spe_byte(int sts, int phase, int spe_row, int spe_column, bit [7:0] filler, longint cycle);
+      int block = spe_column < 30 ? 0 : spe_column < 59 ? 1 : 2;
+      int vt = spe_column - (block == 0 ? 2 : block == 1 ? 31 : 60);
+      int pos = 27 * phase + 3 * spe_row + block;
+      if (spe_column == 1 || spe_column == 30 || spe_column == 59)
+        return filler;
+      if (pos == 0 && vt == VT_PER_LANE - 1)
+        superframes[sts]++;
+      return mapper[VT_PER_LANE * sts + vt].byte_at(pos, cycle);
+    endfunction
+
     function void next(longint cycle, output bit [7:0] data, output bit parity, output bit spe, output bit marker);
       int row = byte_index / ROW_BYTES;
       int column = byte_index % ROW_BYTES;
@@ -391,6 +408,11 @@ package m13_model_pkg;
         longint envelope = frame * SPE_BYTES + row * 87 + (sts_column - 3) - j1_offset[sts];
         spe = 1;
         if (late_bytes[sts] > 0 && envelope >= 0 && envelope % SPE_BYTES == 0) begin
+          if (late_copy[sts]) begin
+            data = spe_byte(sts, int'(envelope / SPE_BYTES % 4), 0, copies[sts] + 1, data, cycle);
+            copied[sts][copies[sts]] = data;
+            copies[sts]++;
+          end
           late_bytes[sts]--;
           j1_offset[sts]++;
         end else if (envelope >= 0) begin
@@ -406,14 +428,12 @@ package m13_model_pkg;
             spe_row = 0;
           end
           marker = spe_row == 0 && (spe_column == 1 || (spe_column == 2 && phase == 0));
-          if (spe_column != 1 && spe_column != 30 && spe_column != 59) begin
-            int block = spe_column < 30 ? 0 : spe_column < 59 ? 1 : 2;
-            int vt = spe_column - (block == 0 ? 2 : block == 1 ? 31 : 60);
-            int pos = 27 * phase + 3 * spe_row + block;
-            data = mapper[VT_PER_LANE * sts + vt].byte_at(pos, cycle);
-            if (pos == 0 && vt == VT_PER_LANE - 1)
-              superframes[sts]++;
-          end
+          if (copies[sts] > 0) begin
+            data = copied[sts][spe_index];
+            if (spe_index == copies[sts] - 1)
+              copies[sts] = 0;
+          end else
+            data = spe_byte(sts, phase, spe_row, spe_column, data, cycle);
         end
       end
       parity = ~^data;

@@ -282,8 +282,12 @@ package m13_reference_pkg;
       chunk.in_ais = state == 2;
       if (pos == 81 || (pos == 54 && !dec_sf))
         return;
+
+      // A justification is cleared where it takes effect, so a V3 or byte after V3 that a late J1 brings
+      // again is taken as in a superframe without one
       if (pos == 55 && inc_sf) begin
         active = active == 103 ? 0 : active + 1;
+        inc_sf = 0;
         chunk.inc = 1;
         return;
       end
@@ -291,6 +295,7 @@ package m13_reference_pkg;
       r = (q - active + VC11_BYTES) % VC11_BYTES;
       if (pos == 54) begin
         active = active == 0 ? 103 : active - 1;
+        dec_sf = 0;
         chunk.dec = 1;
       end
       if (state != 0)

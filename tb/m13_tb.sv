@@ -278,37 +278,69 @@ module m13_tb;
   endfunction
 
   // LATE J1
-  // Upstream makes one SPE of an STS-1 LATE_BYTES longer, as after a pointer jump to a later position. It is the SPE
-  // in frame 0 of a superframe, and the extra bytes go out just before the J1 that starts frame 1, so the count
-  // wraps past row 9, column 87 before that J1 comes. The V1 marker stays directly after the J1 of the next frame 0.
-  // late_mapped keeps how many source bits had been mapped when frames 1 and 2 had gone.
-  localparam int     LATE_BYTES = 1;
-  localparam longint LATE_SPAN = 2 * FRAME_BYTES * SLOT_CYCLES;
-  int     late_sts = -1;
-  longint late_after = 0;
-  longint late_cycle = -1;
+  // Upstream makes one SPE of an STS-1 longer, as after a pointer jump to a later position. The extra bytes go out
+  // just before the J1 that starts frame late_frame of a superframe, so the count wraps past row 9, column 87 before
+  // that J1 comes, and the V1 marker stays directly after the J1 of the next frame 0. They are unmarked noise, or
+  // with late_copy the first bytes of the frame that the late J1 starts, which then come twice. The late J1 falls
+  // in superframe late_superframe, or with -1 in the first one after late_after. late_mapped keeps how many source
+  // bits had been mapped late_span cycles after it.
+  int     late_bytes [LANES];                        // of a planned late J1, 0 once it is set
+  int     late_frame [LANES];
+  bit     late_copy [LANES];
+  int     late_superframe [LANES];
+  longint late_after [LANES];
+  longint late_span [LANES];
+  longint late_cycle [LANES] = '{default: -1};
   longint late_mapped [TRIBUTARIES] = '{default: -1};
 
   always @(posedge clk)
-    if (late_sts >= 0 && late_cycle < 0 && now >= late_after)
-      lengthen_spe();
-    else if (late_cycle >= 0 && now == late_cycle + LATE_SPAN)
-      for (int t = VT_PER_LANE * late_sts; t < VT_PER_LANE * (late_sts + 1); t++)
-        late_mapped[t] = generator.source[t].mapped;
+    foreach (late_bytes[s]) begin
+      if (late_bytes[s] > 0 && now >= late_after[s])
+        lengthen_spe(s);
+      if (late_cycle[s] >= 0 && now == late_cycle[s] + late_span[s])
+        for (int t = VT_PER_LANE * s; t < VT_PER_LANE * (s + 1); t++)
+          late_mapped[t] = generator.source[t].mapped;
+    end
 
-  function automatic void lengthen_spe();
+  function automatic void plan_late(int sts, int frame, int bytes, bit copy, int superframe, longint after,
+                                    longint span);
+    late_frame[sts] = frame;
+    late_copy[sts] = copy;
+    late_superframe[sts] = superframe;
+    late_after[sts] = after;
+    late_span[sts] = span;
+    late_bytes[sts] = bytes;
+  endfunction
+
+  function automatic void lengthen_spe(int sts);
     int     row = generator.byte_index / ROW_BYTES;
     int     column = generator.byte_index % ROW_BYTES;
-    longint envelope = generator.frame * SPE_BYTES + row * SPE_COLUMNS + column / 3 - 3 -
-                       generator.j1_offset[late_sts];
+    longint envelope = generator.frame * SPE_BYTES + row * SPE_COLUMNS + column / 3 - 3 - generator.j1_offset[sts];
     int     phase = int'(envelope / SPE_BYTES % 4);
-    string  unit = LATE_BYTES == 1 ? "byte" : "bytes";
-    if (column % 3 != late_sts || column / 3 < 3 || envelope < 0 || phase != 1 || envelope % SPE_BYTES != 0)
+    int     superframe = generator.superframes[sts] - (phase == 0 ? 0 : 1);
+    string  unit = late_bytes[sts] == 1 ? "byte" : "bytes";
+    string  copy = late_copy[sts] ? " by the first bytes of the next frame" : "";
+    if (column % 3 != sts || column / 3 < 3 || envelope < 0 || phase != late_frame[sts] || envelope % SPE_BYTES != 0 ||
+        (late_superframe[sts] >= 0 && superframe != late_superframe[sts]))
       return;
-    generator.late_bytes[late_sts] = LATE_BYTES;
-    late_cycle = now;
-    note($sformatf("SPE of STS-1 %0d made %0d %s longer, the late J1 starts frame %0d of superframe %0d",
-                   late_sts + 1, LATE_BYTES, unit, phase, generator.superframes[late_sts] - 1));
+    generator.late_bytes[sts] = late_bytes[sts];
+    generator.late_copy[sts] = late_copy[sts];
+    late_cycle[sts] = now;
+    note($sformatf("SPE of STS-1 %0d made %0d %s longer%s, the late J1 starts frame %0d of superframe %0d", sts + 1,
+                   late_bytes[sts], unit, copy, phase, superframe));
+    late_bytes[sts] = 0;
+  endfunction
+
+  // DS1s of an STS-1 whose checker has not passed the source bits in late_mapped, and the least margin of the others
+  function automatic int late_unchecked(input int sts, output longint margin);
+    int count = 0;
+    margin = 1 << 30;
+    for (int t = VT_PER_LANE * sts; t < VT_PER_LANE * (sts + 1); t++)
+      if (late_mapped[t] < 0 || tributary[t].index < late_mapped[t])
+        count++;
+      else if (tributary[t].index - late_mapped[t] < margin)
+        margin = tributary[t].index - late_mapped[t];
+    return count;
   endfunction
 
   // DROP BUS AND DS3 REQUESTS
@@ -2075,17 +2107,26 @@ module m13_tb;
 
   // DS3 requests in bursts on workload traffic. Each port sends bursts of 1 to 200 requests eight cycles apart, each
   // once the credit built at its DS3 rate covers it, so that takes of one DS1 come 28 cycles apart for up to 1,600
-  // cycles. Every VT starts with an NDF in superframe 0, six take a justification in superframe 1, and traffic runs
-  // for 110,000 cycles after every DS1 has locked. Between V2 and V3 of superframe 1 the SPE of STS-1 1 moves, so
-  // that its next J1 comes part-way through a row. Its VTs keep their pointers, its DS1s lose the bits cut off and
-  // must carry bit-exact again, and the other two STS-1s must not notice. The first SPE of STS-1 3 in frame 0 of
-  // a superframe after every DS1 has locked runs one byte long. Its count wraps before the late J1, which starts
-  // frame 1, and the V1 marker keeps its place. The extra byte is taken as path overhead, so every DS1 of STS-1 3
-  // must stay bit-exact, and each must have been checked past frame 2 of that superframe by the end. The DS1
-  // checkers stay lenient until the end, so that a slip is read from its counter before the data is judged.
+  // cycles. Every VT starts with an NDF in superframe 0 and six take a justification in superframe 1. Between V2
+  // and V3 of superframe 1 the SPE of STS-1 1 moves, so that its next J1 comes part-way through a row. Its VTs keep
+  // their pointers, its DS1s lose the bits cut off and must carry bit-exact again, and the other two STS-1s must
+  // not notice. The first SPE of STS-1 3 in frame 0 of a superframe after every DS1 has locked runs one byte long.
+  // Its count wraps before the late J1, which starts frame 1, and the V1 marker keeps its place. The extra byte is
+  // taken as path overhead, so every DS1 of STS-1 3 must stay bit-exact, and each must have been checked past
+  // frame 2 of that superframe by the end. On STS-1 2 the SPE of frame 1 runs long in superframes 1 and 2, by the
+  // first bytes of frame 2, which the late J1 then repeats: 29 bytes in superframe 1, up to the V3s, while VT 10
+  // has a decrement pending, and 31 in superframe 2, up to the byte after V3 of VT 0, while VT 0 (pointer 24) has
+  // an increment pending. Of the repeated bytes only the second byte after V3 is taken as data, and it falls on
+  // offset 1 under the new pointer, so each justification must be counted once and every DS1 of STS-1 2 must stay
+  // bit-exact until it has been checked three superframes past the second late J1, which sets the length of the
+  // run. The DS1 checkers stay lenient until the end, so that a slip is read from its counter before the data is
+  // judged.
   task automatic test_burst();
     localparam int MOVED = 0;
     localparam int LATE = 2;
+    localparam int REPEATED = 1;
+    localparam int DECREMENTED = 38;
+    localparam int INCREMENTED = 28;
     bit none [TRIBUTARIES] = '{default: 0};
     int ndf [TRIBUTARIES];
     int justified [int] = '{3: SF_INCREMENT, 17: SF_DECREMENT, 38: SF_DECREMENT, 50: SF_INCREMENT,
@@ -2096,11 +2137,13 @@ module m13_tb;
     int marks [TRIBUTARIES];
     int lost = 0;
     int unlocked = 0;
-    int unchecked = 0;
-    longint late_margin = 1 << 30;
+    int unchecked;
+    int spoiled = 0;
+    longint late_margin;
     longint locked_out, justified_out;
-    cycle_limit = 200000;
+    cycle_limit = 450000;
     spread(130.0);
+    pointer[INCREMENTED] = 24;
     build();
     foreach (generator.mapper[t]) begin
       generator.mapper[t].dither = t % 3 == 1;
@@ -2111,6 +2154,8 @@ module m13_tb;
     end
     foreach (justified[t])
       generator.mapper[t].schedule(sf_action_e'(justified[t]));
+    generator.mapper[INCREMENTED].schedule(SF_NORMAL);
+    generator.mapper[INCREMENTED].schedule(SF_INCREMENT);
     start_bursts();
     ready = 1;
     power_up();
@@ -2122,8 +2167,13 @@ module m13_tb;
       apb_write(IRQ_STATUS, 32'hF);
     move_sts = MOVED;
     move_after = locked_out;
-    late_sts = LATE;
-    late_after = locked_out;
+    plan_late(LATE, 1, 1, 0, -1, locked_out, 2 * FRAME_BYTES * SLOT_CYCLES);
+    fork
+      begin
+        repeat_justification(REPEATED, 29, 1, DECREMENTED, SF_DECREMENT);
+        repeat_justification(REPEATED, 31, 2, INCREMENTED, SF_INCREMENT);
+      end
+    join_none
     wait_after_v3(1);
     justified_out = now;
 
@@ -2139,9 +2189,12 @@ module m13_tb;
     note($sformatf("STS-1 %0d moved: %0d of its DS1s lost bits, %0d not locked again 30,000 cycles later", MOVED + 1,
                    lost, unlocked));
 
-    // The bits behind the justifications have left the slice 20,000 cycles after the byte after V3
+    // The bits behind the justifications have left the slice 20,000 cycles after the byte after V3, and those of
+    // STS-1 2 three superframes after its second late J1 leave within the delay bound
     wait_until(justified_out + 20000);
-    wait_until(locked_out + 110000);
+    while (late_unchecked(REPEATED, late_margin) > 0 &&
+           (late_cycle[REPEATED] < 0 || now < late_cycle[REPEATED] + 3 * SF_CYCLES + 30000))
+      wait_cycles(500);
     note($sformatf("bursts %0d %0d %0d, at most %.1f bytes owed at a burst start", bursts[0], bursts[1], bursts[2],
                    real'(burst_credit_most) / real'(BYTE_CREDIT)));
     note($sformatf("delay of quiet DS1s under bursts from %0d to %0d bits", burst_delay_low, burst_delay_high));
@@ -2166,21 +2219,33 @@ module m13_tb;
 
     // A DS1 of the lengthened STS-1 is judged with the unmoved ones below, so its checker must by now have passed
     // the bits of frames 1 and 2 after the late J1. The bits of frame 3 may still be in the slice.
-    if (late_cycle < 0)
+    if (late_cycle[LATE] < 0)
       fail($sformatf("no SPE of STS-1 %0d was made longer", LATE + 1));
     if (generator.late_bytes[LATE] != 0)
       fail($sformatf("STS-1 %0d: %0d bytes of the longer SPE never sent", LATE + 1, generator.late_bytes[LATE]));
-    for (int t = VT_PER_LANE * LATE; t < VT_PER_LANE * (LATE + 1); t++) begin
-      if (late_mapped[t] < 0 || tributary[t].index < late_mapped[t])
-        unchecked++;
-      else if (tributary[t].index - late_mapped[t] < late_margin)
-        late_margin = tributary[t].index - late_mapped[t];
-    end
+    unchecked = late_unchecked(LATE, late_margin);
     if (unchecked > 0)
       fail($sformatf("DS1s of STS-1 %0d not checked past frame 2 after the late J1: %0d", LATE + 1, unchecked));
     else
       note($sformatf("STS-1 %0d: every DS1 checked past frame 2 after the late J1, the least by %0d bits", LATE + 1,
                      late_margin));
+
+    // Every DS1 of STS-1 2 bit-exact from before its first late J1 to three superframes past its second
+    unchecked = late_unchecked(REPEATED, late_margin);
+    for (int t = VT_PER_LANE * REPEATED; t < VT_PER_LANE * (REPEATED + 1); t++)
+      if (!tributary[t].clean(800)) begin
+        note($sformatf("DS1 %0d: %0d locks and %0d hits", t, tributary[t].locks, tributary[t].hits));
+        spoiled++;
+      end
+    if (unchecked > 0)
+      fail($sformatf("DS1s of STS-1 %0d not checked three superframes past the second late J1: %0d", REPEATED + 1,
+                     unchecked));
+    else if (spoiled > 0)
+      fail($sformatf("DS1s of STS-1 %0d that lost data around the repeated V3 and byte after V3: %0d", REPEATED + 1,
+                     spoiled));
+    else
+      note($sformatf("STS-1 %0d: every DS1 bit-exact three superframes past the second late J1, the least by %0d bits",
+                     REPEATED + 1, late_margin));
 
     // A DS1 of the moved STS-1 is clean when it was clean before the move and from 30,000 cycles after it
     foreach (tributary[t])
@@ -2188,6 +2253,28 @@ module m13_tb;
           move_hits[t] == 0 && tributary[t].locked && tributary[t].hits == marks[t] && tributary[t].checked >= 256)
         clean++;
     finish_run(clean, TRIBUTARIES);
+  endtask
+
+  // A late J1 on STS-1 sts in frame 2 of `superframe`, after `bytes` copies of the first bytes of that frame, while
+  // `trib` has the justification `action` pending. Its count is read once both copies of V3 or the byte after V3
+  // have passed, which is 1,400 cycles after the late J1 at most, and their events have reached the register file.
+  task automatic repeat_justification(input int sts, input int bytes, input int superframe, input int trib,
+                                      input sf_action_e action);
+    vt_mapper  mapper = generator.mapper[trib];
+    bit [31:0] lo, hi;
+    plan_late(sts, 2, bytes, 1, superframe, now, 3 * SF_CYCLES);
+    while (late_bytes[sts] > 0)
+      @(posedge clk);
+    if (mapper.action != action)
+      fail($sformatf("tributary %0d: no %s pending at the late J1", trib, action == SF_INCREMENT ? "increment" :
+                     "decrement"));
+    wait_until(late_cycle[sts] + 2500);
+    if (loopback)
+      return;
+    read_status(trib, lo, hi);
+    note($sformatf("tributary %0d: %0d increments and %0d decrements counted after the late J1", trib, hi[15:0],
+                   hi[31:16]));
+    expect_status(trib, 0, 0, -1, -1, mapper.increments, mapper.decrements);
   endtask
 
   // Elastic-store underflow: once every DS1 of DS3 1 and DS3 2 runs, their ports request every eight cycles, three
