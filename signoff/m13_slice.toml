@@ -33,6 +33,11 @@ fails = "bench"
 patch = "tests/faults/late_j1_taken_for_v1.patch"
 fails = "bench"
 
+# A justification kept pending until the next V2, so a V3 or byte after V3 that a late J1 repeats applies it again
+[[fault]]
+patch = "tests/faults/justification_applied_twice.patch"
+fails = "bench"
+
 # MODES
 
 [[mode]]
