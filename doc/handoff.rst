@@ -3,7 +3,7 @@ Hand-off views of the slice
 
 The slice is handed to chip integration as one hardened block, ``m13_slice``,
 1990.08 um wide and 1254.96 um tall, with the seven SRAMs inside it. It is handed
-off in two layouts. The frozen one is the routed layout of release 1.5 on the
+off in two layouts. The frozen one is the routed layout of release 1.6 on the
 installed kit. The ECO one is the same layout after the withdrawn cells were
 replaced, routed and timed on the updated kit. Chip integration should take the
 ECO views.
@@ -182,10 +182,11 @@ The signal pins of release 1.1 are those of release 1.0, in place and order.
 Its ``VDD`` and ``VSS`` pins are release 1.0's full-height straps. Release 1.0
 also had seven short ``VDD`` segments on the straps at x = 17.88 and 1,958.16 um,
 over rows in the outer margins that the floorplan now removes, and three ``VSS``
-straps of release 1.1 start 0.41 um higher. Releases 1.2, 1.4 and 1.5 keep release
-1.1's outline and pins exactly: the pin section of the routed DEF of release
-1.4 equals that of release 1.2 byte for byte, and that of release 1.5 equals
-release 1.4's.
+straps of release 1.1 start 0.41 um higher. Releases 1.2, 1.4, 1.5 and 1.6 keep
+release 1.1's outline and pins exactly: the pin section of the routed DEF of
+release 1.4 equals that of release 1.2 byte for byte, that of release 1.5
+equals release 1.4's, and the pin section of the floorplan DEF of release 1.6
+equals release 1.5's.
 
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so the top can
 route across the block only on TopMetal2. The signal pins carry the block's
@@ -196,8 +197,8 @@ Clock latency
 
 The port delays of the constraints are counted from a register whose clock
 arrives at the mean latency of its clock (``at_mean_arrival``). The sign-off
-runs of release 1.5 (the release run on commit 327189f) measured these means at the
-slow corner:
+runs of release 1.6 on commit c253201 measured these means at the slow
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -206,16 +207,16 @@ slow corner:
      - Frozen (ns)
      - ECO (ns)
    * - ``clk``
-     - 1.576
-     - 1.668
+     - 1.586
+     - 1.655
    * - ``pclk``
-     - 1.521
-     - 1.571
+     - 1.604
+     - 1.666
 
 The models carry the block's own tree as its clock tree path. The top's tree
 must allow for this latency, so it reaches the block's clock pins that much
 earlier than its own registers. The SRAM clock pins lead the block's registers
-by design, by 0.715 to 0.826 ns at the slow corner on the frozen layout
+by design, by 0.665 to 0.843 ns at the slow corner on the frozen layout
 (``make check-macro-lead`` on the extracted routed layout).
 
 The models are written from a copy of the constraints in which ``clk`` and
@@ -231,9 +232,9 @@ puts each set's slow model in a top of its own, drives ``clk`` and every input
 with the cells of the set's sign-off run, counts the port budget from the
 block's mean clock arrival, and times every drop-bus and request input. Against
 the slack that the set's sign-off reads on the block, the models must agree
-within 0.147 ns (2% of the period). For release 1.5 the frozen model differs
-by -0.062 ns and the ECO model by -0.043 ns, against the sign-off runs of the
-release run on commit 327189f. Release 1.1's
+within 0.147 ns (2% of the period). For release 1.6 the frozen model differs
+by -0.044 ns and the ECO model by -0.019 ns, against the ``--record`` sign-off
+runs of commit c253201. Release 1.1's
 check had left ``clk`` undriven at its top, which cost every input the
 driver's 0.16 ns and failed the check.
 
@@ -282,45 +283,44 @@ by two allowed cells and repaired timing with the unchanged cells locked.
      - Instances
      - Replaced by
    * - XOR2
-     - 678
+     - 663
      - NOR2 and A21OI
    * - XNOR2
-     - 834
+     - 831
      - NAND2 and O21AI
    * - NAND4
-     - 1,186
+     - 1,137
      - AND3 and NAND2
    * - NOR4
-     - 355
+     - 340
      - OR3 and NOR2
    * - AND4
-     - 228
+     - 203
      - AND3 and AND2
    * - Total
-     - 3,281
+     - 3,174
      -
 
 No delay cell was in the frozen layout, so none was replaced. Every mode
 holds ``scan_en`` and ``scan_mode`` constant, so slew and load are repaired
 with both ports free of the case analysis. The repair on the global route
-added 149 buffers in 146 nets and resized 40 cells for slew and load, resized
-851 cells, inserted 96 buffers and removed 135 for setup, and added 5 hold
-buffers. After detailed routing the ECO extracts the wires and repairs slew,
+added 99 buffers in 97 nets and resized 23 cells for slew and load, resized
+514 cells and swapped the pins of 15 for setup, and added 1 hold buffer. After detailed routing the ECO extracts the wires and repairs slew,
 load and setup once more to the same margins, because a replaced gate or a
-buffer tree can land on a longer wire than its global route. In release 1.5
-that round found nothing to change. Sign-off counts 6,807 cells added, 3,411
-removed, 583 resized and 192 moved, and 18,501 nets rerouted. Outline, pins, pin order, the clock tree and the 2,331 spare cells
+buffer tree can land on a longer wire than its global route. In release 1.6
+that round found nothing to change. Sign-off counts 6,448 cells added, 3,174
+removed, 485 resized and 153 moved, and 16,942 nets rerouted. Outline, pins, pin order, the clock tree and the 2,331 spare cells
 are unchanged.
 
-The ECO keeps 48,047 of the frozen instances (every instance of the frozen
+The ECO keeps 48,301 of the frozen instances (every instance of the frozen
 layout but its fill cells and the withdrawn ones). At least 90% of them must
-stay where they were placed, so at most 4,804 may move. The ECO
+stay where they were placed, so at most 4,830 may move. The ECO
 configuration holds 4,839 as its goal on ``cells_moved``, 10% of release
-1.4's 48,392. The ECO moved 192, and 99.60% stayed in place.
+1.4's 48,392. The ECO moved 153, and 99.68% stayed in place.
 
-On the updated kit, sign-off reads +0.422 ns of setup slack and +0.077 ns of
+On the updated kit, sign-off reads +0.507 ns of setup slack and +0.071 ns of
 hold slack. The run records are ``runs/eco_first.rst`` and
-``runs/release_1_5.rst``.
+``runs/release_1_6.rst``.
 
 Spare cells
 -----------
@@ -404,7 +404,7 @@ cells stay. Only wires and vias from Metal1 up change.
 The scripts of that change stay in ``patch/`` (with ``flow/patch_route.tcl``),
 outside the build, and run as they stand at commit 9e268a7, where ``make
 base`` rebuilds release 1.2 and ``make patch`` connects the spares, routes
-the touched nets alone and times the result by corner. Release 1.5 is a new
+the touched nets alone and times the result by corner. Release 1.6 is a new
 layout of the RTL, so its databases carry no used spare. A change on them
 starts from ``build/flow/9_route.db`` and ``build/eco/eco.db``, with the
 substitutions, spare plan and lists of nets to avoid or copy made anew for
@@ -416,8 +416,8 @@ Power
 
 The block's power on the workload (the bench's ``workload`` run, all 84 DS1s
 at full STS-3 load, in ``func`` mode at the typical corner, 1.20 V and 25 C)
-comes from the sign-off runs of release 1.5 (the release run on commit
-327189f), with the activity of a gate-level simulation and extracted
+comes from the sign-off runs of release 1.6 on commit c253201 (the
+``--record`` runs), with the activity of a gate-level simulation and extracted
 parasitics. Glitch power is not counted. ``make power-breakdown`` splits it:
 
 .. list-table::
@@ -430,20 +430,20 @@ parasitics. Glitch power is not counted. ``make power-breakdown`` splits it:
      - 5.44
      - 5.46
    * - Clock tree and clock gates
-     - 12.72
-     - 13.07
+     - 13.50
+     - 13.90
    * - Logic
-     - 1.88
-     - 2.08
+     - 1.71
+     - 1.90
    * - SRAM macros
      - 1.86
      - 1.86
    * - Total
-     - 21.90
-     - 22.47
+     - 22.51
+     - 23.13
    * - Internal, switching
-     - 15.39, 6.50
-     - 15.40, 7.06
+     - 15.71, 6.79
+     - 15.73, 7.38
 
 Leakage is small at every corner. ``make handoff`` reports it for each corner
 from the views' own session:
@@ -455,18 +455,18 @@ from the views' own session:
      - Frozen
      - ECO
    * - slow, 1.08 V, 125 C
-     - 0.0624
-     - 0.0634
+     - 0.0632
+     - 0.0643
    * - typical, 1.20 V, 25 C
-     - 0.0137
-     - 0.0139
+     - 0.0138
+     - 0.0141
    * - fast, 1.32 V, -40 C
-     - 0.0303
-     - 0.0308
+     - 0.0306
+     - 0.0312
 
 The chip budgets 30.0 mW for the slice on this workload. Both supplies enter
-on the TopMetal1 pins, and sign-off reads a static drop of 0.052% (frozen, 0.62 mV) and
-0.055% (ECO, 0.66 mV) at this power.
+on the TopMetal1 pins, and sign-off reads a static drop of 0.046% (frozen, 0.55 mV) and
+0.050% (ECO, 0.60 mV) at this power.
 
 Caveats
 -------
@@ -475,6 +475,5 @@ Caveats
   ``-to``, so the models can be tighter than the block.
 - The models cover func mode only. Shift is timed at the top from the netlist,
   SPEF and ``m13_slice_shift.sdc``.
-- The views were written by ``make handoff`` in the release run on a clean
-  checkout of commit 327189f, whose sign-off runs are recorded in
-  ``runs/release_1_5.rst``.
+- The views were written by ``make handoff`` on the main checkout of commit
+  c253201, whose sign-off runs are recorded in ``runs/release_1_6.rst``.

@@ -65,3 +65,5 @@ release_1_4_eco_release,eco,0.172,0.00,0.078,,0,1067600,2813d7b,"same run: SIGNO
 release_1_5_frozen_release,9_route,0.570,0.00,0.084,1,0,1043510,327189f,"make signoff SIGNOFF_FLAGS=--release on a clean checkout: SIGNOFF PASS m13_slice, 31 passed, record 18 of 18, faults 5 of 5; power 21.90 mW; IR 0.62 mV; 1,302 hold buffers; 7,886 s for the whole make signoff"
 release_1_5_eco_release,eco,0.422,0.00,0.077,,0,1061530,327189f,"same run: SIGNOFF PASS m13_slice_eco, 31 passed, record 18 of 18; power 22.47 mW; IR 0.66 mV; 3,281 withdrawn cells replaced, 192 of 48,047 kept cells moved"
 eco_1_5_case_held,eco,0.437,0.00,0.073,,0,,af5e14f,"working state before b6c1bc8, sign-off --only slack,electrical: electrical failed, 7 pins of a scan_en buffer tree at 2.837 ns against 2.507"
+release_1_6_frozen_release,9_route,0.675,0.00,0.083,3,0,1048770,c253201,"make signoff SIGNOFF_FLAGS=--release on a clean checkout: SIGNOFF PASS m13_slice, 31 passed, record 18 of 18, faults 6 of 6; power 22.51 mW; IR 0.55 mV; 1,109 hold buffers; the run was stopped during the ECO configuration's gatesim and mutants"
+release_1_6_eco_release,eco,0.507,0.00,0.071,,0,1067390,c253201,"same run, not finished: 26 checks passed (drc, lvs, slack, power, bench and coverage among them), gatesim and mutants still running when stopped; power 23.13 mW; IR 0.60 mV (main-checkout run); 3,174 withdrawn cells replaced, 153 of 48,301 kept cells moved"
